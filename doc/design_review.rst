@@ -1,0 +1,80 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan, and again later on the specification. Each row is a
+failing case that they could show, with the fix now in the specification and
+the test or run that covers it. Bench runs are named by their plusargs.
+
+First review
+------------
+
+==== ======== ========================================= ========================================== =====================================
+id   severity failing case                              fix                                        covered by
+==== ======== ========================================= ========================================== =====================================
+R1   high     Four-group tiles at two replays: a set    The scheduler releases sets from its own    bench ``test=workload`` (edge busy
+              released only after its whole last       replay timing, each landing pair drains     100%, no underrun), ``test=mixed``;
+              replay leaves group 0's last block 20 to  groups 0 and 1 first, staging is judged    the pipeline model
+              25 cycles late, and 4 to 20% of edge      against the scheduled fill end, and the
+              slots are empty.                          margin is a budget in the specification.
+R2   high     A transposed tile after a forward one     A second read path loads a four-row head    bench ``test=mixed`` (latency stays
+              needs four sub-block reads before its     buffer from the next tile's set, and every  8, lane 0 stays valid across the
+              first column, so row 0 arrives at L + 3   replay starts from it.                     switch)
+              with a gap on the edge.
+R3   high     A parked group's clock is stopped, so     The top's ring node holds the group's gate  bench ``test=ring`` (all groups
+              its ring node never answers and the       open from a frame addressed to it until     parked, then one streaming)
+              daisy chain stalls.                       the response returns.
+R4   high     Nothing opened the group gates during     Every gate enable is open while its         bench ``test=reset_main``;
+              reset, so a parked group kept a staged    domain's reset is asserted, a group parks   the four-state reset check
+              head through ``rst_n`` and replayed stale only after reporting its reset released,
+              rows.                                     and the minimum ``rst_n`` length covers
+                                                        synchronizer, enable flop, gate and the
+                                                        partition's input registers.
+R5   medium   Requests replayed the oldest staged       Each request is charged to the oldest       bench ``test=errors``; the message
+              tile, so a zero mask or an underrun       descriptor with replays left; bad and       model checks which descriptor fills
+              shifted every later tile by a slot.       errored tiles stay in the table with their  each slot
+                                                        replay count.
+R6   medium   A transposed tile at base[8:0] = 0x1C0    Base bits [8:0] are reserved and flagged;   bench ``test=errors`` (AR protocol
+              issued block (0, 7) from 0xFC0 to 0x11BF, ARADDR[8:0] is always zero; a bad          assertion, flag and counter)
+              across 4 KB.                              descriptor is never fetched.
+R7   high     With every SRAM enabled a partition draws The IR runs feed each bump over its 16 um   floorplan IR run at 1.25 times; the
+              1.39 W/mm2 from SRAMs alone; point feeds  pad footprint on M9, the split is 0.5%     sign-off ir check at both levels
+              at checkerboard bumps give about 2.3%,    partition and 1.9% top, and the M8 and M9
+              above the top's share.                    straps are sized from a floorplan IR run.
+==== ======== ========================================= ========================================== =====================================
+
+Lower findings taken in without a test of their own: the partial-load run is
+defined (group 0 alone, transposed, two replays a tile, full-load data), and
+the top's spine and fetch registers are clocked only when they take data, so
+that idle power does not carry about 4,600 free-running flops.
+
+Second review
+-------------
+
+==== ======== ========================================= ========================================== =====================================
+id   severity failing case                              fix                                        covered by
+==== ======== ========================================= ========================================== =====================================
+S1   high     Block-by-block release lets the drain     A set is released only after the last       bench ``test=three_replays``; the
+              write a block of a set while the last     replay's last read (partition edge S+126),  pipeline model (no write to a set
+              replay still reads its other blocks, and  and the drain's slots start a pair         while it is read)
+              every half-beat and every row use all     together once the first two groups' sets
+              four banks, so one of them is lost.       are released, which keeps two replays
+                                                        per tile at full rate.
+S2   medium   The top's IR limits name a power only     Nothing to change in the limits: at the     the top's sign-off ir check
+              for the landing SRAMs, so the partition   top the sign-off command counts each
+              column could look unloaded.               hardened block at the power of its own
+                                                        run, which includes its eight SRAMs at
+                                                        2.5 mW.
+S3   high     Judged per group at its own start, a      The request is decided once, before group   bench ``test=late``
+              slightly late tile is replayed by some    0 starts, against the scheduled fill end
+              groups and not by others.                 of every enabled group: all start or none,
+                                                        and one underrun is counted.
+S4   high     A ring reset alone lets a group's gate    Every group gate is open while
+              close while its ``clk`` side holds a      ``ring_rst_n`` (synchronized to ``clk``)    bench ``test=reset_ring``
+              request or an acknowledge, and the next   is asserted and until the group reports
+              wake-up performs a stale access.          its ring handshake idle. The ring side
+                                                        keeps address and data through the reset.
+S5   high     Three-group tiles drained groups 0 and 1  A free drain slot takes the next group of   bench ``test=masks`` (mask 0111 at two
+              then 2 and 3 take 272 cycles a tile,      the pair at once, so a three-group pair     replays keeps the edge full)
+              more than two replays.                    drains in 80 cycles, 240 a tile.
+==== ======== ========================================= ========================================== =====================================

@@ -1,0 +1,173 @@
+Duranta-TLE interface
+=====================
+
+This page lists what the block shows at its ports and registers, in enough
+detail to verify it. The cycle numbers and rules behind it are in the
+specification.
+
+Top level ports (``duranta_tle``)
+---------------------------------
+
+All ports but the ring and the resets belong to ``clk``. Outputs of a
+handshake are low from the first moment of reset.
+
+========================== ===== ====== =====================================
+port                       dir   width  description
+========================== ===== ====== =====================================
+``clk``                    in    1      main clock, 1.0 GHz
+``ring_clk``               in    1      ring clock, 100 MHz, asynchronous
+``rst_n``                  in    1      main reset, active low, also ARESETn
+``ring_rst_n``             in    1      ring reset, active low
+``test_mode``              in    1      1 in scan test
+``scan_en``                in    1      scan shift enable
+``scan_in``                in    61     chains 0-7 top ``clk``, 8 top ``ring_clk``,
+                                        then 13 per group (group g from 9 + 13g)
+``scan_out``               out   61     chain outputs, numbered as ``scan_in``
+``desc_valid``             in    1      descriptor valid
+``desc_ready``             out   1      queue has room and ``rst_n`` is released
+``desc_data``              in    96     descriptor
+``m_axi_arvalid``          out   1      read address valid
+``m_axi_arready``          in    1      read address ready
+``m_axi_araddr``           out   40     block address, bits 8:0 always zero
+``m_axi_arlen``            out   8      always 7
+``m_axi_arsize``           out   3      always 6
+``m_axi_arburst``          out   2      always 1 (INCR)
+``m_axi_arid``             out   4      always 0
+``m_axi_arlock``           out   1      always 0
+``m_axi_arcache``          out   4      ``AXI_CTRL[3:0]``
+``m_axi_arprot``           out   3      ``AXI_CTRL[6:4]``
+``m_axi_arqos``            out   4      ``AXI_CTRL[11:8]``
+``m_axi_rvalid``           in    1      read data valid
+``m_axi_rready``           out   1      high outside reset
+``m_axi_rdata``            in    512    read data
+``m_axi_rresp``            in    2      SLVERR or DECERR marks the tile errored
+``m_axi_rid``              in    4      not used (a single ID)
+``m_axi_rlast``            in    1      not used (bursts are counted)
+``replay_req``             in    1      replay request
+``replay_ready``           out   1      request can be accepted
+``ring_in_valid``          in    1      ring byte valid (``ring_clk``)
+``ring_in_data``           in    8      ring byte
+``ring_out_valid``         out   1      ring byte valid (``ring_clk``)
+``ring_out_data``          out   8      ring byte
+``edge_valid``             out   64     lane valid
+``edge_data``              out   1024   lane i in bits 16i+15:16i, zero when invalid
+========================== ===== ====== =====================================
+
+Partition ports (``tle_lane_group``)
+------------------------------------
+
+Every input is registered just inside its pin and every output comes from a
+register. ``clk`` is the group's gated clock.
+
+========================== ===== ====== =====================================
+port                       dir   width  description
+========================== ===== ====== =====================================
+``clk``                    in    1      gated main clock of the group
+``ring_clk``               in    1      ring clock
+``rst_n``                  in    1      main reset, asynchronous, active low
+``ring_rst_n``             in    1      ring reset, asynchronous, active low
+``test_mode``              in    1      scan test
+``scan_en``                in    1      scan shift enable
+``scan_in``                in    13     chains 0-11 ``clk``, 12 ``ring_clk``
+``scan_out``               out   13     chain outputs
+``fill_valid``             in    1      a half-beat for this group
+``fill_data``              in    256    the half-beat
+``fill_block``             in    3      block ``k``
+``fill_half``              in    4      half-beat index ``h``
+``fill_set``               in    1      staging set written
+``fill_layout``            in    4      block layout ``m``
+``replay_start``           in    1      start a replay (one-cycle pulse)
+``replay_set``             in    1      set replayed, with ``replay_start``
+``replay_transpose``       in    1      transposed replay, with ``replay_start``
+``replay_prep``            in    1      load the head buffer (one-cycle pulse)
+``replay_prep_set``        in    1      set to load it from
+``replay_prep_transpose``  in    1      head rows forward or transposed
+``stat_reset_done``        out   1      the partition's reset has been released
+``stat_head_ready``        out   1      head buffer holds a tile's first rows
+``stat_head_set``          out   1      set that the head buffer was loaded from
+``stat_busy``              out   1      a fill, prep, replay, skew data or ring
+                                        access is in progress
+``stat_ring_idle``         out   1      the ``clk`` side of the ring handshake
+                                        is idle
+``ring_in_valid``          in    1      ring byte from the previous node
+``ring_in_data``           in    8
+``ring_out_valid``         out   1      ring byte to the next node
+``ring_out_data``          out   8
+``edge_valid``             out   16     lane valid of this group
+``edge_data``              out   256    lane data, zero when invalid
+========================== ===== ====== =====================================
+
+Partition timing
+~~~~~~~~~~~~~~~~
+
+Edges are counted at the partition's input registers.
+
+=============================================== ==================================
+event                                           result
+=============================================== ==================================
+``fill_valid`` captured at edge P               staging SRAM written at edge P + 3
+``replay_start`` captured at edge S             lane 0 row 0 in the output register
+                                                at S + 4, lane j row t at S + 4 + j + t
+``replay_start`` captured at edge S             the set is read at S + 1 to S + 126
+``replay_prep`` captured                        ``stat_head_ready`` low from the next
+                                                edge until the head rows are loaded
+=============================================== ==================================
+
+Top registers (ring node 0)
+---------------------------
+
+Registers are 16 bits. Unknown addresses read as zero and ignore writes.
+Counters saturate at 0xFFFF and clear when written.
+
+====== ================ ====== =========== ========================================
+addr   name             access reset       description
+====== ================ ====== =========== ========================================
+0x00   ``ID``           ro     0x7E10      block identity
+0x01   ``AXI_CTRL``     rw     0x0003      [3:0] ARCACHE, [6:4] ARPROT, [11:8] ARQOS
+0x02   ``FLAGS``        w1c    0x0000      [0] UNDERRUN, [1] ERROR, [2] NO_TILE,
+                                           [3] BAD_DESC, [4] RRESP
+0x03   ``UNDERRUN_COUNT`` ro   0x0000      requests for tiles not staged
+0x04   ``ERROR_COUNT``  ro     0x0000      requests charged to bad or errored tiles
+0x05   ``NO_TILE_COUNT`` ro    0x0000      requests with no tile left
+0x06   ``REPLAY_COUNT`` ro     0x0000      requests replayed (wraps, no saturation)
+0x07   ``LAST_TAG``     ro     0x0000      [7:0] tag of the tile of the last request
+0x08   ``PARK_CTRL``    rw     0x000F      [g] lets group g park
+====== ================ ====== =========== ========================================
+
+Group registers (ring nodes 1 to 4)
+-----------------------------------
+
+====== ================ ====== =========== ========================================
+addr   name             access reset       description
+====== ================ ====== =========== ========================================
+0x00   ``ID``           ro     0x7E11      partition identity
+0x01   ``SCRATCH``      rw     0x0000      free for software
+0x02   ``STATUS``       ro     0x0000      [0] head ready, [1] head set, [2] busy
+0x03   ``REPLAY_COUNT`` ro     0x0000      replays started (wraps)
+0x04   ``FILL_COUNT``   ro     0x0000      half-beats written (wraps)
+====== ================ ====== =========== ========================================
+
+Requests that meet
+------------------
+
+============================================ =================================================
+case                                         outcome
+============================================ =================================================
+fill write and head read on one bank         the fill writes; the head read waits for a cycle
+                                             with no fill write to that set
+fill write and replay read on one set        cannot happen: a set is written only after it
+                                             is released and a replay starts only when its
+                                             fill ends before the start
+descriptor accepted in the cycle of a        the request sees the table before the
+request                                      descriptor; the descriptor counts from the next
+                                             cycle
+request while the only tile is still         underrun; the tile loses one replay
+fetching
+ring access and replay on one group          independent; the ring registers do not touch
+                                             the replay data, and the order is free
+ring write to ``FLAGS`` or a counter in the  the event is counted or flagged after the clear
+cycle of an event
+two events on one counter in a cycle         cannot happen: requests are 128 cycles apart
+``replay_prep`` while a replay reads the     cannot happen: the top sends the prep for the
+other set                                    other set only, so both proceed
+============================================ =================================================
