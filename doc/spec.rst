@@ -262,10 +262,12 @@ A group parks (its gate closed) when it has no fill, prep or replay on the
 way, ``stat_busy`` is low, no ring access to it is in flight, and it reports
 its reset released (``stat_reset_done``). The top's ring node holds group g's
 gate open from a request frame addressed to g until the response returns.
-Every gate, at the top and in the partitions, is open while ``rst_n`` or
-``ring_rst_n`` (synchronized to ``clk``) is asserted, and a group's gate stays
-open after a ring reset until the group reports its ring handshake idle
-(``stat_ring_idle``).
+Every gate, at the top and in the partitions, is open while ``rst_n`` is
+asserted. The group gates are also open while ``ring_rst_n`` (synchronized to
+``clk``) is asserted, and each stays open after a ring reset until its group
+reports its ring handshake idle (``stat_ring_idle``). The gates inside a
+partition need no such rule, because a ring reset clears nothing in the
+``clk`` domain.
 
 Resets
 ------
@@ -288,7 +290,10 @@ clock gates are open so that every partition resets. The descriptor queue, the
 tile table, the landing buffer state, all counters and flags, every head
 buffer and every skew register are cleared. Ring frames keep passing, and an
 access to a ``clk`` register waits until ``rst_n`` is released and then
-completes. The first request after release finds no tile and counts as
+completes. Where ``rst_n`` asserts after the ``clk`` side performed an access
+but before the ring side saw its acknowledge, the access is performed again
+after release, with the same address and data, and the response carries the
+value after reset. The first request after release finds no tile and counts as
 ``NO_TILE``.
 
 While ``ring_rst_n`` is asserted, ``ring_out_valid`` is low and ``ring_in`` is
