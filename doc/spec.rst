@@ -296,8 +296,9 @@ after release, with the same address and data, and the response carries the
 value after reset. The first request after release finds no tile and counts as
 ``NO_TILE``.
 
-While ``ring_rst_n`` is asserted, ``ring_out_valid`` is low and ``ring_in`` is
-ignored. A frame in flight is lost. An access whose request had reached the
+From the first ``ring_clk`` edge after ``ring_rst_n`` asserts until its
+release, ``ring_out_valid`` is low and ``ring_in`` is ignored. The ring bytes
+carry no handshake, so ``ring_out_valid`` comes straight from a register. A frame in flight is lost. An access whose request had reached the
 ``clk`` side is performed at most once, with its own address and data, and its
 response is lost. Traffic on the ``clk`` side is not disturbed.
 

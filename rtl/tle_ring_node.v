@@ -106,7 +106,7 @@ module tle_ring_node (
         end
     end
 
-    assign ring_out_valid = out_valid & ring_rst_n;
+    assign ring_out_valid = out_valid;
 
     // Held request. A ring reset freezes these rather than clearing them,
     // because the clk side may still be performing the access they describe.

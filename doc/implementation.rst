@@ -1,0 +1,248 @@
+Duranta-TLE implementation notes
+================================
+
+Duranta-TLE is built in ASAP7 at 1.0 GHz in two levels. The lane-group
+partition ``tle_lane_group`` is hardened once and placed four times
+(``u_group0`` to ``u_group3``) in the top ``duranta_tle``. Both levels are
+timed at the slow corner with the kit's SS libraries of three threshold
+voltages and the typical-only SRAM views. ``make`` runs every step, and the
+Tools page beside the tool scripts says which tool runs which step.
+
+Flow
+----
+
+Synthesis keeps every module as a level of hierarchy and keeps registers by
+name, so that scan insertion can find the synchronizers and the equivalence
+checker can pair registers. Layout then runs in stages, each of which saves a
+database and a DEF in ``build/<level>/``:
+
+============ ================================================================
+stage        what it does
+============ ================================================================
+floorplan    core from the synthesized area, SRAMs placed by query, taps,
+             power grid, pins, plain flops swapped for scan flops
+place        global placement, chains stitched by location, buffer trees
+             (``scan_en`` among them), repair, detailed placement
+check        the placed design held to the floorplan and scan targets
+equivalence  the placed netlist against the RTL, with ``scan_en`` at 0
+============ ================================================================
+
+``make ci-flow`` takes the partition from RTL to a checked placement, and
+``make early`` runs the early sign-off of both levels.
+
+Partition floorplan
+-------------------
+
+The partition is a rectangle sized from the synthesized area at 46%
+utilization. At ``LAYOUTS`` = 8 synthesis gives 6,099 um2, of which the eight
+staging SRAMs (16.72 x 21.6 um each) take 2,889 um2, so the core needs
+13,259 um2.
+
+The width is set by the SRAM rows rather than by the area. Each row holds
+four banks in two facing pairs around 16 um pin channels, and the gap between
+the pairs must hold rows of at least 14 um beside the 2 um keep-outs, because
+shorter rows get no tap cells. That is 4 x 16.72 + 2 x 16 + 14 + 2 x 2 =
+116.9 um, which we round to 118.368 um on the 0.432 um step that keeps the
+SRAM pins on the M5 tracks. The height then follows from the area, 112.32 um
+on the 2.16 um step (eight rows) that keeps the SRAM edges on the M4 tracks.
+The die adds 0.432 um at the west and east and 2.16 um at the north and
+south, which gives 119.232 x 116.64 um.
+
+============================= ==============================================
+item                          placement
+============================= ==============================================
+staging set 0                 row along the north core edge
+staging set 1                 row along the south core edge
+bank b of both sets           column b, columns 0 and 1 flush with the west
+                              edge and 2 and 3 with the east edge
+orientation by column         MY, R0, MY, R0, so each pair faces its channel
+keep-out around each SRAM     2 um, no standard cells
+``edge_*`` pins               east edge, M4
+all other pins                west edge, M4, clear of the SRAM rows
+signal layers                 M2 to M6
+============================= ==============================================
+
+The band between the rows holds the fill port and permuter in the west, the
+reader, corner turn and butterfly in the middle and the skew registers in the
+east. The placer finds that order from the pins, so no region is fenced.
+
+The grid has M1 and M2 rails, M5 straps (0.12 um wide) and M6 straps
+(0.288 um wide) at a 5.4 um pitch, and supply pins on M6 that the top's M7
+straps reach. M5 straps cross the SRAMs and connect to their M4 supply
+stripes. Tap cells stand at most 25 um apart in every row, inside the 30 um
+that sign-off allows.
+
+Clocks
+------
+
+Both levels have the same clocks. The partition's ``clk`` is the gated clock
+of its group, created at the partition's port.
+
+============== ================ ==============
+clock          func period (ps) shift (ps)
+============== ================ ==============
+``clk``        1000             10000
+``ring_clk``   10000            10000
+============== ================ ==============
+
+Every clock has 30 ps of setup and 8 ps of hold uncertainty, and cells and
+nets have derates of 5% early and late. The SRAMs get 10% because their views
+are typical only. The two clocks are asynchronous to each other. Times in the
+constraints are in ps and capacitances in fF.
+
+Port budgets
+------------
+
+A budget is the share of the clock period that the outside takes, counted
+from the mean clock arrival at the registers. The top's budgets are fixed by
+the specification's limits. The partition's are derived here from the top.
+
+Every partition input is registered just inside its pin and every output
+comes from a register, so the partition needs little time at its ports. The
+top needs more, because a ``stat_*`` output travels to the group gates near
+the clock root, up to about 450 um from group 3, and the fill links fan out
+along the whole west edge. We give the outside 500 ps of each 1000 ps cycle.
+For an input this covers the top's clock-to-output (about 60 ps at SS), up to
+300 ps of buffered wire and 100 ps of skew between the top's registers and the
+partition's. The partition keeps 470 ps after the 30 ps uncertainty, of
+which a pin-to-register path uses about 100 ps.
+
+``edge_*`` leaves the partition for the top's port buffers in the 6 um strip
+east of the partition column, and the top's own limit on ``edge_*`` is
+350 ps. The partition's budget adds 100 ps for the port buffer, the short
+wire and the skew between levels.
+
+=================== ======== ========== ========== =========================
+ports               clock    budget ps  min ps     reason
+=================== ======== ========== ========== =========================
+``fill_*``          clk      500        0          spine register to pin
+``replay_*``        clk      500        0          scheduler register to pin
+``stat_*``          clk      500        0          pin to the group gates
+``edge_*``          clk      450        0          top limit 350 + 100
+``ring_in_*``       ring_clk 4500       0          as the top's ring ports
+``ring_out_*``      ring_clk 4500       0          as the top's ring ports
+test and scan ports clk      500        0          as the top's other ports
+``scan_in[12]``,    ring_clk 500        0          chain 12 is on ring_clk
+``scan_out[12]``
+``rst_n``,          clk      500        0          asynchronous, bounded
+``ring_rst_n``
+=================== ======== ========== ========== =========================
+
+A minimum of 0 leaves the hold margin at the top's clock-to-output. Inputs are
+driven by ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF (``edge_*`` 5 fF), as
+at the top. In shift mode every port has 4.5 ns of the 10 ns period and a
+10 fF load.
+
+The top's budgets, from its limits, are 500 ps for the descriptor and AXI4
+ports, 400 ps for ``replay_req`` and ``replay_ready``, 350 ps for ``edge_*``,
+4.5 ns of ``ring_clk`` for the ring and 500 ps for the rest.
+
+Exceptions
+----------
+
+Each exception has its reason beside it in the constraints. In short:
+
+* Both resets assert asynchronously and are released through the reset
+  synchronizers, so their paths have no hold check and a bound of 2 ns. That
+  bound also covers a path that the timer follows through the synchronizers'
+  test bypass (``test_mode ? rst_n : stage2``). Synthesis builds the bypass
+  as one complex gate with a consensus term, and case analysis on
+  ``test_mode`` cannot cut it. ``rst_n`` is held for at least 16 cycles, so
+  two are safe.
+* ``ring_out_valid`` is forced low by the synchronized ring reset, so the
+  bypass path from ``ring_rst_n`` runs straight to that output. It is bounded
+  at 6 ns, both external budgets and one cycle.
+* Paths between ``clk`` and ``ring_clk`` pass the ring handshake's two-flop
+  synchronizers, or carry address and data that stay still while they cross.
+  Each direction is bounded to 1 ns and has no hold check. There are no clock
+  groups.
+
+In functional mode ``test_mode`` is held at 0, and ``scan_en`` too, except in
+the flow's own timing, which leaves ``scan_en`` free so that shift paths get
+their hold repair with the functional ones. The shift mode holds both at 1.
+
+Scan
+----
+
+Every flop is a scan flop except the two-flop stages of ``tle_sync`` and
+``tle_reset_sync``, whose instances synthesis lists for the flow. ASAP7 has
+no scan flop with an asynchronous reset, which is why all other flops reset
+synchronously. The plain ``DFFHQNx*`` flops are swapped for ``SDFHx*`` of the
+same size and threshold voltage after the floorplan. ``SDFH`` has only ``QN``
+and stores what ``DFFHQN`` stores, so no logic changes, and each chain
+inverts at every stage.
+
+After global placement each clock's scan flops are sorted from south to north
+and cut into balanced bands. Each band is one chain, which runs east along its
+northern half and back west along its southern half, so that both ends lie
+near the west edge with the scan ports. ``scan_en`` gets its buffer tree from
+the placement repair.
+
+============ ======== ======= =====================================
+chains       clock    ports   flops each at ``LAYOUTS`` = 8
+============ ======== ======= =====================================
+0 to 11      clk      0-11    499 or 500
+12           ring_clk 12      40
+============ ======== ======= =====================================
+
+The floorplan check traces every chain from ``scan_in`` to ``scan_out`` and
+fails if a chain mixes clocks, exceeds 1,000 flops, is out of balance by more
+than one flop, or leaves a scan flop out.
+
+Size and timing of the partition
+--------------------------------
+
+Cell counts are from synthesis with scan flops not yet inserted, and
+instances from the placed design, taps and repair buffers included. Slack is
+setup at SS with ideal clocks, OCV derates and uncertainty after placement
+repair, with ``scan_en`` free so that its paths count too. With ``scan_en``
+held at 0, as in sign-off's functional mode, the worst slack at
+``LAYOUTS`` = 8 is +137 ps.
+
+========= ============ ============ =========== ============ ==============
+LAYOUTS   synthesized  placed       utilization worst slack  die (um)
+          cells        instances    placed      placed (ps)
+========= ============ ============ =========== ============ ==============
+4         20,695       23,677       50.3%       +121         119.2 x 116.6
+8         20,990       23,967       50.6%       +123         119.2 x 116.6
+16        22,764       25,966       50.6%       +124         119.2 x 121.0
+========= ============ ============ =========== ============ ==============
+
+At ``LAYOUTS`` = 8 fewer than 0.5% of the cells are SLVT, far inside the 32%
+allowed.
+
+Top floorplan
+-------------
+
+The top is an L-shaped die, 312.336 x 520.56 um across, with the south-west
+quadrant (156.384 x 261.36 um) left for the network-on-chip. All sizes lie on
+the partition's 0.432 um and 2.16 um steps.
+
+The four partitions stack along the east edge, group 0 at the north, with
+channels of 10.8 um (the limit is 12 um). Their column is 4 x 116.64 +
+3 x 10.8 = 498.96 um tall, which leaves 8.64 um above and below inside the
+core. From west to east the east half holds the 30.24 um spine strip, the
+partitions (119.232 um) and the 6.048 um strip for the ``edge_*`` port
+buffers.
+
+The landing buffer's four 64x256 SRAMs sit in the north-west quadrant, between
+the AXI4 ports on the west edge and the head of the spine at the quadrant's
+south-east corner. Each pair faces a 16 um pin channel (MY then R0), pair 0
+above pair 1, 10.8 um from the quadrant's east side.
+
+============================= ==============================================
+ports                         edge
+============================= ==============================================
+``desc_*``, ``m_axi_*``       west, above the notch, M4
+``edge_*``                    east, M4
+all others                    north, M5
+============================= ==============================================
+
+Signals route on M2 to M7, over the partitions on M7 alone. The grid repeats
+the partition's M1, M2, M5 and M6 layers outside the partitions, adds M7
+straps (0.544 um at a 10.8 um pitch) over everything, which reach the
+partitions' M6 supply pins, and an M8 and M9 mesh (1.6 um at a 25 um pitch)
+that the bumps will feed on a 50 um grid. The vias from M6 to M7 and from M8
+to M9 use wider cut pitches than the grid generator's default, to keep to the
+kit's via spacing. The top has eight chains on ``clk`` and one on
+``ring_clk``, and the partitions' chains pass through to their own ports.
