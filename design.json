@@ -61,11 +61,10 @@
       "tb/duranta_tle_tb.sv"
     ],
     "inc": [
-      "tb",
       "rtl"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=mixed",
@@ -78,8 +77,9 @@
       "+test=reset_both",
       "+test=three_replays",
       "+test=late",
-      "+test=random +seed=7"
-    ]
+      "+test=random +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": null,

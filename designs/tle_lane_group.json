@@ -62,11 +62,10 @@
       "tb/duranta_tle_tb.sv"
     ],
     "inc": [
-      "tb",
       "rtl"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 6,
     "instance": "dut.u_group0",
     "plusargs": [
       "+test=workload",
@@ -80,8 +79,9 @@
       "+test=reset_both",
       "+test=three_replays",
       "+test=late",
-      "+test=random +seed=7"
-    ]
+      "+test=random +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": null,

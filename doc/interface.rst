@@ -38,7 +38,7 @@ port                       dir   width  description
 ``m_axi_arprot``           out   3      ``AXI_CTRL[6:4]``
 ``m_axi_arqos``            out   4      ``AXI_CTRL[11:8]``
 ``m_axi_rvalid``           in    1      read data valid
-``m_axi_rready``           out   1      high outside reset
+``m_axi_rready``           out   1      low in reset and while the beat's pair drains
 ``m_axi_rdata``            in    512    read data
 ``m_axi_rresp``            in    2      SLVERR or DECERR marks the tile errored
 ``m_axi_rid``              in    4      not used (a single ID)

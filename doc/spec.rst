@@ -152,9 +152,17 @@ ascending order, block ``k`` of that group. A tile of ``n`` enabled groups is
 The landing buffer is four 64x256 SRAMs used as two pairs. A pair holds eight
 blocks, 64 beats, each beat split into its low half-beat in the first SRAM and
 its high half-beat in the second at the same address. Every tile fills whole
-pairs, one to four of them. A pair's eight bursts are issued only when the
-pair is empty, so at most eight bursts are outstanding and ``m_axi_rready`` is
-high outside reset. The pairs are filled and drained in turn.
+pairs, one to four of them. The pairs are filled and drained in turn.
+
+At most eight bursts are outstanding. The bursts for a pair may be issued as
+soon as the drain of that pair's previous contents has started, so that the
+AXI round trip is hidden behind the drain. A beat that arrives while its pair
+is still being drained waits with ``m_axi_rready`` low. This matters at full
+load: with four groups and two replays the landing SRAMs are busy in every
+cycle, and a pair whose bursts went out only once it was empty would lose the
+read latency on every pair (about four latencies a tile, against some 18
+cycles of slack). A tile whose replays have all been charged before its first
+burst is issued is not fetched, so a stream that fell behind catches up.
 
 The drain sends each block over the fill link of its group, one half-beat per
 cycle, in any order of its 16 half-beats. Two drain slots read the pair, each
@@ -304,7 +312,11 @@ response is lost. Traffic on the ``clk`` side is not disturbed.
 
 Both together clear everything above. After both have been released, the
 first frame and the first descriptor are accepted in the first cycle in which
-their ready conditions hold.
+their ready conditions hold. The ring has no ready, so its condition is fixed
+in time: the nodes take bytes from the third ``ring_clk`` edge after
+``ring_rst_n`` rises, once the reset synchronizer has released, and a ring
+master sends its first byte no earlier. Bytes sent before that are dropped and
+leave the frame boundaries out of step until the next ring reset.
 
 Configuration ring
 ------------------

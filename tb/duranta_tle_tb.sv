@@ -1,0 +1,1173 @@
+// Self-checking top-level testbench of Duranta-TLE
+`timescale 1ns/1ps
+`include "tle_defs.vh"
+
+module duranta_tle_tb;
+
+    import tle_tb_pkg::*;
+
+    // Clocks
+    real period_ns = 1.0;
+    logic clk = 1'b0;
+    logic ring_clk = 1'b0;
+    longint cycle = 0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 1.0;
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    // The ring clock is asynchronous, so it is kept off the clk edges
+    initial begin
+        #0.37;
+        forever #5.0 ring_clk = ~ring_clk;
+    end
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    // Ports
+    // Both resets fall just after time zero, so their asynchronous paths see an edge
+    logic          rst_n = 1'b1;
+    logic          ring_rst_n = 1'b1;
+
+    initial begin
+        #0.1;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+    end
+    logic [60:0]   scan_out;
+    logic          desc_valid = 1'b0;
+    logic          desc_ready;
+    logic [95:0]   desc_data = '0;
+    logic          m_axi_arvalid;
+    logic          m_axi_arready;
+    logic [39:0]   m_axi_araddr;
+    logic [7:0]    m_axi_arlen;
+    logic [2:0]    m_axi_arsize;
+    logic [1:0]    m_axi_arburst;
+    logic [3:0]    m_axi_arid;
+    logic          m_axi_arlock;
+    logic [3:0]    m_axi_arcache;
+    logic [2:0]    m_axi_arprot;
+    logic [3:0]    m_axi_arqos;
+    logic          m_axi_rvalid;
+    logic          m_axi_rready;
+    logic [511:0]  m_axi_rdata;
+    logic [1:0]    m_axi_rresp;
+    logic [3:0]    m_axi_rid;
+    logic          m_axi_rlast;
+    logic          replay_req = 1'b0;
+    logic          replay_ready;
+    logic [1:0]    replay_hint = 2'd0;
+    logic          ring_in_valid;
+    logic [7:0]    ring_in_data;
+    logic          ring_out_valid;
+    logic [7:0]    ring_out_data;
+    logic [63:0]   edge_valid;
+    logic [1023:0] edge_data;
+
+    duranta_tle dut (
+        .clk            (clk),
+        .ring_clk       (ring_clk),
+        .rst_n          (rst_n),
+        .ring_rst_n     (ring_rst_n),
+        .test_mode      (1'b0),
+        .scan_en        (1'b0),
+        .scan_in        (61'd0),
+        .scan_out       (scan_out),
+        .desc_valid     (desc_valid),
+        .desc_ready     (desc_ready),
+        .desc_data      (desc_data),
+        .m_axi_arvalid  (m_axi_arvalid),
+        .m_axi_arready  (m_axi_arready),
+        .m_axi_araddr   (m_axi_araddr),
+        .m_axi_arlen    (m_axi_arlen),
+        .m_axi_arsize   (m_axi_arsize),
+        .m_axi_arburst  (m_axi_arburst),
+        .m_axi_arid     (m_axi_arid),
+        .m_axi_arlock   (m_axi_arlock),
+        .m_axi_arcache  (m_axi_arcache),
+        .m_axi_arprot   (m_axi_arprot),
+        .m_axi_arqos    (m_axi_arqos),
+        .m_axi_rvalid   (m_axi_rvalid),
+        .m_axi_rready   (m_axi_rready),
+        .m_axi_rdata    (m_axi_rdata),
+        .m_axi_rresp    (m_axi_rresp),
+        .m_axi_rid      (m_axi_rid),
+        .m_axi_rlast    (m_axi_rlast),
+        .replay_req     (replay_req),
+        .replay_ready   (replay_ready),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .edge_valid     (edge_valid),
+        .edge_data      (edge_data)
+    );
+
+    tle_tb_axi_slave u_axi (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .cycle   (cycle),
+        .arvalid (m_axi_arvalid),
+        .arready (m_axi_arready),
+        .araddr  (m_axi_araddr),
+        .rvalid  (m_axi_rvalid),
+        .rready  (m_axi_rready),
+        .rdata   (m_axi_rdata),
+        .rresp   (m_axi_rresp),
+        .rid     (m_axi_rid),
+        .rlast   (m_axi_rlast)
+    );
+
+    tle_tb_ring_master u_ring (
+        .ring_clk   (ring_clk),
+        .ring_rst_n (ring_rst_n),
+        .in_valid   (ring_in_valid),
+        .in_data    (ring_in_data),
+        .out_valid  (ring_out_valid),
+        .out_data   (ring_out_data)
+    );
+
+    tle_tb_scoreboard u_score (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .cycle        (cycle),
+        .desc_valid   (desc_valid),
+        .desc_ready   (desc_ready),
+        .desc_data    (desc_data),
+        .arvalid      (m_axi_arvalid),
+        .arready      (m_axi_arready),
+        .araddr       (m_axi_araddr),
+        .arlen        (m_axi_arlen),
+        .arsize       (m_axi_arsize),
+        .arburst      (m_axi_arburst),
+        .arid         (m_axi_arid),
+        .arlock       (m_axi_arlock),
+        .arcache      (m_axi_arcache),
+        .arprot       (m_axi_arprot),
+        .arqos        (m_axi_arqos),
+        .rvalid       (m_axi_rvalid),
+        .rready       (m_axi_rready),
+        .rresp        (m_axi_rresp),
+        .replay_req   (replay_req),
+        .replay_ready (replay_ready),
+        .replay_hint  (replay_hint),
+        .edge_valid   (edge_valid),
+        .edge_data    (edge_data)
+    );
+
+    // Run settings
+    string test_name = "workload";
+    int seed = 1;
+    int pattern = PATTERN_RANDOM;
+    int errors = 0;
+    longint watchdog_cycles = 500000;
+
+    task automatic fail(string text);
+        errors++;
+        if (errors <= 30)
+            $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cycle, text);
+    endtask
+
+    // Descriptor port, fed from a queue
+    logic [95:0] desc_queue [$];
+    logic replay_fire = 1'b0;
+
+    always @(posedge clk) begin
+        if (desc_valid === 1'b1 && desc_ready === 1'b1 && rst_n === 1'b1 && desc_queue.size() > 0)
+            void'(desc_queue.pop_front());
+        replay_fire <= replay_req === 1'b1 && replay_ready === 1'b1 && rst_n === 1'b1;
+    end
+
+    // Driven after the sequences have had their turn at the falling edge
+    always @(negedge clk) begin
+        #(period_ns / 8.0);
+        if (desc_queue.size() > 0) begin
+            desc_valid = 1'b1;
+            desc_data = desc_queue[0];
+        end else begin
+            desc_valid = 1'b0;
+            desc_data = {$urandom, $urandom, $urandom};
+        end
+    end
+
+    // Handshake outputs drop as soon as rst_n is asserted
+    always @(negedge rst_n) begin
+        #0.01;
+        if (cycle > 2 && (desc_ready !== 1'b0 || replay_ready !== 1'b0 ||
+                          m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0))
+            fail("handshake outputs not low right after rst_n asserted");
+    end
+
+    // Sequencer and reset helpers
+    task automatic wait_cycles(int count);
+        repeat (count) @(negedge clk);
+    endtask
+
+    // At a falling edge, cycle is the number of the next rising edge
+    task automatic wait_until_cycle(longint target);
+        @(negedge clk);
+        while (cycle < target)
+            @(negedge clk);
+    endtask
+
+    function automatic int push_descriptor(descriptor_t d);
+        int index;
+        index = u_score.tile_count + desc_queue.size();
+        desc_queue.push_back(pack_descriptor(d));
+        return index;
+    endfunction
+
+    task automatic wait_landed(int index);
+        @(negedge clk);
+        while (u_score.tile_count <= index || u_score.tile_landed[index] < 0)
+            @(negedge clk);
+    endtask
+
+    bit stream_stop = 0;
+
+    task automatic request_at(longint target, int hint);
+        if (stream_stop)
+            return;
+        if (target < cycle)
+            fail($sformatf("bench: request for cycle %0d is late", target));
+        wait_until_cycle(target);
+        if (stream_stop)
+            return;
+        if (replay_ready !== 1'b1)
+            fail("replay_ready low at a scheduled request");
+        replay_req = 1'b1;
+        replay_hint = 2'(hint);
+        @(negedge clk);
+        replay_req = 1'b0;
+    endtask
+
+    // Holds replay_req until it is taken; returns the accepting edge
+    task automatic request_held(int hint, output longint accepted);
+        @(negedge clk);
+        replay_req = 1'b1;
+        replay_hint = 2'(hint);
+        @(negedge clk);
+        while (!replay_fire)
+            @(negedge clk);
+        accepted = cycle - 1;
+        replay_req = 1'b0;
+    endtask
+
+    task automatic request_stream(longint first, int count, int hint, output longint last);
+        for (int k = 0; k < count; k++)
+            request_at(first + REQUEST_SPACING * k, hint);
+        last = first + REQUEST_SPACING * (count - 1);
+    endtask
+
+    task automatic reset_main(int length);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (length) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+    endtask
+
+    // Ring cycles left idle after a ring reset: the nodes take bytes from the
+    // third ring_clk edge after release
+    int ring_release_wait = 2;
+
+    // Asserted at any phase, held for the minimum of four ring cycles
+    task automatic reset_ring(bit garbage);
+        ring_rst_n = 1'b0;
+        u_ring.garbage = garbage;
+        #(RING_RESET_CYCLES * 10.0);
+        ring_rst_n = 1'b1;
+        u_ring.garbage = 0;
+        u_ring.release_input();
+        repeat (ring_release_wait) @(posedge ring_clk);
+    endtask
+
+    // Ring accesses
+    task automatic ring_read(int node, logic [7:0] address, output logic [15:0] value);
+        bit ok;
+        u_ring.access(node, 1'b0, address, 16'h0000, value, ok, 0);
+        if (!ok)
+            fail($sformatf("ring read of node %0d address 0x%02h cut", node, address));
+    endtask
+
+    task automatic ring_write(int node, logic [7:0] address, logic [15:0] data);
+        bit ok;
+        logic [15:0] value;
+        u_ring.access(node, 1'b1, address, data, value, ok, 0);
+        if (!ok)
+            fail($sformatf("ring write of node %0d address 0x%02h cut", node, address));
+        else if (value !== data && (node == 0 ? address == TOP_AXI_CTRL || address == TOP_PARK_CTRL
+                                              : address == GROUP_SCRATCH))
+            fail($sformatf("ring write of node %0d address 0x%02h answered %h for %h", node, address, value, data));
+    endtask
+
+    task automatic ring_expect(int node, logic [7:0] address, logic [15:0] expected, string name);
+        logic [15:0] value;
+        ring_read(node, address, value);
+        if (value !== expected)
+            fail($sformatf("%s (node %0d address 0x%02h) reads %h, expected %h", name, node, address, value, expected));
+    endtask
+
+    // Registers against the model, read while the block is quiet
+    task automatic check_registers(string when);
+        logic [15:0] value;
+        logic [15:0] underruns;
+        logic [15:0] flags;
+        int shared;
+        int extra;
+
+        // Requests that met a fresh error response count as either
+        shared = u_score.count_error_or_underrun;
+        ring_read(0, TOP_UNDERRUN_COUNT, underruns);
+        extra = int'(underruns) - u_score.count_underrun;
+        if (extra < 0 || extra > shared) begin
+            fail($sformatf("%s UNDERRUN_COUNT reads %h, expected %h (%0d more allowed)", when, underruns,
+                           16'(u_score.count_underrun), shared));
+            extra = extra < 0 ? 0 : shared;
+        end
+        ring_expect(0, TOP_ERROR_COUNT, 16'(u_score.count_error + shared - extra), {when, " ERROR_COUNT"});
+        ring_expect(0, TOP_NO_TILE_COUNT, 16'(u_score.count_no_tile), {when, " NO_TILE_COUNT"});
+        ring_expect(0, TOP_REPLAY_COUNT, 16'(u_score.count_replay), {when, " REPLAY_COUNT"});
+        ring_read(0, TOP_FLAGS, flags);
+        if (extra > 0)
+            u_score.flags[FLAG_UNDERRUN] = 1'b1;
+        if (extra < shared)
+            u_score.flags[FLAG_ERROR] = 1'b1;
+        if (flags !== {11'd0, u_score.flags})
+            fail($sformatf("%s FLAGS reads %h, expected %h", when, flags, u_score.flags));
+        if (u_score.last_tag_known)
+            ring_expect(0, TOP_LAST_TAG, {8'd0, u_score.last_tag}, {when, " LAST_TAG"});
+        for (int g = 0; g < GROUPS; g++) begin
+            ring_expect(g + 1, GROUP_REPLAY_COUNT, 16'(u_score.group_replays[g]),
+                        $sformatf("%s group %0d REPLAY_COUNT", when, g));
+            ring_read(g + 1, GROUP_FILL_COUNT, value);
+            if (int'(value) < 128 * u_score.group_tiles_replayed[g] ||
+                int'(value) > 128 * u_score.group_tiles_landed[g])
+                fail($sformatf("%s group %0d FILL_COUNT %0d, expected %0d to %0d", when, g, value,
+                               128 * u_score.group_tiles_replayed[g], 128 * u_score.group_tiles_landed[g]));
+            ring_read(g + 1, GROUP_STATUS, value);
+            if (value[2] !== 1'b0 || value[15:3] !== 13'd0)
+                fail($sformatf("%s group %0d STATUS %h while idle", when, g, value));
+        end
+    endtask
+
+    // Every register at its reset value
+    task automatic check_reset_values(string when);
+        ring_expect(0, TOP_ID, 16'h7E10, {when, " ID"});
+        ring_expect(0, TOP_AXI_CTRL, 16'h0003, {when, " AXI_CTRL"});
+        ring_expect(0, TOP_FLAGS, 16'h0000, {when, " FLAGS"});
+        ring_expect(0, TOP_UNDERRUN_COUNT, 16'h0000, {when, " UNDERRUN_COUNT"});
+        ring_expect(0, TOP_ERROR_COUNT, 16'h0000, {when, " ERROR_COUNT"});
+        ring_expect(0, TOP_NO_TILE_COUNT, 16'h0000, {when, " NO_TILE_COUNT"});
+        ring_expect(0, TOP_REPLAY_COUNT, 16'h0000, {when, " REPLAY_COUNT"});
+        ring_expect(0, TOP_LAST_TAG, 16'h0000, {when, " LAST_TAG"});
+        ring_expect(0, TOP_PARK_CTRL, 16'h000F, {when, " PARK_CTRL"});
+        for (int g = 0; g < GROUPS; g++) begin
+            ring_expect(g + 1, GROUP_ID, 16'h7E11, $sformatf("%s group %0d ID", when, g));
+            ring_expect(g + 1, GROUP_SCRATCH, 16'h0000, $sformatf("%s group %0d SCRATCH", when, g));
+            ring_expect(g + 1, GROUP_STATUS, 16'h0000, $sformatf("%s group %0d STATUS", when, g));
+            ring_expect(g + 1, GROUP_REPLAY_COUNT, 16'h0000, $sformatf("%s group %0d REPLAY_COUNT", when, g));
+            ring_expect(g + 1, GROUP_FILL_COUNT, 16'h0000, $sformatf("%s group %0d FILL_COUNT", when, g));
+        end
+    endtask
+
+    // Edge quiet and every fill drained
+    task automatic wait_quiet();
+        longint deadline;
+        deadline = u_score.last_accept + LATENCY + LANES + ROWS + 600;
+        if (deadline < cycle + 600)
+            deadline = cycle + 600;
+        wait_until_cycle(deadline);
+    endtask
+
+    // Tile descriptors
+    function automatic logic [39:0] tile_base(int index);
+        logic [63:0] value;
+        value = (64'(index) * 64'd7919 + 64'd104729) * 64'd4096 + 64'h3_0000_0000;
+        return value[39:0];
+    endfunction
+
+    function automatic descriptor_t tile(int index, int layout, int mask, bit transpose, int replays);
+        return make_descriptor(tile_base(index), layout, mask, transpose, replays, index + 1, 16 + index % 7);
+    endfunction
+
+    // Full-rate stream: tiles pushed at once, requests on a fixed 128-cycle schedule
+    task automatic full_rate_stream(descriptor_t tiles [$], output longint first, output longint last,
+                                    input int hint);
+        int first_index;
+        int total;
+        total = 0;
+        first_index = -1;
+        foreach (tiles[k]) begin
+            int index;
+            index = push_descriptor(tiles[k]);
+            if (first_index < 0)
+                first_index = index;
+            total += int'(tiles[k].replays_minus_one) + 1;
+        end
+        wait_landed(first_index);
+        wait_cycles(400);
+        first = cycle + 2;
+        request_stream(first, total, hint, last);
+    endtask
+
+    // Each tile requested only once it is surely staged, so data is judged apart from throughput
+    task automatic relaxed_stream(descriptor_t tiles [$]);
+        int indices [$];
+        longint last_requests [$];
+        longint accepted;
+        foreach (tiles[k])
+            indices.push_back(push_descriptor(tiles[k]));
+        foreach (tiles[k]) begin
+            if (!descriptor_is_bad(tiles[k], `TLE_LAYOUTS))
+                wait_landed(indices[k]);
+            wait_cycles(400);
+            if (k >= 2)
+                wait_until_cycle(last_requests[k - 2] + 700);
+            request_held(HINT_AUTO, accepted);
+            for (int replay = 1; replay <= int'(tiles[k].replays_minus_one); replay++)
+                request_at(accepted + REQUEST_SPACING * replay, HINT_AUTO);
+            last_requests.push_back(accepted + REQUEST_SPACING * int'(tiles[k].replays_minus_one));
+        end
+    endtask
+
+    task automatic check_busy(longint first, longint last, string name);
+        int busy;
+        wait_until_cycle(last + LATENCY + ROWS + 1);
+        busy = u_score.edge_busy_pct(first + LATENCY, last + LATENCY + ROWS - 1);
+        if (busy != 100)
+            fail($sformatf("%s: lane 0 busy %0d%% of the stream", name, busy));
+    endtask
+
+    // Sustained workload (R1): four groups, transposed, two replays, R at full rate
+    task automatic test_workload();
+        descriptor_t tiles [$];
+        int count;
+        int layout;
+        longint first;
+        longint last;
+        longint end_cycle;
+        if (!$value$plusargs("tiles=%d", count))
+            count = 10;
+        if (!$value$plusargs("layout=%d", layout))
+            layout = 0;
+        $display("INFO workload of %0d tiles, layout %0d, data pattern %0d, AXI latency %0d",
+                 count, layout, pattern, u_axi.latency);
+        for (int k = 0; k < count; k++)
+            tiles.push_back(tile(k, layout, 4'hF, 1'b1, 2));
+        full_rate_stream(tiles, first, last, HINT_REPLAY);
+        end_cycle = last + LATENCY + LANES - 1 + ROWS;
+        wait_until_cycle(end_cycle + 1);
+        $display("FIGURE edge_busy_pct %0d", u_score.edge_busy_pct(first + LATENCY, last + LATENCY + ROWS - 1));
+        $display("FIGURE workload_start_ns %0d", longint'((real'(first) + 0.5) * period_ns));
+        $display("FIGURE workload_end_ns %0d", longint'((real'(end_cycle) + 0.5) * period_ns));
+        $display("FIGURE cycles %0d", end_cycle - first);
+        wait_quiet();
+        check_registers("after the workload");
+    endtask
+
+    // Forward and transposed tiles back to back (R2)
+    task automatic test_mixed();
+        descriptor_t tiles [$];
+        bit order [10] = '{0, 1, 1, 0, 0, 1, 0, 1, 1, 0};
+        longint first;
+        longint last;
+        for (int k = 0; k < 10; k++)
+            tiles.push_back(tile(k, k % `TLE_LAYOUTS, 4'hF, order[k], 2));
+        full_rate_stream(tiles, first, last, HINT_REPLAY);
+        check_busy(first, last, "forward and transposed mix");
+        wait_quiet();
+        check_registers("after the mix");
+    endtask
+
+    // One-, two- and three-group masks, each run at full rate
+    task automatic test_masks();
+        int masks [9] = '{4'b0001, 4'b0111, 4'b0010, 4'b0011, 4'b1100, 4'b0101, 4'b1000, 4'b1011, 4'b1110};
+        int counts [9] = '{3, 4, 2, 3, 2, 2, 2, 2, 2};
+        int index;
+        longint first;
+        longint last;
+        index = 0;
+        for (int block = 0; block < 9; block++) begin
+            descriptor_t tiles [$];
+            for (int k = 0; k < counts[block]; k++) begin
+                tiles.push_back(tile(index, index % `TLE_LAYOUTS, masks[block], (index % 3) != 1, 2));
+                index++;
+            end
+            full_rate_stream(tiles, first, last, HINT_REPLAY);
+            if (masks[block][0])
+                check_busy(first, last, $sformatf("mask %b", 4'(masks[block])));
+            wait_until_cycle(last + LATENCY + LANES + ROWS);
+        end
+        wait_quiet();
+        check_registers("after the masks");
+    endtask
+
+    // Every supported layout, an unsupported one, and a tile that wraps at 2^40
+    task automatic test_layouts();
+        descriptor_t tiles [$];
+        descriptor_t wrapped;
+        for (int m = 0; m < `TLE_LAYOUTS; m++) begin
+            tiles.push_back(tile(m, m, 4'hF, m % 2, 2));
+            if (m == 2 && `TLE_LAYOUTS < 16)
+                tiles.push_back(tile(40, `TLE_LAYOUTS, 4'hF, 1'b0, 2));
+        end
+        wrapped = make_descriptor(40'hFF_FFFF_F000, 5 % `TLE_LAYOUTS, 4'hF, 1'b0, 2, 8'hEE, 3);
+        tiles.push_back(wrapped);
+        wrapped = make_descriptor(40'hFF_FFFF_FE00, 1, 4'hF, 1'b1, 2, 8'hED, 16'hFFFF);
+        tiles.push_back(wrapped);
+        relaxed_stream(tiles);
+        wait_quiet();
+        check_registers("after the layouts");
+        if (u_score.replays_seen != 2 * (tiles.size() - (`TLE_LAYOUTS < 16 ? 1 : 0)))
+            fail($sformatf("%0d of the layout tiles' requests replayed", u_score.replays_seen));
+    endtask
+
+    // Bad descriptors, error responses, held-off data, no tile and underrun (R5, R6)
+    task automatic test_errors();
+        descriptor_t d;
+        longint accepted;
+        logic [15:0] value;
+        int good_first;
+        int slverr_tile;
+        int decerr_tile;
+        int good_last;
+        int held_tile;
+        int accepted_before;
+
+        // A request before any descriptor finds no tile
+        wait_cycles(40);
+        request_held(HINT_AUTO, accepted);
+
+        // Queue and table take eight descriptors without a request
+        accepted_before = u_score.tile_count;
+        good_first = push_descriptor(tile(0, 0, 4'hF, 1'b1, 2));
+        d = tile(1, 0, 4'h0, 1'b0, 1);
+        void'(push_descriptor(d));
+        d = tile(2, `TLE_LAYOUTS < 16 ? `TLE_LAYOUTS : 0, 4'hF, 1'b0, 2);
+        if (`TLE_LAYOUTS == 16)
+            d.mask = 4'h0;
+        void'(push_descriptor(d));
+        d = tile(3, 1, 4'hF, 1'b0, 1);
+        d.reserved_low = 3'b100;
+        void'(push_descriptor(d));
+        d = tile(4, 1, 4'hF, 1'b1, 1);
+        d.reserved_high = 16'h0100;
+        void'(push_descriptor(d));
+
+        // R6: misaligned base of a transposed tile must never be fetched
+        d = tile(5, 0, 4'hF, 1'b1, 2);
+        d.base = (tile_base(5) & ~40'h1FF) | 40'h1C0;
+        void'(push_descriptor(d));
+
+        slverr_tile = push_descriptor(tile(6, 2, 4'hF, 1'b0, 2));
+        u_axi.add_error(fetch_address(tile(6, 2, 4'hF, 1'b0, 2), 3, 2), 5, 2'b10);
+        decerr_tile = push_descriptor(tile(7, 3, 4'b0110, 1'b1, 1));
+        u_axi.add_error(fetch_address(tile(7, 3, 4'b0110, 1'b1, 1), 7, 2), 7, 2'b11);
+        good_last = push_descriptor(tile(8, 4 % `TLE_LAYOUTS, 4'hF, 1'b1, 2));
+
+        wait_cycles(300);
+        if (u_score.tile_count - accepted_before != 8)
+            fail($sformatf("%0d descriptors taken without a request, expected 8", u_score.tile_count - accepted_before));
+
+        // Requests walk the table in order whatever each tile holds
+        wait_landed(good_first);
+        wait_cycles(400);
+        request_held(HINT_AUTO, accepted);
+        for (int k = 0; k < 8; k++)
+            request_at(accepted + REQUEST_SPACING * (k + 1), HINT_AUTO);
+        wait_landed(slverr_tile);
+        wait_cycles(50);
+        request_held(HINT_AUTO, accepted);
+        request_at(accepted + REQUEST_SPACING, HINT_AUTO);
+        wait_landed(decerr_tile);
+        wait_cycles(50);
+        request_held(HINT_AUTO, accepted);
+        wait_landed(good_last);
+        wait_cycles(400);
+        request_held(HINT_AUTO, accepted);
+        request_at(accepted + REQUEST_SPACING, HINT_AUTO);
+
+        // R5: data held off for 300 cycles, the first request underruns and takes a replay
+        u_axi.hold_until = cycle + 300;
+        held_tile = push_descriptor(tile(9, 1, 4'hF, 1'b0, 2));
+        void'(push_descriptor(tile(10, 6 % `TLE_LAYOUTS, 4'b1001, 1'b1, 2)));
+        wait_cycles(150);
+        request_held(HINT_UNDERRUN, accepted);
+        wait_landed(held_tile);
+        wait_cycles(400);
+        request_held(HINT_AUTO, accepted);
+        wait_landed(held_tile + 1);
+        wait_cycles(400);
+        request_held(HINT_AUTO, accepted);
+        request_at(accepted + REQUEST_SPACING, HINT_AUTO);
+
+        // A descriptor taken in the cycle of a request is not seen by it
+        wait_cycles(300);
+        @(negedge clk);
+        held_tile = u_score.tile_count;
+        desc_queue.push_back(pack_descriptor(tile(11, 0, 4'b0100, 1'b0, 1)));
+        replay_req = 1'b1;
+        replay_hint = HINT_AUTO;
+        @(negedge clk);
+        replay_req = 1'b0;
+        if (u_score.request_outcome[u_score.request_count - 1] != OUTCOME_NO_TILE ||
+            u_score.tile_accepted[held_tile] != u_score.request_cycle[u_score.request_count - 1])
+            fail("bench: descriptor and request did not meet in one cycle");
+        wait_landed(held_tile);
+        wait_cycles(400);
+        request_held(HINT_AUTO, accepted);
+        wait_quiet();
+        check_registers("after the errors");
+
+        // FLAGS clear by writing ones, counters by any write
+        ring_write(0, TOP_FLAGS, 16'h0002);
+        ring_read(0, TOP_FLAGS, value);
+        u_score.flags[FLAG_ERROR] = 1'b0;
+        if (value !== {11'd0, u_score.flags})
+            fail($sformatf("FLAGS %h after clearing ERROR, expected %h", value, u_score.flags));
+        ring_write(0, TOP_FLAGS, 16'h001F);
+        u_score.flags = 5'd0;
+        ring_expect(0, TOP_FLAGS, 16'h0000, "FLAGS after clearing all");
+        ring_write(0, TOP_UNDERRUN_COUNT, 16'h1234);
+        u_score.count_underrun = 0;
+        ring_write(0, TOP_ERROR_COUNT, 16'h0000);
+        u_score.count_error = 0;
+        ring_write(0, TOP_NO_TILE_COUNT, 16'h0001);
+        u_score.count_no_tile = 0;
+        check_registers("after clearing");
+        if (u_score.most_outstanding < 2)
+            fail("bench: the fetch never had two bursts outstanding");
+    endtask
+
+    task automatic write_read(int node, logic [7:0] address, logic [15:0] data, string name);
+        ring_write(node, address, data);
+        ring_expect(node, address, data, name);
+    endtask
+
+    // Ring access to parked groups and to one while another streams (R3)
+    task automatic test_ring();
+        descriptor_t tiles [$];
+        longint first;
+        longint last;
+        logic [15:0] value;
+
+        // Parked since reset
+        wait_cycles(300);
+        check_reset_values("after reset");
+        for (int g = 0; g < GROUPS; g++) begin
+            write_read(g + 1, GROUP_SCRATCH, 16'h5A00 + 16'(g), $sformatf("parked group %0d SCRATCH", g));
+            ring_write(g + 1, 8'h1F, 16'hFFFF);
+            ring_expect(g + 1, 8'h1F, 16'h0000, $sformatf("group %0d unknown address", g));
+            ring_write(g + 1, GROUP_REPLAY_COUNT, 16'h0042);
+            ring_expect(g + 1, GROUP_REPLAY_COUNT, 16'h0000, $sformatf("group %0d REPLAY_COUNT after a write", g));
+        end
+        ring_write(0, 8'h40, 16'hFFFF);
+        ring_expect(0, 8'h40, 16'h0000, "top unknown address");
+        ring_write(0, TOP_ID, 16'h1234);
+        ring_expect(0, TOP_ID, 16'h7E10, "top ID after a write");
+        write_read(0, TOP_PARK_CTRL, 16'h0005, "PARK_CTRL");
+        write_read(0, TOP_PARK_CTRL, 16'h000F, "PARK_CTRL");
+        write_read(0, TOP_AXI_CTRL, 16'h0A5C, "AXI_CTRL");
+        u_score.axi_ctrl = 16'h0A5C;
+        $display("INFO parked ring accesses took at most %0d ring cycles", u_ring.longest);
+
+        // Group 1 streams while every node is accessed
+        for (int k = 0; k < 6; k++)
+            tiles.push_back(tile(k, k % `TLE_LAYOUTS, 4'b0010, k % 2, 2));
+        fork
+            full_rate_stream(tiles, first, last, HINT_REPLAY);
+            begin
+                wait_cycles(700);
+                for (int round = 0; round < 6; round++)
+                    for (int g = 0; g < GROUPS; g++) begin
+                        write_read(g + 1, GROUP_SCRATCH, 16'hC000 + 16'(16 * round + g),
+                                   $sformatf("group %0d SCRATCH with group 1 streaming", g));
+                        ring_read(g + 1, GROUP_STATUS, value);
+                        ring_read(0, TOP_REPLAY_COUNT, value);
+                    end
+            end
+        join
+        wait_quiet();
+        check_registers("after streaming on group 1");
+        $display("INFO ring accesses took at most %0d ring cycles", u_ring.longest);
+    endtask
+
+    // rst_n alone: a parked group holding a staged tile (R4), then mid-traffic
+    task automatic test_reset_main();
+        descriptor_t tiles [$];
+        longint accepted;
+        longint first;
+        longint last;
+        logic [15:0] value;
+        int index;
+
+        // R4: group 2 parks with a staged tile, then rst_n at its minimum length
+        index = push_descriptor(tile(0, 1, 4'b0100, 1'b1, 1));
+        wait_landed(index);
+        wait_cycles(600);
+        ring_write(3, GROUP_SCRATCH, 16'hBEEF);
+        ring_read(3, GROUP_STATUS, value);
+        if (value[0] !== 1'b1)
+            fail($sformatf("group 2 STATUS %h with a staged tile, head ready expected", value));
+        wait_cycles(300);
+        reset_main(RESET_CYCLES);
+        check_reset_values("after a reset with group 2 parked");
+        request_held(HINT_AUTO, accepted);
+        index = push_descriptor(tile(1, 2, 4'b0100, 1'b1, 2));
+        wait_landed(index);
+        wait_cycles(400);
+        request_held(HINT_AUTO, accepted);
+        request_at(accepted + REQUEST_SPACING, HINT_AUTO);
+        wait_quiet();
+        check_registers("after the tile that followed the reset");
+
+        // Mid-traffic, with a ring access waiting through the reset
+        for (int k = 0; k < 6; k++)
+            tiles.push_back(tile(10 + k, k % `TLE_LAYOUTS, 4'hF, k % 2, 2));
+        index = u_score.tile_count;
+        foreach (tiles[k])
+            void'(push_descriptor(tiles[k]));
+        wait_landed(index);
+        wait_cycles(400);
+        first = cycle + 2;
+        fork
+            begin
+                for (int k = 0; k < 12; k++)
+                    request_at(first + REQUEST_SPACING * k, HINT_AUTO);
+            end
+            begin
+                wait_until_cycle(first + REQUEST_SPACING * 4 + 37);
+                stream_stop = 1;
+                desc_queue.delete();
+                fork
+                    reset_main(RESET_CYCLES);
+                    begin
+                        wait_cycles(3);
+                        ring_expect(0, TOP_REPLAY_COUNT, 16'h0000, "REPLAY_COUNT read across a reset");
+                    end
+                join
+            end
+        join
+        stream_stop = 0;
+        wait_cycles(300);
+        check_reset_values("after a reset in traffic");
+
+        // Again, with a descriptor, a request and a frame waiting for the release
+        tiles.delete();
+        for (int k = 0; k < 3; k++)
+            tiles.push_back(tile(20 + k, (k + 5) % `TLE_LAYOUTS, 4'hF, k % 2, 2));
+        index = u_score.tile_count;
+        foreach (tiles[k])
+            void'(push_descriptor(tiles[k]));
+        wait_landed(index);
+        wait_cycles(400);
+        first = cycle + 2;
+        request_stream(first, 3, HINT_AUTO, last);
+        wait_until_cycle(first + REQUEST_SPACING * 2 + 70);
+        desc_queue.delete();
+        desc_queue.push_back(pack_descriptor(tile(25, 3, 4'hF, 1'b0, 2)));
+        @(negedge clk);
+        rst_n = 1'b0;
+        replay_req = 1'b1;
+        replay_hint = HINT_AUTO;
+        repeat (RESET_CYCLES) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        fork
+            ring_expect(0, TOP_PARK_CTRL, 16'h000F, "PARK_CTRL right after a reset");
+            begin
+                @(negedge clk);
+                while (!replay_fire)
+                    @(negedge clk);
+                replay_req = 1'b0;
+            end
+        join
+        index = u_score.tile_count - 1;
+        void'(push_descriptor(tile(26, 1, 4'b1010, 1'b1, 2)));
+        wait_landed(index + 1);
+        wait_cycles(400);
+        request_held(HINT_AUTO, accepted);
+        for (int k = 1; k < 4; k++)
+            request_at(accepted + REQUEST_SPACING * k, HINT_AUTO);
+        wait_quiet();
+        check_registers("after the resets");
+
+        // rst_n swept over ring writes to a parked group and to the top
+        for (real offset = 0.3; offset < 230.0; offset += 1.3)
+            main_reset_step(4, offset);
+        for (real offset = 0.9; offset < 230.0; offset += 4.3)
+            main_reset_step(0, offset);
+        reset_main(RESET_CYCLES);
+        check_reset_values("after the rst_n sweep");
+    endtask
+
+    // Register values the ring sweeps expect, by node
+    logic [15:0] ring_held [5];
+
+    // A write cut by ring_rst_n is done once or not at all, and nothing of it comes later
+    task automatic ring_reset_step(int node, real offset);
+        logic [7:0] address;
+        logic [15:0] cut_value;
+        logic [15:0] value;
+        bit ok;
+        address = node == 0 ? TOP_PARK_CTRL : GROUP_SCRATCH;
+        cut_value = node == 0 ? 16'($urandom % 16) : 16'($urandom);
+        u_ring.garbage_node = node;
+        u_ring.garbage_address = address;
+        ok = 0;
+        fork
+            u_ring.access(node, 1'b1, address, cut_value, value, ok, 0);
+            begin
+                #(offset);
+                reset_ring(1'b1);
+            end
+        join
+        if (ok)
+            ring_held[node] = cut_value;
+
+        // First access right after the release
+        ring_read(node, address, value);
+        if (value !== ring_held[node] && value !== cut_value)
+            fail($sformatf("node %0d reads %h after a write of %h cut %0.1f ns in (held %h)",
+                           node, value, cut_value, offset, ring_held[node]));
+        ring_held[node] = node == 0 ? 16'($urandom % 16) : 16'($urandom);
+        ring_write(node, address, ring_held[node]);
+        wait_cycles(60);
+        ring_expect(node, address, ring_held[node], $sformatf("node %0d after a ring reset %0.1f ns into a write", node, offset));
+    endtask
+
+    // A write to a clk register with rst_n asserted somewhere in its handshake
+    task automatic main_reset_step(int node, real offset);
+        logic [7:0] address;
+        logic [15:0] written;
+        logic [15:0] reset_value;
+        logic [15:0] value;
+        bit ok;
+        address = node == 0 ? TOP_PARK_CTRL : GROUP_SCRATCH;
+        reset_value = node == 0 ? 16'h000F : 16'h0000;
+        written = node == 0 ? 16'($urandom % 15) : 16'($urandom);
+        fork
+            u_ring.access(node, 1'b1, address, written, value, ok, u_ring.bound + 4);
+            begin
+                #(offset);
+                rst_n = 1'b0;
+                repeat (RESET_CYCLES) @(posedge clk);
+                @(negedge clk);
+                rst_n = 1'b1;
+            end
+        join
+        if (!ok)
+            fail($sformatf("write to node %0d lost across rst_n %0.1f ns in", node, offset));
+        else if (value !== written)
+            fail($sformatf("write of %h to node %0d answered %h across rst_n %0.1f ns in", written, node, value, offset));
+        ring_read(node, address, value);
+        if (value !== written && value !== reset_value)
+            fail($sformatf("node %0d reads %h after a write of %h met rst_n %0.1f ns in", node, value, written, offset));
+    endtask
+
+    // ring_rst_n alone, mid-traffic and swept over a ring access
+    task automatic test_reset_ring();
+        descriptor_t tiles [$];
+        longint first;
+        longint last;
+        logic [15:0] value;
+        bit ok;
+
+        // Mid-traffic: the clk side must not notice
+        for (int k = 0; k < 8; k++)
+            tiles.push_back(tile(k, k % `TLE_LAYOUTS, 4'hF, k % 2, 3));
+        fork
+            full_rate_stream(tiles, first, last, HINT_REPLAY);
+            begin
+                wait_cycles(900);
+                for (int round = 0; round < 3; round++) begin
+                    fork
+                        u_ring.access(round + 1, 1'b1, GROUP_SCRATCH, 16'h7700, value, ok, 0);
+                        begin
+                            #(37.0 + 61.0 * round);
+                            reset_ring(1'b0);
+                        end
+                    join
+                    ring_read(round + 1, GROUP_SCRATCH, value);
+                    if (value !== 16'h0000 && value !== 16'h7700)
+                        fail($sformatf("group %0d SCRATCH %h after a cut write", round, value));
+                    write_read(round + 1, GROUP_SCRATCH, 16'h1100 + 16'(round), "SCRATCH after a ring reset");
+                end
+            end
+        join
+        wait_quiet();
+        check_registers("after ring resets in traffic");
+
+        // Sweep the assertion over a write, groups parked; the frame sent in reset is ignored
+        for (int n = 0; n < 5; n++) begin
+            ring_read(n, n == 0 ? TOP_PARK_CTRL : GROUP_SCRATCH, value);
+            ring_held[n] = value;
+        end
+        for (real offset = 0.3; offset < 230.0; offset += 1.3)
+            ring_reset_step(4, offset);
+        for (int node = 0; node < 4; node++)
+            for (real offset = 1.1 + node; offset < 230.0; offset += 6.1)
+                ring_reset_step(node, offset);
+        ring_write(0, TOP_PARK_CTRL, 16'h000F);
+        check_registers("after the ring reset sweep");
+    endtask
+
+    // Both resets together at their minimum lengths, mid-traffic
+    task automatic test_reset_both();
+        descriptor_t tiles [$];
+        longint first;
+        longint last;
+        longint accepted;
+        logic [15:0] value;
+        bit ok;
+        int index;
+
+        for (int k = 0; k < 6; k++)
+            tiles.push_back(tile(k, k % `TLE_LAYOUTS, 4'hF, 1'b1, 2));
+        ring_write(0, TOP_AXI_CTRL, 16'h0321);
+        u_score.axi_ctrl = 16'h0321;
+        index = u_score.tile_count;
+        foreach (tiles[k])
+            void'(push_descriptor(tiles[k]));
+        wait_landed(index);
+        wait_cycles(400);
+        first = cycle + 2;
+        fork
+            request_stream(first, 3, HINT_AUTO, last);
+            begin
+                wait_until_cycle(first + REQUEST_SPACING * 2 + 90);
+                fork
+                    u_ring.access(2, 1'b1, GROUP_SCRATCH, 16'h3333, value, ok, 0);
+                    begin
+                        wait_cycles(60);
+                        desc_queue.delete();
+                        desc_queue.push_back(pack_descriptor(tile(30, 2, 4'hF, 1'b0, 2)));
+                        @(negedge clk);
+                        rst_n = 1'b0;
+                        ring_rst_n = 1'b0;
+                        fork
+                            begin
+                                repeat (RESET_CYCLES) @(posedge clk);
+                                @(negedge clk);
+                                rst_n = 1'b1;
+                            end
+                            begin
+                                #(RING_RESET_CYCLES * 10.0);
+                                ring_rst_n = 1'b1;
+                                u_ring.release_input();
+                                repeat (ring_release_wait) @(posedge ring_clk);
+                                ring_expect(3, GROUP_SCRATCH, 16'h0000, "SCRATCH right after both resets");
+                            end
+                        join
+                    end
+                join
+            end
+        join
+        u_score.axi_ctrl = 16'h0003;
+        check_reset_values("after both resets");
+        index = u_score.tile_count - 1;
+        void'(push_descriptor(tile(31, 0, 4'hF, 1'b1, 2)));
+        wait_landed(index + 1);
+        wait_cycles(400);
+        request_held(HINT_AUTO, accepted);
+        request_stream(accepted + REQUEST_SPACING, 3, HINT_AUTO, last);
+        wait_quiet();
+        check_registers("after both resets");
+    endtask
+
+    // Three replays a tile: tile n+2 waits in the landing buffer
+    task automatic test_three_replays();
+        descriptor_t tiles [$];
+        longint first;
+        longint last;
+        for (int k = 0; k < 8; k++)
+            tiles.push_back(tile(k, (k + 3) % `TLE_LAYOUTS, 4'hF, k != 2 && k != 5, 3));
+        full_rate_stream(tiles, first, last, HINT_REPLAY);
+        check_busy(first, last, "three replays a tile");
+        wait_quiet();
+        check_registers("after three replays a tile");
+    endtask
+
+    // Tiles landing around their first request: all groups replay or none
+    task automatic test_late();
+        int masks [3] = '{4'hF, 4'b0111, 4'b0001};
+        longint request;
+        int index;
+        int before_underruns;
+        int before_replays;
+        before_underruns = u_score.underruns_seen;
+        before_replays = u_score.replays_seen;
+        for (int trial = 0; trial < 16; trial++) begin
+            wait_cycles(100);
+            request = cycle + 600;
+            u_axi.hold_until = request - 64 * group_count(4'(masks[trial % 3])) - 160 + 20 * trial;
+            index = push_descriptor(tile(trial, trial % `TLE_LAYOUTS, masks[trial % 3], trial % 2, 2));
+            request_at(request, trial == 15 ? HINT_UNDERRUN : HINT_AUTO);
+            request_at(request + REQUEST_SPACING, HINT_AUTO);
+            wait_landed(index);
+            wait_cycles(700);
+        end
+        $display("INFO late tiles: %0d requests replayed, %0d underran",
+                 u_score.replays_seen - before_replays, u_score.underruns_seen - before_underruns);
+        if (u_score.underruns_seen == before_underruns || u_score.replays_seen == before_replays)
+            fail("bench: the late-tile sweep did not cross the staging point");
+        wait_quiet();
+        check_registers("after the late tiles");
+    endtask
+
+    // Random mix from a seed
+    task automatic test_random();
+        int tiles;
+        int total;
+        longint accepted;
+        logic [15:0] value;
+        tiles = 24;
+        total = 0;
+        u_axi.latency = 2 + $urandom % 40;
+        u_axi.arready_stall_pct = $urandom % 30;
+        u_axi.rvalid_gap_pct = $urandom % 15;
+        value = {4'd0, 4'($urandom), 1'b0, 3'($urandom), 4'($urandom)};
+        ring_write(0, TOP_AXI_CTRL, value);
+        u_score.axi_ctrl = value;
+        ring_write(0, TOP_PARK_CTRL, 16'($urandom % 16));
+        $display("INFO latency %0d arready stalls %0d%% R gaps %0d%% AXI_CTRL %h",
+                 u_axi.latency, u_axi.arready_stall_pct, u_axi.rvalid_gap_pct, value);
+        for (int k = 0; k < tiles; k++) begin
+            descriptor_t d;
+            int pick;
+            pick = $urandom % 100;
+            d = make_descriptor({$urandom, $urandom} & 40'hFF_FFFF_FE00,
+                                $urandom % `TLE_LAYOUTS, 1 + $urandom % 15, $urandom % 2,
+                                1 + $urandom % 4, $urandom, $urandom % 65536);
+            if (pick < 4)
+                d.layout = 4'($urandom);
+            else if (pick < 7)
+                d.base[8:0] = 9'($urandom);
+            else if (pick < 9)
+                d.mask = 4'd0;
+            void'(push_descriptor(d));
+            total += int'(d.replays_minus_one) + 1;
+            if ($urandom % 100 < 8)
+                u_axi.add_error(fetch_address(d, $urandom % 8, 0), $urandom % 8, 2'b10 | 2'($urandom % 2));
+        end
+        wait_cycles(200 + $urandom % 400);
+        fork
+            begin
+                for (int k = 0; k < total + 2; k++) begin
+                    if ($urandom % 4 == 0) begin
+                        request_held(HINT_AUTO, accepted);
+                    end else begin
+                        wait_cycles($urandom % 300);
+                        request_held(HINT_AUTO, accepted);
+                    end
+                end
+            end
+            begin
+                for (int k = 0; k < 30; k++) begin
+                    int node;
+                    node = $urandom % 5;
+                    ring_read(node, 8'($urandom % 6), value);
+                    wait_cycles($urandom % 500);
+                end
+            end
+        join
+        wait_quiet();
+        ring_write(0, TOP_PARK_CTRL, 16'h000F);
+        check_registers("after the random mix");
+    endtask
+
+    // Watchdog
+    initial begin
+        @(posedge clk);
+        forever begin
+            @(posedge clk);
+            if (cycle > watchdog_cycles) begin
+                $display("ERROR watchdog: test %s still running at cycle %0d", test_name, cycle);
+                $display("BENCH FAIL");
+                $finish;
+            end
+        end
+    end
+
+    // Main sequence
+    initial begin
+        int verbose;
+        int latency;
+        void'($value$plusargs("test=%s", test_name));
+        if ($value$plusargs("seed=%d", seed))
+            void'($urandom(seed));
+        if (!$value$plusargs("pattern=%d", pattern))
+            pattern = test_name == "workload" ? PATTERN_CHECKER : PATTERN_RANDOM;
+        if ($value$plusargs("axi_latency=%d", latency))
+            u_axi.latency = latency;
+        if ($value$plusargs("verbose=%d", verbose))
+            u_score.verbose = verbose;
+        void'($value$plusargs("watchdog=%d", watchdog_cycles));
+        void'($value$plusargs("ring_release_wait=%d", ring_release_wait));
+        void'($value$plusargs("ring_trace=%d", u_ring.trace));
+        build_layout_tables();
+        if (layout_holes() != 0)
+            fail("bench: a layout does not map every element");
+        u_axi.pattern = pattern;
+        u_score.pattern = pattern;
+        u_score.layouts = `TLE_LAYOUTS;
+
+        // Both resets at their minimum lengths from the start
+        fork
+            begin
+                repeat (RESET_CYCLES) @(posedge clk);
+                @(negedge clk);
+                rst_n = 1'b1;
+            end
+            begin
+                repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+                @(negedge ring_clk);
+                ring_rst_n = 1'b1;
+            end
+        join
+        wait_cycles(20);
+
+        case (test_name)
+            "workload": test_workload();
+            "mixed": test_mixed();
+            "masks": test_masks();
+            "layouts": test_layouts();
+            "errors": test_errors();
+            "ring": test_ring();
+            "reset_main": test_reset_main();
+            "reset_ring": test_reset_ring();
+            "reset_both": test_reset_both();
+            "three_replays": test_three_replays();
+            "late": test_late();
+            "random": test_random();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        if (u_score.open_requests() != 0)
+            fail($sformatf("%0d requests never decided", u_score.open_requests()));
+        if (u_score.max_latency > 0)
+            $display("FIGURE replay_latency_cycles %0d", u_score.max_latency);
+        $display("INFO %0d descriptors, %0d requests, %0d replayed, %0d underran, %0d decided from the edge, %0d bursts",
+                 u_score.tile_count, u_score.request_count, u_score.replays_seen,
+                 u_score.underruns_seen, u_score.decided_by_edge, u_score.ar_count);
+        if (u_score.rready_low_cycles > 0)
+            $display("INFO m_axi_rready low in %0d cycles outside reset", u_score.rready_low_cycles);
+        if (u_score.lane_errors > 0)
+            $display("INFO lane cycles missing %0d, without a replay %0d, wrong data %0d, data while invalid %0d",
+                     u_score.lanes_missing, u_score.lanes_extra, u_score.lanes_wrong, u_score.lanes_dirty);
+        errors += u_score.errors + u_ring.errors;
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("INFO %0d errors", errors);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    end
+
+endmodule

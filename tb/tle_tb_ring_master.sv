@@ -1,0 +1,158 @@
+// Configuration ring master on ring_clk, one frame in flight
+`timescale 1ns/1ps
+
+module tle_tb_ring_master (
+    input  logic       ring_clk,
+    input  logic       ring_rst_n,
+    output logic       in_valid,
+    output logic [7:0] in_data,
+    input  logic       out_valid,
+    input  logic [7:0] out_data
+);
+
+    // Ring cycles from the first request byte to the last response byte
+    int bound = 40;
+    int longest = 0;
+    int errors = 0;
+    int accesses = 0;
+    longint ring_cycle = 0;
+
+    logic [7:0] received [$];
+    bit waiting = 0;
+    bit aborted = 0;
+    longint reset_cycle = -100;
+    longint reset_start_cycle = 0;
+
+    always @(negedge ring_rst_n)
+        reset_start_cycle = ring_cycle;
+
+    initial begin
+        in_valid = 1'b0;
+        in_data = 8'h00;
+    end
+
+    task automatic report(string text);
+        errors++;
+        if (errors <= 20)
+            $display("ERROR %0.1f ns ring: %s", $realtime, text);
+    endtask
+
+    // Response bytes and reset rules, judged at each ring edge
+    int trace = 0;
+
+    always @(posedge ring_clk) begin
+        ring_cycle++;
+        if (trace > 0 && (in_valid || out_valid === 1'b1 || ring_rst_n !== 1'b1))
+            $display("RING %0.1f ns rst_n %b in %b %02h out %b %02h", $realtime, ring_rst_n, in_valid, in_data,
+                     out_valid, out_data);
+        if (ring_rst_n !== 1'b1) begin
+            if (waiting)
+                aborted = 1;
+            received.delete();
+            reset_cycle = ring_cycle;
+            if (out_valid !== 1'b0 && ring_cycle > reset_start_cycle + 1)
+                report("ring_out_valid high during ring_rst_n");
+        end else if (out_valid === 1'b1) begin
+            if (!waiting)
+                report($sformatf("byte 0x%02h on ring_out with no request in flight", out_data));
+            else
+                received.push_back(out_data);
+        end else if (out_valid !== 1'b0 && ring_cycle > reset_cycle + 2) begin
+            report("ring_out_valid unknown");
+        end
+    end
+
+    // A master in ring reset drives nothing of its own
+    task automatic send_byte(logic [7:0] value);
+        @(negedge ring_clk);
+        if (ring_rst_n === 1'b1 && !aborted) begin
+            in_valid = 1'b1;
+            in_data = value;
+        end
+    endtask
+
+    // One request frame and its response; ok is 0 when a ring reset cut it
+    task automatic access(input int node, input bit write, input logic [7:0] address,
+                          input logic [15:0] data, output logic [15:0] read_data, output bit ok,
+                          input int limit = 0);
+        longint start;
+        int allowed;
+        logic [7:0] header;
+
+        allowed = limit > 0 ? limit : bound;
+        ok = 0;
+        read_data = 16'h0000;
+        received.delete();
+        aborted = 0;
+        waiting = 1;
+        send_byte({1'b0, write, 3'b000, 3'(node)});
+        start = ring_cycle + 1;
+        send_byte(address);
+        send_byte(data[15:8]);
+        send_byte(data[7:0]);
+        @(negedge ring_clk);
+        if (ring_rst_n === 1'b1 && !aborted) begin
+            in_valid = 1'b0;
+            in_data = 8'h00;
+        end
+
+        while (received.size() < 4 && !aborted && ring_cycle - start < longint'(allowed))
+            @(negedge ring_clk);
+        waiting = 0;
+        accesses++;
+
+        if (aborted) begin
+            received.delete();
+            return;
+        end
+        if (received.size() < 4) begin
+            report($sformatf("no response from node %0d address 0x%02h within %0d ring cycles",
+                             node, address, allowed));
+            // A lost frame would stall the ring, so stop judging further accesses
+            received.delete();
+            return;
+        end
+
+        if (int'(ring_cycle - start) > longest)
+            longest = int'(ring_cycle - start);
+        header = received[0];
+        if (header[7] !== 1'b1 || header[5:3] !== 3'b000)
+            report($sformatf("response header 0x%02h from node %0d", header, node));
+        if (received[1] !== address)
+            report($sformatf("response address 0x%02h for request 0x%02h at node %0d",
+                             received[1], address, node));
+        read_data = {received[2], received[3]};
+        if ($isunknown(read_data))
+            report($sformatf("unknown response data from node %0d address 0x%02h", node, address));
+        received.delete();
+        ok = 1;
+    endtask
+
+    // A write frame on ring_in while the ring is held in reset, which must be ignored
+    bit garbage = 0;
+    int garbage_node = 1;
+    logic [7:0] garbage_address = 8'h01;
+    int garbage_byte = 0;
+
+    always @(negedge ring_clk) begin
+        if (ring_rst_n === 1'b0 && garbage) begin
+            case (garbage_byte % 4)
+                0: in_data = {2'b01, 3'b000, 3'(garbage_node)};
+                1: in_data = garbage_address;
+                2: in_data = 8'h55;
+                default: in_data = 8'hAA;
+            endcase
+            in_valid = 1'b1;
+            garbage_byte++;
+        end else begin
+            garbage_byte = 0;
+        end
+    end
+
+    // Called at the release of ring_rst_n, so no partial frame follows it
+    function automatic void release_input();
+        in_valid = 1'b0;
+        in_data = 8'h00;
+    endfunction
+
+endmodule
