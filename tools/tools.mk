@@ -11,6 +11,8 @@ SYNTH_RUN = $(SYNTH) $(TOOLS_DIR)/synth.tcl
 # Layout, running the OpenROAD scripts of flow/
 PNR := laypnr
 PNR_RUN = $(PNR) -no_splash -no_init -threads $(THREADS) -exit
+PNR_HOOKS := $(TOOLS_DIR)/pnr_hooks.tcl
+PNR_TOP_HOOKS := $(TOOLS_DIR)/pnr_top_hooks.tcl
 
 # Equivalence
 EQUIV := eqcheck
