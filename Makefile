@@ -37,7 +37,7 @@ macro_libs = $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib)
 macro_lefs = $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef)
 
 # Hardened blocks of each level, by their abstracts
-BLOCK_LEFS_duranta_tle := $(BUILD)/tle_lane_group/tle_lane_group.lef
+BLOCK_LEFS_duranta_tle := $(BUILD)/tle_lane_group/views/tle_lane_group.lef
 
 # Cells that synthesis and repair leave alone: the platform's small cells,
 # DFFHQx4 (no scan twin), scan flops and clock gates (placed by hand)
@@ -141,3 +141,233 @@ $(BUILD)/%/placed.def: $(BUILD)/%/placed.odb ;
 
 clean:
 	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(LEVELS)) $(BUILD)/signoff-early
+
+# CI stop conditions on a placed level
+$(addprefix ci-checks-,$(LEVELS)): ci-checks-%: $(BUILD)/%/placed.odb flow/ci_checks.tcl
+	@$(call pnr_env,$*) CHECK_DB=$(or $(CHECK_DB),$<) $(PNR_RUN) -log $(BUILD)/$*/ci_checks.log \
+	  flow/ci_checks.tcl > /dev/null; status=$$?; \
+	  grep -h "^FAIL\|^ci checks\|^macros" $(BUILD)/$*/ci_checks.log; exit $$status
+
+# Continuous integration: the README's test command
+CI_STEPS := bench-top bench-partition ci-flow ci-checks-$(PARTITION) equiv-$(PARTITION) early
+.PHONY: ci bench-top bench-partition $(CI_STEPS)
+bench-top:
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(BUILD)/signoff-ci/$(TOP)
+bench-partition:
+	signoff run signoff/$(PARTITION).toml --only lock,design --out $(BUILD)/signoff-ci/$(PARTITION)
+
+CI_CHECKS ?= lock,design,bench
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -25 $(BUILD)/ci/$$step.log; \
+	  fi; \
+	  grep -h "^SIGNOFF\|^FAIL\|^OPEN" $(BUILD)/ci/$$step.log | head -20; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Top level back end: bumps, floorplan IR, clock tree, routing, GDS, and the
+# checks across both levels
+CELL_LIBS_TT := $(call cell_libs,TT)
+CELL_LIBS_FF := $(call cell_libs,FF)
+TOP_THREADS ?= 6
+TOP_DIR := $(BUILD)/$(TOP)
+
+# Views of the hardened partition by corner
+BLOCK_VIEWS ?= $(BUILD)/$(PARTITION)/views
+BLOCK_LIB_SLOW ?= $(BLOCK_VIEWS)/$(PARTITION)_SS.lib
+BLOCK_LIB_FAST ?= $(BLOCK_VIEWS)/$(PARTITION)_FF.lib
+BLOCK_GDS ?= $(BLOCK_VIEWS)/$(PARTITION).gds
+
+top_env = $(call pnr_env,$(TOP)) FAST_CELL_LIBS="$(CELL_LIBS_FF)" PNR_HOOKS=$(PNR_HOOKS) PNR_TOP_HOOKS=$(PNR_TOP_HOOKS) \
+  BLOCK_LIB_SLOW=$(BLOCK_LIB_SLOW) BLOCK_LIB_FAST=$(BLOCK_LIB_FAST)
+top_run = $(top_env) $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit -log $(TOP_DIR)/$(1).log \
+  flow/$(TOP).$(1).tcl > /dev/null || { tail -20 $(TOP_DIR)/$(1).log; exit 1; }; \
+  grep -h "^$(1)\|^tree:\|^cts:\|^grt_first:" $(TOP_DIR)/$(1).log | tail -8
+
+.PHONY: bumps-$(TOP) ir-$(TOP) cts-$(TOP) grt-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP) picture-$(TOP) \
+        flat-timing check-levels
+
+# Bump feeds for sign-off's IR check, written into the top's configuration
+bumps-$(TOP): $(TOP_DIR)/floorplan.odb flow/bumps.tcl
+	@$(top_env) BUMPS_DB=$< BUMPS_OUT=$(TOP_DIR)/bumps BUMPS_VOLTS=0.7 $(PNR_RUN) -log $(TOP_DIR)/bumps.log \
+	  flow/bumps.tcl > /dev/null || { tail -20 $(TOP_DIR)/bumps.log; exit 1; }
+	@grep -h "^bumps:" $(TOP_DIR)/bumps.log
+	@sed -n '/^# Bump feeds, generated/q;p' signoff/$(TOP).toml > $(TOP_DIR)/bumps/config.toml
+	@cat $(TOP_DIR)/bumps/sources.toml >> $(TOP_DIR)/bumps/config.toml
+	@mv $(TOP_DIR)/bumps/config.toml signoff/$(TOP).toml
+
+# Static IR at 1.25 times the estimated full load, fed by points and by pads
+# The partition's cells count by its placed database, which is read as it
+# stands and not remade from here
+IR_ACTIVITY ?= 0.5
+IR_PARTITION_DB ?= $(BUILD)/$(PARTITION)/placed.odb
+ir-$(TOP): $(TOP_DIR)/placed.odb flow/ir_top.tcl flow/cell_power.tcl bumps-$(TOP)
+	@mkdir -p $(TOP_DIR)/ir
+	@$(call pnr_env,$(PARTITION)) BUILD_DIR=$(TOP_DIR)/ir CELL_LIBS="$(CELL_LIBS_TT)" POWER_DB=$(IR_PARTITION_DB) \
+	  POWER_ACTIVITY=$(IR_ACTIVITY) POWER_OUT=$(TOP_DIR)/ir/partition_power.txt \
+	  $(PNR_RUN) -log $(TOP_DIR)/ir/partition_power.log flow/cell_power.tcl > /dev/null
+	@$(top_env) CELL_LIBS="$(CELL_LIBS_TT)" IR_DB=$< IR_SCALE=1.25 IR_VOLTS=0.7 POWER_ACTIVITY=$(IR_ACTIVITY) \
+	  IR_PARTITION_POWER=$(TOP_DIR)/ir/partition_power.txt IR_SOURCES=$(TOP_DIR)/bumps IR_OUT=$(TOP_DIR)/ir \
+	  $(PNR_RUN) -log $(TOP_DIR)/ir/ir.log flow/ir_top.tcl > /dev/null || { tail -20 $(TOP_DIR)/ir/ir.log; exit 1; }
+	@grep -h "^cell power:\|^ir " $(TOP_DIR)/ir/partition_power.log $(TOP_DIR)/ir/ir.log
+
+TOP_BACKEND := flow/common.tcl flow/backend.tcl flow/$(TOP).tcl flow/$(TOP).backend.tcl $(PNR_TOP_HOOKS) \
+  $(BLOCK_LIB_SLOW) $(BLOCK_LIB_FAST) constraints/$(TOP).func.sdc
+cts-$(TOP): $(TOP_DIR)/cts.odb
+grt-$(TOP): $(TOP_DIR)/grt.odb
+route-$(TOP): $(TOP_DIR)/route.odb
+final-$(TOP): $(TOP_DIR)/final.odb
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb flow/$(TOP).cts.tcl $(TOP_BACKEND)
+	@echo "clock tree $(TOP)"
+	@$(call top_run,cts)
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb flow/$(TOP).grt.tcl $(TOP_BACKEND)
+	@echo "global route $(TOP)"
+	@$(call top_run,grt)
+$(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb flow/$(TOP).route.tcl $(TOP_BACKEND)
+	@echo "detailed route $(TOP)"
+	@$(call top_run,route)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/$(TOP).final.tcl $(TOP_BACKEND)
+	@echo "final $(TOP)"
+	@$(call top_run,final)
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
+
+# GDS with the cells' and the partitions' own layouts; the landing SRAMs
+# have none
+gds-$(TOP): $(TOP_DIR)/final.gds
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(BLOCK_GDS) flow/gds_merge.py
+	@$(PYTHON) flow/gds_merge.py --def $< --out $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP)) $(BLOCK_LEFS_$(TOP)) \
+	  --gds $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(BLOCK_GDS) \
+	  --allow-empty 'fakeram.*'
+
+picture-$(TOP): $(TOP_DIR)/final.def flow/picture.tcl
+	@$(call pnr_env,$(TOP)) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=runs/$(TOP).png \
+	  PICTURE_WIDTH=360 openroad -no_splash -no_init -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Partition back end: clock tree, global and detailed route, fill, ECO and
+# the hand-off views. A stage runs again only when the checksum of its
+# inputs changes, so a fresh checkout or a touched file redoes nothing that
+# is already built from the same content.
+PART_DIR := $(BUILD)/$(PARTITION)
+PART_FLOW := flow/common.tcl flow/backend.tcl flow/scan.tcl flow/$(PARTITION).tcl \
+  flow/$(PARTITION).backend.tcl $(PNR_HOOKS) constraints/$(PARTITION).func.sdc
+part_env = $(call pnr_env,$(PARTITION)) FAST_CELL_LIBS="$(call cell_libs,FF)" PNR_HOOKS=$(PNR_HOOKS)
+part_run = $(part_env) $(PNR_RUN) -log $(PART_DIR)/$(1).log $(2) > /dev/null \
+  || { tail -20 $(PART_DIR)/$(1).log; exit 1; }; grep -ah "^$(1):\|^cts:\|^scan:\|^grt_first:" $(PART_DIR)/$(1).log
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+gds_merge = $(PYTHON) flow/gds_merge.py --def $(1) --out $(2) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(PARTITION)) --gds $(CELL_GDS) --allow-empty 'fakeram.*'
+VIEW_CORNERS := SS TT FF
+PART_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(PART_DIR)/views/$(PARTITION)_$(corner).lib) \
+  $(addprefix $(PART_DIR)/views/$(PARTITION),.lef .v .spef .gds)
+
+.PHONY: $(PARTITION) $(addsuffix -$(PARTITION),cts grt route finish eco views picture signoff) FORCE
+$(PARTITION): $(PART_VIEWS)
+cts-$(PARTITION): $(PART_DIR)/cts.odb
+grt-$(PARTITION): $(PART_DIR)/grt.odb
+route-$(PARTITION): $(PART_DIR)/route.odb
+finish-$(PARTITION): $(PART_DIR)/finish.gds
+eco-$(PARTITION): $(PART_DIR)/final.gds
+views-$(PARTITION): $(PART_VIEWS)
+FORCE:
+
+# Checksum of a stage's inputs, rewritten only when it changes
+$(PART_DIR)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PART_DIR)/cts.sum: $(PART_DIR)/placed.odb flow/$(PARTITION).cts.tcl $(PART_FLOW)
+$(PART_DIR)/grt.sum: $(PART_DIR)/cts.odb flow/$(PARTITION).grt.tcl $(PART_FLOW)
+$(PART_DIR)/route.sum: $(PART_DIR)/grt.odb flow/$(PARTITION).route.tcl $(PART_FLOW)
+$(PART_DIR)/finish.sum: $(PART_DIR)/route.odb flow/$(PARTITION).finish.tcl $(PART_FLOW)
+$(PART_DIR)/final.sum: $(PART_DIR)/finish.odb $(PART_DIR)/finish.spef flow/eco.tcl $(PART_FLOW)
+$(PART_DIR)/finish_gds.sum $(PART_DIR)/final_gds.sum: $(PART_DIR)/%_gds.sum: $(PART_DIR)/%.def flow/gds_merge.py
+$(PART_DIR)/views.sum: $(PART_DIR)/final.odb $(PART_DIR)/final.spef flow/$(PARTITION).views.tcl $(PART_FLOW)
+
+$(PART_DIR)/cts.odb: $(PART_DIR)/cts.sum
+	@echo "clock tree $(PARTITION)"
+	@$(call part_run,cts,flow/$(PARTITION).cts.tcl)
+$(PART_DIR)/grt.odb: $(PART_DIR)/grt.sum
+	@echo "global route $(PARTITION)"
+	@$(call part_run,grt,flow/$(PARTITION).grt.tcl)
+$(PART_DIR)/route.odb: $(PART_DIR)/route.sum
+	@echo "detailed route $(PARTITION)"
+	@$(call part_run,route,flow/$(PARTITION).route.tcl)
+$(PART_DIR)/finish.odb: $(PART_DIR)/finish.sum
+	@echo "fill $(PARTITION)"
+	@$(call part_run,finish,flow/$(PARTITION).finish.tcl)
+$(PART_DIR)/final.odb: $(PART_DIR)/final.sum
+	@echo "eco $(PARTITION)"
+	@$(call part_run,final,flow/eco.tcl)
+$(PART_DIR)/finish.def $(PART_DIR)/finish.spef $(PART_DIR)/finish.v: $(PART_DIR)/finish.odb ;
+$(PART_DIR)/final.def $(PART_DIR)/final.spef $(PART_DIR)/final.v: $(PART_DIR)/final.odb ;
+$(PART_DIR)/cts.def $(PART_DIR)/grt.def $(PART_DIR)/route.def: $(PART_DIR)/%.def: $(PART_DIR)/%.odb ;
+
+$(PART_DIR)/finish.gds $(PART_DIR)/final.gds: $(PART_DIR)/%.gds: $(PART_DIR)/%_gds.sum
+	@$(call gds_merge,$(PART_DIR)/$*.def,$@)
+
+# Views: a session for each corner, the abstract with the slow one
+$(PART_DIR)/views/$(PARTITION)_%.lib: $(PART_DIR)/views.sum
+	@mkdir -p $(@D)
+	@$(part_env) VIEW_CORNER=$* VIEW_CELL_LIBS="$(call cell_libs,$*)" $(PNR_RUN) -log $(PART_DIR)/views_$*.log \
+	  flow/$(PARTITION).views.tcl > /dev/null || { tail -20 $(PART_DIR)/views_$*.log; exit 1; }
+$(PART_DIR)/views/$(PARTITION).lef: $(PART_DIR)/views/$(PARTITION)_SS.lib ;
+$(PART_DIR)/views/$(PARTITION).v $(PART_DIR)/views/$(PARTITION).spef: $(PART_DIR)/views/$(PARTITION).%: $(PART_DIR)/final.%
+	@mkdir -p $(@D)
+	@cp $< $@
+$(PART_DIR)/views/$(PARTITION).gds: $(PART_DIR)/final.gds
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# Picture of the routed partition for the run records
+picture-$(PARTITION): $(PART_DIR)/final.def flow/picture.tcl
+	@$(call pnr_env,$(PARTITION)) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=runs/$(PARTITION).png \
+	  PICTURE_WIDTH=480 openroad -no_splash -no_init -exit flow/picture.tcl > $(PART_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(PART_DIR)/picture.log; exit 1; }
+
+# The whole sign-off of the partition, one at a time on a machine
+signoff-$(PARTITION): $(PART_DIR)/final.gds
+	@mkdir -p $(BUILD)/signoff-part
+	@signoff run signoff/$(PARTITION).toml -j 6 --out $(BUILD)/signoff-part > $(BUILD)/signoff-part.log 2>&1; \
+	  status=$$?; grep -h "^FAIL\|^SIGNOFF" $(BUILD)/signoff-part.log; exit $$status
+
+# Flat timing across both levels: the top's final netlist and wires with the
+# partition's under each copy, a session for each corner and mode
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/final.v
+FLAT_TOP_SPEF ?= $(TOP_DIR)/final.spef
+FLAT_PARTITION_NETLIST ?= $(BLOCK_VIEWS)/$(PARTITION).v
+FLAT_PARTITION_SPEF ?= $(BLOCK_VIEWS)/$(PARTITION).spef
+flat_run = FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) FLAT_MODE=$(2) FLAT_CORNER=$(1) FLAT_OUT=$(TOP_DIR)/flat/$(1) \
+  FLAT_LIBS="$(call cell_libs,$(1)) $(call macro_libs,$(TOP)) $(call macro_libs,$(PARTITION))" \
+  FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)" FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit \
+  -log $(TOP_DIR)/flat/$(1)_$(2).log flow/flat_timing.tcl > /dev/null; \
+  status=$$((status | $$?)); grep -h "^flat:" $(TOP_DIR)/flat/$(1)_$(2).log | head -3
+flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) flow/flat_timing.tcl
+	@mkdir -p $(TOP_DIR)/flat
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_run,$(corner),$(mode));)) \
+	exit $$status
+
+# Channels, utilization and SLVT share of both levels from their final DEFs
+CHECK_TOP_DEF ?= $(TOP_DIR)/final.def
+CHECK_PARTITION_DEF ?= $(BUILD)/$(PARTITION)/final.def
+check-levels: $(CHECK_TOP_DEF) flow/check_levels.py
+	@$(PYTHON) flow/check_levels.py --lef $(CELL_LEFS) $(call macro_lefs,$(TOP)) $(call macro_lefs,$(PARTITION)) \
+	  $(BLOCK_LEFS_$(TOP)) --partition $(PARTITION) --level $(TOP) $(CHECK_TOP_DEF) 45 65 \
+	  --level $(PARTITION) $(CHECK_PARTITION_DEF) 40 58

@@ -78,10 +78,6 @@ set_input_delay {*}$main -min 0 $resets
 set_max_delay 2000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# ring_out_valid is forced low by the synchronized ring reset, and the
-# bypass path from ring_rst_n gets both external budgets on top of a cycle.
-set_max_delay 6000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
-
 # Ring handshake between ring_clk and clk: request and acknowledge pass
 # two-flop synchronizers and address and data are held while they cross, so
 # each direction is bounded to one clk period and has no hold check.

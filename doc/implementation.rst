@@ -4,9 +4,11 @@ Duranta-TLE implementation notes
 Duranta-TLE is built in ASAP7 at 1.0 GHz in two levels. The lane-group
 partition ``tle_lane_group`` is hardened once and placed four times
 (``u_group0`` to ``u_group3``) in the top ``duranta_tle``. Both levels are
-timed at the slow corner with the kit's SS libraries of three threshold
-voltages and the typical-only SRAM views. ``make`` runs every step, and the
-Tools page beside the tool scripts says which tool runs which step.
+synthesized and placed at the slow corner with the kit's SS libraries of
+three threshold voltages and the typical-only SRAM views. From the clock tree
+on, the partition is repaired at SS and FF together, and sign-off times SS,
+TT and FF. ``make`` runs every step, and the Tools page beside the tool
+scripts says which tool runs which step.
 
 Flow
 ----
@@ -25,10 +27,23 @@ place        global placement, chains stitched by location, buffer trees
              (``scan_en`` among them), repair, detailed placement
 check        the placed design held to the floorplan and scan targets
 equivalence  the placed netlist against the RTL, with ``scan_en`` at 0
+clock tree   port buffers, the trees of ``clk`` and ``ring_clk``, the SRAM
+             clocks on the trunk, chains reordered by clock leaf, repair at
+             SS and FF
+global route routes on M2 to M6 and repair on the routed wires
+route        detailed route and the antenna check
+fill         filler cells, the netlist and extraction
+eco          the last slew, setup and hold misses on extracted wires, the
+             final database, DEF, netlist, SPEF and GDS
+views        LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and GDS
 ============ ================================================================
 
 ``make ci-flow`` takes the partition from RTL to a checked placement, and
-``make early`` runs the early sign-off of both levels.
+``make early`` runs the early sign-off of both levels. ``make tle_lane_group``
+goes on to the partition's hand-off views. From the clock tree on, a stage of
+the partition runs again only when the checksum of its inputs changes (the
+``*.sum`` files beside the databases), so a touched file or a fresh checkout
+with the same content redoes nothing.
 
 Partition floorplan
 -------------------
@@ -151,7 +166,9 @@ Each exception has its reason beside it in the constraints. In short:
   two are safe.
 * ``ring_out_valid`` is forced low by the synchronized ring reset, so the
   bypass path from ``ring_rst_n`` runs straight to that output. It is bounded
-  at 6 ns, both external budgets and one cycle.
+  at 6 ns, both external budgets and one cycle. In the partition the output
+  comes straight from the ring node's register, so no such path exists and
+  its constraints carry no bound.
 * Paths between ``clk`` and ``ring_clk`` pass the ring handshake's two-flop
   synchronizers, or carry address and data that stay still while they cross.
   Each direction is bounded to 1 ns and has no hold check. There are no clock
@@ -176,7 +193,8 @@ After global placement each clock's scan flops are sorted from south to north
 and cut into balanced bands. Each band is one chain, which runs east along its
 northern half and back west along its southern half, so that both ends lie
 near the west edge with the scan ports. ``scan_en`` gets its buffer tree from
-the placement repair.
+the placement repair. Once the clock tree stands, each chain is reordered so
+that the flops of one clock leaf follow each other (see the clock tree below).
 
 ============ ======== ======= =====================================
 chains       clock    ports   flops each at ``LAYOUTS`` = 8
@@ -210,6 +228,101 @@ LAYOUTS   synthesized  placed       utilization worst slack  die (um)
 
 At ``LAYOUTS`` = 8 fewer than 0.5% of the cells are SLVT, far inside the 32%
 allowed.
+
+Partition clock tree
+--------------------
+
+The tree of ``clk`` is built from BUFx12f cells under a BUFx24 root, with its
+wires priced on M5 (19 ohm/mm against the 51 that the platform assumes for
+clock wires). A leaf drives at most 24 clock pins within 30 um. The builder
+balances the four gated skew groups of ``u_skew`` against the ungated
+registers, and we bound its skew to 30 ps, because the port budgets count from
+the registers' mean arrival and sign-off holds every register on a port path
+within 50 ps of that mean. ``ring_clk`` gets a small tree of its own (4
+buffers for 44 registers).
+
+The staging SRAMs are taken off the tree while it is built, since each clock
+pin loads 25 fF and the builder would give them a macro tree of their own.
+Afterwards each set gate is sized to ICGx8DC, moved to the middle of its SRAM
+row and hung on the net of the root buffer, and each SRAM clock pin gets a
+BUFx12f of its own in the pin channel beside it. The SRAMs then see the clock
+about 40 ps (SS) and 20 ps (FF) before the registers' mean. The early clock
+costs the paths into the SRAMs little, spares hold cells on their inputs
+(50 ps of hold) and gives the read (218 ps) the time back. Behind a register
+leaf they were clocked up to 69 ps late, and hold repair needed 2,955 cells in
+place of 2,213.
+
+Once the tree stands, each scan chain is reordered so that the flops of one
+clock leaf follow each other, in the order that the location stitching gave
+them. A shift between two leaves sees the skew and derates of two branches,
+while one within a leaf shares its clock path. The 13 chains keep their flops
+and cross between leaves 561 times, and the hold cells at this stage fell from
+1,865 to 726.
+
+Every port gets a BUFx4 before the tree, since sign-off wants a buffer at each
+port that switches. Repair then runs at SS and FF together, with 20 ps of
+setup margin and 10 ps of hold margin. The hold margin covers the 4 to 6 ps
+that hold loses in flat timing at the top. Hold repair may use the kit's HB
+delay cells, which the platform's pattern for small cells bars elsewhere.
+
+At sign-off the clocks are as follows. Arrival is the registers' mean, midway
+between early and late. Skew is the largest between related registers, and
+the port registers lie within 8.9 ps of the mean at every corner. The worst
+clock slew at a register is 24.7 ps at TT, against 60 ps allowed.
+
+============ ============= ============= ============= =========== ==========
+clock        arrival SS    arrival TT    arrival FF    skew (ps)   buffers
+             (ps)          (ps)          (ps)
+============ ============= ============= ============= =========== ==========
+``clk``      224           158           122           17.5        303 + 8
+``ring_clk`` 66            47            36            under 1     4
+============ ============= ============= ============= =========== ==========
+
+Partition routing
+-----------------
+
+Signals route on M2 to M6, and clock nets that reach no register on M4 to M6.
+The first global route ends with no overflow and uses 17% of the tracks, so we
+cut no layer's capacity. Its tightest place, at the pin corner of bank 2 of
+set 1, asks 115% of what detailed routing can fill, and 1.3% of the die lies
+above 100%. Detailed routing still ends clean in six passes. ASAP7 has no
+antenna rules, so the antenna step only checks. Every gap in the rows is then
+filled with plain filler cells of the three flavours, and the taps stay.
+
+The ECO stage reads the extracted wires at both corners, takes the fillers
+out, repairs slew, setup (10 ps margin) and hold (5 ps margin) where they
+miss, routes the touched nets again and fills. On the last layout it added
+15 hold cells. The GDS is streamed from the final DEF with KLayout and the
+platform's layer map. The cells' own layouts are placed as instances and the
+SRAMs stay empty cells, since the kit has no layout for them.
+
+========================================= ==================================
+figure at sign-off                        value
+========================================= ==================================
+cells, taps, fillers                      23,566, 2,020, 192,768
+cell area, utilization                    3,975 um2, 52.1%
+port buffers, hold cells                  597, 618
+setup slack SS, TT, FF                    +175, +279, +329 ps
+hold slack SS, TT, FF                     +34, +19, +12 ps
+wire, vias                                201,974 um, 265,729
+router violations, deck markers           0, 0
+========================================= ==================================
+
+Partition views
+---------------
+
+``make tle_lane_group`` writes the hand-off views to
+``build/tle_lane_group/views/``. The LEF abstract blocks every layer up to M6
+over the die and keeps the pins and the M6 supply pins. The netlist, the SPEF
+and the GDS are those of the final layout.
+
+Each Liberty view is written in a session that holds its corner alone, because
+with several corners loaded the fast view takes the slow clock-to-output. The
+views' constraints are the functional ones without ``set_driving_cell``, which
+would add the slow library's input buffer to every arc, and with ``scan_en``
+free, so that the top times the shift paths too. As an example, ``clk`` to
+``edge_data[0]`` rising takes 348 ps at SS, 242 ps at TT and 182 ps at FF in
+the first entry of its table (the sharpest clock, the lightest load).
 
 Top floorplan
 -------------

@@ -19,6 +19,18 @@ set spine_strip 30.24
 # Grid, routing and placement
 set power_grid flow/power_top.tcl
 set supply_top_layer M9
+
+# Bumps: a 50 um grid centred on the die, VDD and VSS in a checkerboard, each
+# fed over its 16 um pad. The M8 and M9 pairs are centred under every bump
+# row and column and halfway between them.
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_origin {31.168 35.28}
+set bump_columns 6
+set bump_rows 10
+set mesh_width 2.0
+set mesh_spacing 1.6
+set mesh_pitch 10.0
 set signal_layers M2-M7
 set pin_layer M4
 set pin_layers {M4 M5}
@@ -28,6 +40,12 @@ set place_density 0.55
 # above the notch, everything else from the north
 set east_ports {edge_valid* edge_data*}
 set west_ports {desc_* m_axi_*}
+
+# Clock root above the spine strip, with the group gates just below it
+set clock_root_x [expr {$notch_width + $spine_strip / 2}]
+set group_gate_y 512.0
+set group_gate_pitch 6.0
+set group_gate_cell ICGx8DC_ASAP7_75t_R
 
 # Scan: {clock count first_chain}; the partitions' chains pass through
 set scan_chains {{clk 8 0} {ring_clk 1 8}}
@@ -137,7 +155,59 @@ proc place_block_pins {} {
     set_io_pin_constraint -pin_names [dict get $sides east] -region right:*
     set_io_pin_constraint -pin_names [dict get $sides west] -region left:$::notch_height-$::die_height
     set_io_pin_constraint -pin_names [dict get $sides north] -region top:*
+    place_pin -pin_name clk -layer M5 -location [list $::clock_root_x $::die_height] -force_to_die_boundary
     place_pins -hor_layers $::pin_layer -ver_layers M5
+    place_group_gates
+}
+
+# The first free run of sites for a master in the row at y, from x outwards
+proc free_site {master x y} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set width [$master getWidth]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y < [microns [$box yMin]] || $y >= [microns [$box yMax]]} continue
+        set site [[$row getSite] getWidth]
+        set taken {}
+        foreach inst [$block getInsts] {
+            if {![$inst isPlaced]} continue
+            set other [$inst getBBox]
+            if {[$other yMax] <= [$box yMin] || [$other yMin] >= [$box yMax]} continue
+            lappend taken [list [$other xMin] [$other xMax]]
+        }
+        set start [expr {[$box xMin] + round((round($x * $dbu) - [$box xMin]) / double($site)) * $site}]
+        for {set step 0} {$step < 400} {incr step} {
+            foreach sign {1 -1} {
+                set left [expr {$start + $sign * $step * $site}]
+                if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+                set clear 1
+                foreach span $taken {
+                    if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} { set clear 0; break }
+                }
+                if {$clear} { return [list $left [$box yMin] [$row getOrient]] }
+            }
+        }
+    }
+    error "no free site near $x $y"
+}
+
+# The four group gates side by side under the clock port, group 0 to the
+# west, sized up for the trunks to the partitions; their enable flops join
+# them after placement
+proc place_group_gates {} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_gate(\d)/} [$inst getName] -> group]} continue
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        $inst swapMaster [[ord::get_db] findMaster $::group_gate_cell]
+        set x [expr {$::clock_root_x + ($group - 1.5) * $::group_gate_pitch}]
+        lassign [free_site [$inst getMaster] $x $::group_gate_y] left bottom orient
+        $inst setOrient $orient
+        $inst setLocation $left $bottom
+        $inst setPlacementStatus FIRM
+        puts [format "clock: %s at %.3f %.3f" [$inst getName] [microns $left] [microns $bottom]]
+    }
 }
 
 # Partitions in R0, stacked along the east edge in group order with channels

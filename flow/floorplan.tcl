@@ -24,4 +24,7 @@ place_block_pins
 # Scan flops; the chains are stitched after global placement
 scan_swap [file join [file dirname $::env(NETLIST)] nonscan.txt]
 
+# Swapped masters keep no supply connection of their own
+global_connect
+
 save_stage floorplan

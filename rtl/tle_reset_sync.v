@@ -19,7 +19,23 @@ module tle_reset_sync (
         end
     end
 
-    // Scan test drives the reset straight from the pin
-    assign rst_sync_n = test_mode ? rst_n : stage2;
+    // Scan test drives the reset straight from the pin. The bypass is built
+    // from kit cells because synthesis otherwise adds the consensus term
+    // rst_n & stage2, which keeps the raw reset on the functional path with
+    // test_mode at 0.
+    wire functional_mode;
+
+    INVx1_ASAP7_75t_R u_mode_inverter (
+        .A (test_mode),
+        .Y (functional_mode)
+    );
+
+    AO22x1_ASAP7_75t_R u_bypass (
+        .A1 (test_mode),
+        .A2 (rst_n),
+        .B1 (functional_mode),
+        .B2 (stage2),
+        .Y  (rst_sync_n)
+    );
 
 endmodule

@@ -78,3 +78,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched after global placement; the RTL ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_layout[3]"]
+reason = "at LAYOUTS = 8 the top rejects a layout of 8 or more as a bad descriptor and never fetches it, so bit 3 of a layout that reaches the partition is always 0 and synthesis reads it nowhere"
+
+# Clock and reset crossings, as the specification's configuration ring and
+# resets describe them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "request and acknowledge of the ring handshake are levels, each through a two-flop tle_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asserts asynchronously and is released through u_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+reason = "asserts asynchronously and is released through u_ring_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.address_hold", "u_ring_node.data_hold", "u_ring_node.write_hold"]
+reason = "held by the ring side while the request crosses; the clk side reads them only in the access that the synchronized request starts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_hold"]
+reason = "held by the clk side while the acknowledge is high; the ring side takes it once the synchronized acknowledge arrives"

@@ -1,0 +1,104 @@
+# duranta_tle: partition views, clock tree, repair and routing settings
+
+# Settings that the layout tool of the day adds to the top's steps
+if {[info exists ::env(PNR_TOP_HOOKS)] && $::env(PNR_TOP_HOOKS) ne ""} {
+    source $::env(PNR_TOP_HOOKS)
+}
+proc top_step_options {step} {
+    if {[info procs ::tool_top_step_options] eq ""} { return {} }
+    ::tool_top_step_options $step
+}
+
+# Each corner takes the partition's own view of that corner, while the
+# landing SRAMs have their typical view at both
+proc read_top_libraries {} {
+    define_corners slow fast
+    foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_LIB_SLOW)] { read_liberty -corner slow $lib }
+    foreach lib [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_LIB_FAST)] { read_liberty -corner fast $lib }
+}
+
+# Clock tree: BUFx12-class cells, wires priced on M5. The skew bound keeps
+# the port registers inside sign-off's 30 ps of the mean.
+set clock_root_cell BUFx24_ASAP7_75t_R
+set clock_cells {BUFx12f_ASAP7_75t_R}
+set clock_max_skew 25
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+
+# Repair margins in ps. Setup keeps more in hand than in the partition,
+# because flat timing reads paths into and out of the partitions up to 80 ps
+# worse than their views do. Every input port needs hold
+# delay, since its budget counts from the mean clock arrival and the derates
+# part early and late clocks by some 50 ps at this insertion delay.
+set setup_margin 100
+set hold_margin 10
+set hold_cells */HB*xp67_ASAP7_75t_R
+set hold_buffer_percent 40
+
+# Routing: signals on M2 to M7, the clock from M4 up
+set clock_layers M4-M7
+set routing_adjustments {}
+
+# The cell that drives a pin's net, or NULL
+proc driver_of_net {net} {
+    if {$net eq "NULL"} { return "NULL" }
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return "NULL"
+}
+
+# The group gates with their enable flop and the cells between the two
+proc group_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^u_gate(\d)/} [$inst getName] -> group]} continue
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set between {}
+        set driver [driver_of_net [[$inst findITerm ENA] getNet]]
+        while {$driver ne "NULL" && ![[$driver getMaster] isSequential]} {
+            lappend between $driver
+            set input "NULL"
+            foreach iterm [$driver getITerms] { if {[$iterm isInputSignal]} { set input [$iterm getNet] } }
+            set driver [driver_of_net $input]
+        }
+        dict set gates $group [list $inst $driver $between]
+    }
+    return $gates
+}
+
+# True where a clock pin's net comes from the port through buffers and
+# inverters alone
+proc ungated_clock {iterm port} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [expr {[[lindex [$net getBTerms] 0] getName] eq $port}] }
+        set driver [driver_of_net $net]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# Clock arrival at a pin, midway between early and late
+proc clock_pin_arrival {iterm scene} {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    sta::with_output_to_variable text { report_arrival -scene $scene $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return none }
+    format %.1f [expr {($early + $late) / 2}]
+}
+
+# Flow-only constraints on top of the mode's own. The flow leaves scan_en
+# free, so that shift paths get their hold repair, while both sign-off modes
+# hold it constant; its paths into the partitions' ring_clk chain cannot
+# meet the crossing bound and stay out of setup repair. The partitions' views
+# read their reset paths about 100 ps shorter than flat timing does, so their
+# reset pins are held to 1.9 ns instead of the 2 ns bound.
+proc flow_constraints {} {
+    set_false_path -setup -from [get_ports scan_en]
+    set_max_delay $::partition_reset_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] \
+        -to [get_pins {u_group*/rst_n u_group*/ring_rst_n}]
+}
+set partition_reset_bound 1900
+
+# Fill: plain fillers, since decap cells can break spacing to routed wires
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+

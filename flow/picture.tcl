@@ -1,0 +1,6 @@
+# Picture of a routed level for the run records
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+read_def $::env(PICTURE_DEF)
+
+save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
