@@ -161,8 +161,15 @@ is still being drained waits with ``m_axi_rready`` low. This matters at full
 load: with four groups and two replays the landing SRAMs are busy in every
 cycle, and a pair whose bursts went out only once it was empty would lose the
 read latency on every pair (about four latencies a tile, against some 18
-cycles of slack). A tile whose replays have all been charged before its first
-burst is issued is not fetched, so a stream that fell behind catches up.
+cycles of slack). Eight bursts of eight beats cover 64 cycles, so at full
+load the read latency may be at most 56 cycles.
+
+A tile whose replays have all been charged before its first burst is issued
+is not fetched and takes no staging set. The younger tiles of its groups then
+take the other set. Note that full load leaves the fetch no headroom: the AXI
+port and the landing SRAMs are busy in every cycle, so a stall of R longer than
+about 17 cycles costs the first replay of every later tile until the stream
+pauses. The design does not drop a tile to catch up.
 
 The drain sends each block over the fill link of its group, one half-beat per
 cycle, in any order of its 16 half-beats. Two drain slots read the pair, each

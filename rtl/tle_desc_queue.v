@@ -1,0 +1,83 @@
+// Descriptor queue ahead of the tile table, with the descriptor checks
+`include "tle_defs.vh"
+
+module tle_desc_queue #(
+    parameter LAYOUTS = `TLE_LAYOUTS
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        desc_valid,
+    output wire        desc_ready,
+    input  wire [95:0] desc_data,
+    input  wire        head_pop,
+    output wire        head_valid,
+    output wire [39:9] head_base,
+    output wire [3:0]  head_layout,
+    output wire [3:0]  head_mask,
+    output wire        head_transpose,
+    output wire [3:0]  head_replays,
+    output wire [7:0]  head_tag,
+    output wire [15:0] head_stride,
+    output wire        head_bad
+);
+
+    reg  [68:0] entry [0:3];
+    reg  [1:0]  write_index;
+    reg  [1:0]  read_index;
+    reg  [2:0]  count;
+    reg         room;
+
+    wire push = desc_valid & desc_ready;
+    wire pop = head_pop & head_valid;
+
+    // Checks
+    wire base_bad = |desc_data[8:0];
+    wire layout_bad = {28'd0, desc_data[43:40]} >= LAYOUTS;
+    wire reserved_bad = (|desc_data[63:61]) | (|desc_data[95:80]);
+    wire mask_bad = desc_data[47:44] == 4'd0;
+    wire bad = base_bad | layout_bad | reserved_bad | mask_bad;
+
+    // The free entry at the write index takes the input in every cycle with
+    // room, so the late desc_valid steers only the pointers.
+    always @(posedge clk) begin
+        if (room) begin
+            entry[write_index] <= {bad, desc_data[79:64], desc_data[60:53], desc_data[52:49],
+                                   desc_data[48], desc_data[47:44], desc_data[43:40], desc_data[39:9]};
+        end
+    end
+
+    // Pointers
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_index <= 2'd0;
+            read_index <= 2'd0;
+            count <= 3'd0;
+            room <= 1'b1;
+        end else begin
+            if (push)
+                write_index <= write_index + 2'd1;
+            if (pop)
+                read_index <= read_index + 2'd1;
+            if (push & !pop) begin
+                count <= count + 3'd1;
+                room <= count != 3'd3;
+            end else if (pop & !push) begin
+                count <= count - 3'd1;
+                room <= 1'b1;
+            end
+        end
+    end
+
+    assign desc_ready = room & rst_n;
+    assign head_valid = count != 3'd0;
+
+    assign head_base = entry[read_index][30:0];
+    assign head_layout = entry[read_index][34:31];
+    assign head_mask = entry[read_index][38:35];
+    assign head_transpose = entry[read_index][39];
+    assign head_replays = entry[read_index][43:40];
+    assign head_tag = entry[read_index][51:44];
+    assign head_stride = entry[read_index][67:52];
+    assign head_bad = entry[read_index][68];
+
+endmodule
