@@ -20,3 +20,10 @@ EQUIV_WALL_S ?= 3600
 
 # Simulation, for the testbench targets
 SIM := poppy
+
+# Netlist simulation for the scan and power checks: the kit's cell models run
+# without their specify blocks, and activity is written by net from a time on.
+# The check scripts fill in the braces.
+SIM_NETLIST = $(SIM) sim -nospecify --threads $(THREADS)
+SIM_SOURCES = -f {files} --top {top}
+SIM_ACTIVITY = --activity {saif} --activity-scope {scope} --activity-from {start_ps}
