@@ -371,3 +371,129 @@ check-levels: $(CHECK_TOP_DEF) flow/check_levels.py
 	@$(PYTHON) flow/check_levels.py --lef $(CELL_LEFS) $(call macro_lefs,$(TOP)) $(call macro_lefs,$(PARTITION)) \
 	  $(BLOCK_LEFS_$(TOP)) --partition $(PARTITION) --level $(TOP) $(CHECK_TOP_DEF) 45 65 \
 	  --level $(PARTITION) $(CHECK_PARTITION_DEF) 40 58
+
+# ---------------------------------------------------------------------------
+# Checks: scan shift through every chain, idle and partial-load power against
+# full load, and the search for the full-load tile data. The simulator is run
+# through SIM_NETLIST, SIM_SOURCES and SIM_ACTIVITY of tools/tools.mk, whose
+# braces the check scripts fill in.
+CHECKS := $(BUILD)/checks
+CHECK_THREADS ?= 2
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_STAGE ?= placed
+POWER_STAGE ?= placed
+POWER_PATTERN ?= 1
+SCAN_BLOCKS_duranta_tle = $(BUILD)/$(PARTITION)/$(SCAN_STAGE).v
+scan_netlist = $(or $(SCAN_NETLIST),$(BUILD)/$(1)/$(SCAN_STAGE).v)
+check_sources = $(subst {top},$(2),$(subst {files},$(1),$(SIM_SOURCES)))
+check_tools = test -n "$(SIM_NETLIST)" -a -n "$(SIM_SOURCES)" -a -n "$(SIM_ACTIVITY)" \
+  || { echo "checks: tools/tools.mk sets no SIM_NETLIST, SIM_SOURCES or SIM_ACTIVITY"; exit 1; }
+
+.PHONY: $(addprefix scan-shift-,$(LEVELS)) power power-idle power-partial wsa-search
+$(addprefix scan-shift-,$(LEVELS)) power power-idle power-partial wsa-search: THREADS = $(CHECK_THREADS)
+
+# Kit cell models, with copies renamed for the other threshold voltages, and the SRAM models
+$(CHECKS)/cells.f: $(wildcard models/fakeram7_*.v)
+	@mkdir -p $(CHECKS)/cells
+	@for vt in L SL; do for file in $(KIT_MODELS)/asap7sc7p5t_*.v $(KIT_MODELS)/empty.v; do \
+	  sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(CHECKS)/cells/$$(basename $$file .v)_$$vt.v; \
+	done; done
+	@ls $(KIT_MODELS)/asap7sc7p5t_*.v $(KIT_MODELS)/empty.v $(CHECKS)/cells/*.v models/fakeram7_*.v > $@
+
+# Scan shift: chains traced in the netlist, then a pattern shifted through each
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $(CHECKS)/cells.f
+	@$(check_tools)
+	@mkdir -p $(CHECKS)/scan/$*
+	@echo "scan shift $* on $(call scan_netlist,$*)"
+	@rm -f $(CHECKS)/scan/$*/scan_shift_tb.sv $(CHECKS)/scan/$*/shift.log
+	@set -o pipefail; $(PYTHON) checks/scan_chains.py $(call scan_netlist,$*) --top $* \
+	  $(addprefix --block ,$(SCAN_BLOCKS_$*)) --exclusions $(BUILD)/synth/$*/nonscan.txt \
+	  --bench $(CHECKS)/scan/$*/scan_shift_tb.sv --report $(CHECKS)/scan/$*/chains.json \
+	  | tee $(CHECKS)/scan/$*/chains.txt | grep -v "^chain [0-9]*:"; traced=$$?; \
+	if test -f $(CHECKS)/scan/$*/scan_shift_tb.sv; then \
+	  { cat $(CHECKS)/cells.f; echo $(call scan_netlist,$*) $(SCAN_BLOCKS_$*) $(CHECKS)/scan/$*/scan_shift_tb.sv; } \
+	    > $(CHECKS)/scan/$*/files.f; \
+	  $(SIM_NETLIST) $(call check_sources,$(CHECKS)/scan/$*/files.f,scan_shift_tb) > $(CHECKS)/scan/$*/shift.log 2>&1; \
+	  status=$$?; grep -h "^SCAN SHIFT\|^ERROR" $(CHECKS)/scan/$*/shift.log || tail -5 $(CHECKS)/scan/$*/shift.log; \
+	  grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan/$*/shift.log && test $$status -eq 0 || exit 1; \
+	  test $$traced -eq 0 || { echo "scan $*: FAIL, the pattern shifted but the chains break the rules above"; exit 1; }; \
+	else \
+	  echo "SCAN SHIFT FAIL: a chain is broken, so nothing was shifted"; exit 1; \
+	fi
+
+# Power of each load on the netlists of both levels, at the typical corner.
+# A stage before the clock tree gets the tree's clock slew; a routed one its SPEF.
+POWER_DIR = $(CHECKS)/power/$(call power_stage,$(PARTITION))-$(call power_stage,$(TOP))
+POWER_BLOCK_LIB ?= $(wildcard $(BLOCK_LIB_SLOW))
+# Mean clock slew at the flops of the routed partition at the typical corner: 19 ps
+POWER_TREE_SLEW := 20
+power_stage = $(or $(POWER_STAGE_$(1)),$(POWER_STAGE))
+power_file = $(BUILD)/$(1)/$(call power_stage,$(1)).$(2)
+power_netlist = $(or $(POWER_NETLIST_$(1)),$(call power_file,$(1),v))
+power_env = $(call pnr_env,$(1)) CELL_LIBS="$(CELL_LIBS_TT)" POWER_DB=$(POWER_DIR)/inputs/$(1).odb \
+  POWER_SPEF=$(if $(wildcard $(call power_file,$(1),spef)),$(POWER_DIR)/inputs/$(1).spef) \
+  POWER_CLOCK_SLEW=$(if $(filter floorplan placed,$(call power_stage,$(1))),$(POWER_TREE_SLEW))
+
+# The layout moves on while the checks run, so they work on copies of its files
+define power_inputs
+	@rm -rf $(POWER_DIR)/inputs
+	@mkdir -p $(POWER_DIR)/inputs
+	@$(foreach level,$(TOP) $(PARTITION),cp $(call power_netlist,$(level)) $(POWER_DIR)/inputs/$(level).v && \
+	  cp $(call power_file,$(level),odb) $(POWER_DIR)/inputs/$(level).odb && \
+	  $(if $(wildcard $(call power_file,$(level),spef)),\
+	    cp $(call power_file,$(level),spef) $(POWER_DIR)/inputs/$(level).spef &&) ) true
+	@cd $(POWER_DIR)/inputs && sha256sum *.v *.odb > inputs.sha256
+endef
+
+define power_load
+	@$(check_tools)
+	@$(PYTHON) checks/power_activity.py --load $(1) --out $(POWER_DIR)/$(1) --sim "$(SIM_NETLIST)" \
+	  --sources "$(SIM_SOURCES)" --activity "$(SIM_ACTIVITY)" --cells $(CHECKS)/cells.f \
+	  --top-netlist $(POWER_DIR)/inputs/$(TOP).v --partition-netlist $(POWER_DIR)/inputs/$(PARTITION).v \
+	  --plusargs "+pattern=$(POWER_PATTERN)"
+	@$(call power_env,$(TOP)) MACRO_LIBS="$(call macro_libs,$(TOP)) $(POWER_BLOCK_LIB)" \
+	  POWER_RUNS="top $(POWER_DIR)/$(1)/top.saif" POWER_OUT=$(POWER_DIR)/$(1)/cells_top.txt \
+	  $(PNR_RUN) -log $(POWER_DIR)/$(1)/power_top.log checks/power.tcl > /dev/null \
+	  || { tail -20 $(POWER_DIR)/$(1)/power_top.log; exit 1; }
+	@$(call power_env,$(PARTITION)) \
+	  POWER_RUNS="$(foreach group,0 1 2 3,group$(group) $(POWER_DIR)/$(1)/group$(group).saif)" \
+	  POWER_OUT=$(POWER_DIR)/$(1)/cells_partition.txt \
+	  $(PNR_RUN) -log $(POWER_DIR)/$(1)/power_partition.log checks/power.tcl > /dev/null \
+	  || { tail -20 $(POWER_DIR)/$(1)/power_partition.log; exit 1; }
+endef
+
+power-idle: $(CHECKS)/cells.f
+	$(power_inputs)
+	$(call power_load,full)
+	$(call power_load,idle)
+	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) idle
+
+power-partial: $(CHECKS)/cells.f
+	$(power_inputs)
+	$(call power_load,full)
+	$(call power_load,partial)
+	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) partial
+
+power: $(CHECKS)/cells.f
+	$(power_inputs)
+	$(call power_load,full)
+	$(call power_load,idle)
+	$(call power_load,partial)
+	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) idle partial
+
+# Search for the full-load data, two simulations at a time. The first generation
+# holds the family's forms of the package's alternate and zero patterns.
+WSA_SEED ?= 1
+WSA_GENERATIONS ?= 6
+WSA_START ?= 00005555aaaa0011 0000000000000000
+WSA_DIR ?= $(CHECKS)/wsa
+wsa-search: $(CHECKS)/cells.f
+	@$(check_tools)
+	@mkdir -p $(WSA_DIR)
+	@cp $(call power_netlist,$(TOP)) $(WSA_DIR)/$(TOP).v
+	@cp $(call power_netlist,$(PARTITION)) $(WSA_DIR)/$(PARTITION).v
+	@$(PYTHON) checks/wsa_search.py --out $(WSA_DIR) --sim "$(SIM_NETLIST)" --sources "$(SIM_SOURCES)" \
+	  --activity "$(SIM_ACTIVITY)" --cells $(CHECKS)/cells.f \
+	  --netlists $(WSA_DIR)/$(TOP).v $(WSA_DIR)/$(PARTITION).v \
+	  --liberty $(CELL_LIBS_TT) $(call macro_libs,$(TOP)) $(call macro_libs,$(PARTITION)) \
+	  --seed $(WSA_SEED) --generations $(WSA_GENERATIONS) --start $(WSA_START) --jobs 2

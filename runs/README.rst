@@ -24,3 +24,34 @@ The last row is the layout that sign-off judged.
 .. _SRAM clocks: sram_clocks.rst
 .. _Scan order: scan_order.rst
 .. _Sign-off: signoff.rst
+
+Checks
+------
+
+The scan shift, power and full-load data checks ran on layout files that were
+not yet committed, named here by the first 8 hex digits of their SHA-256 and
+by the commit that the tree stood at. Powers are estimates at the typical
+corner.
+
+================ ============================ ============================================ =======================
+check            netlists (commit)            result                                       record
+================ ============================ ============================================ =======================
+scan shift       partition ``placed.v``       13 chains: 12 on ``clk`` of 499 or 500       --
+                 21c1dfdf (fe98f7e),          flops, 1 on ``ring_clk`` of 40; every
+                 ``final.v`` d1225461         pattern out after exactly its chain's length
+                 (7975c7f)
+scan shift       top ``placed.v`` 5f7b72a0    61 chains: top's 8 on ``clk`` of 637 or 638  --
+                 with partition 21c1dfdf      and 1 on ``ring_clk`` of 57, 52 through the
+                 (fe98f7e)                    groups; every pattern out on time
+power            top ``placed.v`` 6f2e44d7,   full 157.7 mW, idle 2.28 mW (1.4%),          `Power`_
+                 partition ``placed.v``       partial 43.7 mW (27.7%)
+                 23fa3eb3 (7975c7f)
+power            top ``placed.v`` 5f7b72a0,   full 173.2 mW, idle 2.35 mW (1.4%),          `Power`_
+                 partition ``final.v``        partial 47.7 mW (27.5%)
+                 f8ba0587 and SPEF (9ba61d5)
+full-load data   as the first power row       checker pattern best, 199.5 pF per cycle;    `Full-load data`_
+                                              the search's best 199.0
+================ ============================ ============================================ =======================
+
+.. _Power: power_placed.rst
+.. _Full-load data: wsa_search.rst
