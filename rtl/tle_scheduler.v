@@ -211,6 +211,32 @@ module tle_scheduler (
     wire [15:0] admit_cells = admit ? (16'h000F << {tail, 2'b00}) : 16'd0;
     wire [15:0] admit_holds = {4{head_bad ? 4'd0 : head_mask}};
     assign head_pop = admit;
+
+    // Next sets and fill progress of the table cells. Each cell is written
+    // by a constant index, because one synthesis front end dropped the
+    // earlier of two variable-index writes to one vector in a clock edge.
+    wire [15:0] set_next;
+    wire [15:0] block0_next;
+    wire [15:0] fill_next;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : table_entry
+            for (g = 0; g < 4; g = g + 1) begin : table_cell
+                localparam [1:0] ENTRY = e;
+                localparam [1:0] GROUP = g;
+                wire admitted = admit & (tail == ENTRY);
+                wire settle0 = (settle_entry[1:0] == ENTRY) & (settle_group[1:0] == GROUP);
+                wire settle1 = (settle_entry[3:2] == ENTRY) & (settle_group[3:2] == GROUP);
+                wire block0_hit = (written_block0[0] & settle0) | (written_block0[1] & settle1);
+                wire fill_hit = (written_fill[0] & settle0) | (written_fill[1] & settle1);
+                wire skipped = skip_younger[e] & skip_groups[g];
+
+                assign set_next[4*e + g] = admitted ? (next_set[g] ^ skip_groups[g]) : (set[4*e + g] ^ skipped);
+                assign block0_next[4*e + g] = block0_hit | (block0_written[4*e + g] & ~admitted);
+                assign fill_next[4*e + g] = fill_hit | (fill_done[4*e + g] & ~admitted);
+            end
+        end
+    endgenerate
+
     assign admit_entry = tail;
 
     // Replay requests
@@ -454,58 +480,45 @@ module tle_scheduler (
             end
         end else begin
             // Retire the oldest entry
-            if (retire) begin
-                valid[oldest] <= 1'b0;
+            if (retire)
                 oldest <= oldest + 2'd1;
-            end
             if (admit & !retire)
                 used <= used + 3'd1;
             else if (!admit & retire)
                 used <= used - 3'd1;
 
-            // Sets of tiles younger than a skipped one
-            for (i = 0; i < 4; i = i + 1) begin
-                if (skip_younger[i])
-                    set[4*i +: 4] <= set[4*i +: 4] ^ skip_groups;
-            end
+            set <= set_next;
+            block0_written <= block0_next;
+            fill_done <= fill_next;
             if (!(admit & !head_bad))
                 next_set <= next_set ^ skip_groups;
 
             // Admit the queue head
             if (admit) begin
-                valid[tail] <= 1'b1;
                 tail <= tail + 2'd1;
-                tile_tag[tail] <= head_tag;
-                replays_left[tail] <= {1'b0, head_replays} + 5'd1;
-                mask[4*tail +: 4] <= head_mask;
-                layout[4*tail +: 4] <= head_layout;
-                transpose[tail] <= head_transpose;
-                bad[tail] <= head_bad;
-                errored[tail] <= 1'b0;
-                set[4*tail +: 4] <= next_set ^ skip_groups;
-                block0_written[4*tail +: 4] <= 4'd0;
-                fill_done[4*tail +: 4] <= 4'd0;
                 if (!head_bad)
                     next_set <= next_set ^ head_mask ^ skip_groups;
             end
 
-            // The request takes one replay from the charged tile
-            if (request) begin
-                for (i = 0; i < 4; i = i + 1) begin
-                    if (charged[i])
-                        replays_left[i] <= replays_left[i] - 5'd1;
+            // Entry by entry: retire, admit, charge the request, mark errors.
+            // Each entry is written by a constant index (see the table cells).
+            for (i = 0; i < 4; i = i + 1) begin
+                if (retire && oldest == i[1:0])
+                    valid[i] <= 1'b0;
+                if (admit && tail == i[1:0]) begin
+                    valid[i] <= 1'b1;
+                    tile_tag[i] <= head_tag;
+                    replays_left[i] <= {1'b0, head_replays} + 5'd1;
+                    mask[4*i +: 4] <= head_mask;
+                    layout[4*i +: 4] <= head_layout;
+                    transpose[i] <= head_transpose;
+                    bad[i] <= head_bad;
+                    errored[i] <= 1'b0;
                 end
-            end
-
-            if (error_valid)
-                errored[error_entry] <= 1'b1;
-
-            // Fill progress
-            for (i = 0; i < 2; i = i + 1) begin
-                if (written_block0[i])
-                    block0_written[4*settle_entry[2*i +: 2] + settle_group[2*i +: 2]] <= 1'b1;
-                if (written_fill[i])
-                    fill_done[4*settle_entry[2*i +: 2] + settle_group[2*i +: 2]] <= 1'b1;
+                if (request && charged[i])
+                    replays_left[i] <= replays_left[i] - 5'd1;
+                if (error_valid && error_entry == i[1:0])
+                    errored[i] <= 1'b1;
             end
 
             prep_sent <= (prep_sent | prep_ready) & ~admit_cells;
