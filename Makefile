@@ -156,7 +156,7 @@ bench-top:
 bench-partition:
 	signoff run signoff/$(PARTITION).toml --only lock,design --out $(BUILD)/signoff-ci/$(PARTITION)
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -205,9 +205,9 @@ bumps-$(TOP): $(TOP_DIR)/floorplan.odb flow/bumps.tcl
 	@cat $(TOP_DIR)/bumps/sources.toml >> $(TOP_DIR)/bumps/config.toml
 	@mv $(TOP_DIR)/bumps/config.toml signoff/$(TOP).toml
 
-# Static IR at 1.25 times the estimated full load, fed by points and by pads
+# Static IR at 1.25 times the estimated full load, fed by points and by pads.
 # The partition's cells count by its placed database, which is read as it
-# stands and not remade from here
+# stands and not remade from here.
 IR_ACTIVITY ?= 0.5
 IR_PARTITION_DB ?= $(BUILD)/$(PARTITION)/placed.odb
 ir-$(TOP): $(TOP_DIR)/placed.odb flow/ir_top.tcl flow/cell_power.tcl bumps-$(TOP)
@@ -244,11 +244,12 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.
 # GDS with the cells' and the partitions' own layouts; the landing SRAMs
 # have none
 gds-$(TOP): $(TOP_DIR)/final.gds
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(BLOCK_GDS) flow/gds_merge.py
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(BLOCK_GDS) flow/gds_merge.py flow/gds_join_copies.py
 	@$(PYTHON) flow/gds_merge.py --def $< --out $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP)) $(BLOCK_LEFS_$(TOP)) \
 	  --gds $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(BLOCK_GDS) \
 	  --allow-empty 'fakeram.*'
+	@$(PYTHON) flow/gds_join_copies.py $@
 
 picture-$(TOP): $(TOP_DIR)/final.def flow/picture.tcl
 	@$(call pnr_env,$(TOP)) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=runs/$(TOP).png \
