@@ -1,0 +1,101 @@
+Verification
+============
+
+The top-level testbench (``tb/duranta_tle_tb.sv``) drives the block only at
+its ports and checks it against a reference model of its own. It was written
+from the specification, not from the RTL. An AXI4 read slave serves the
+global buffer at full rate with a set read latency, a sequencer issues replay
+requests on a fixed schedule, and a ring master reads and writes the
+registers on ``ring_clk``. The global buffer's contents are a function of the
+byte address and a pattern number, so the model needs no memory.
+
+The model maps every layout, block address and lane, and the scoreboard
+checks every lane in every cycle (data, exact latency and zero data on invalid
+lanes), that every enabled group starts or none does, the charging order of
+requests, the counters and flags over the ring, the AR channel (ARLEN 7,
+ARSIZE 6, INCR, no 4 KB crossing, ARADDR[8:0] zero, at most eight bursts
+outstanding, valid held until ready) and that no handshake output is active in
+reset. ``m_axi_rready`` may hold a beat while its landing pair drains, but not
+for 1,000 cycles.
+
+Runs
+----
+
+Sign-off runs each of these in Verilator. The same files also run in the
+four-state simulator named in the tool notes.
+
+======================= ===============================================================
+run                     what it covers
+======================= ===============================================================
+``test=workload``       full load: four groups, transposed, two replays a tile back to
+                        back, requests every 128 cycles, checker data; prints the
+                        edge-busy and latency figures and the power window (R1)
+``test=mixed``          forward and transposed tiles alternating, two replays each (R2)
+``test=masks``          one-, two- and three-group masks at two replays, mask 0111
+                        keeping the edge full on its lanes (S5)
+``test=layouts``        every supported layout, and an unsupported one flagged
+``test=errors``         zero mask, bad layout, reserved bits, base 0x1C0 on a
+                        transposed tile (R6), SLVERR and DECERR beats, R held off for
+                        300 cycles, a request with no tile, an underrun (R5)
+``test=ring``           every register of every node while all groups are parked after
+                        reset, then with one group streaming (R3)
+``test=reset_main``     ``rst_n`` alone in mid-traffic at its minimum length, with a
+                        descriptor and a frame in the first cycle after; a reset while
+                        group 2 is parked holding a staged tile, then the next tile's
+                        first replay checked (R4)
+``test=reset_ring``     ``ring_rst_n`` alone in mid-traffic and swept over every phase
+                        of a register handshake, then an access right after (S4)
+``test=reset_both``     both resets together at their minimum lengths
+``test=three_replays``  three replays a tile at full rate, so tile n+2 waits in the
+                        landing buffer (S1)
+``test=late``           a tile landing around its first request: all groups replay it or
+                        none, and one underrun is counted (S3)
+``test=random +seed=1`` a random mix of descriptors, faults and AXI stalls
+======================= ===============================================================
+
+Results
+-------
+
+On commit 043b52a the top's sign-off run with ``--only
+lock,design,bench,coverage,mutants`` passed: all twelve runs, lines and
+branches above 90%, and the mutants caught above both bars. The workload
+printed ``edge_busy_pct`` 100 and ``replay_latency_cycles`` 8, and every run
+kept the latency at 8.
+
+Four mutants survived. Each changes a register that no port can see, so no
+test at the ports can catch it. This was reasoned from the design and not
+proved:
+
+* the reset of the partition's ``replay_prep`` input register: the top holds
+  ``replay_prep`` low through every reset, so the register is 0 either way;
+* the post-reset value of a group gate's ``ring_idle`` flop: it only decides
+  how long the group's clock stays on after a ring reset, which shows in
+  power and not at the ports;
+* the reset of the second stage of a partition's ring reset synchronizer: the
+  group's ring side leaves reset one ``ring_clk`` cycle later, and the next
+  node, itself in reset, drops whatever it sends;
+* the reset value of a landing table entry: every entry is written for its
+  burst before the drain reads it.
+
+Four-state reset check
+----------------------
+
+``tb/reset_xcheck_tb.sv`` runs in the four-state simulator from an unknown
+start and from random two-state starts. After both resets at their minimum
+lengths no control output (``desc_ready``, ``replay_ready``,
+``m_axi_arvalid``, ``m_axi_rready``, ``edge_valid``, ``ring_out_valid``) is
+unknown and every invalid lane carries zero data. It fails with the reset
+held for zero cycles from an unknown start, and for one cycle from a random
+start. A one-cycle reset from a purely unknown start still passes, so only
+the random start catches a reset that is too short.
+
+Known gaps
+----------
+
+Parking and clock gating cannot be seen at the ports, so a group woken by the
+ring is checked only through later accesses and their values. Test and scan
+inputs are held at 0 in the bench; scan is covered by the scan shift check.
+Counter saturation and wrap, a ring write in the cycle of a counted event and
+hop counts above 4 are not exercised. At full load an R stall longer than
+about 17 cycles costs the first replay of every later tile, and the bench
+does not run that case.
