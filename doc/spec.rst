@@ -264,6 +264,31 @@ groups 2 and 3 about 10 and 26 cycles before theirs, while group 0 is already
 replaying. Three-group tiles drain in 240 cycles and one- and two-group tiles
 in 128, so all of them keep up with two replays per tile.
 
+Rules settled by the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduling models (``make model``) made these rules precise. Each one
+closes a counterexample that the first wording allowed.
+
+* A set's release timer is loaded when a start is decided, not when it is
+  issued, because group g starts 2 + 16g cycles after its decision.
+* A tile's prep is sent once block 0 of the tile is written and no older tile
+  of the group has replays left, and it reaches the partition no earlier than
+  edge S + 10 of the older tile's last start. Waiting for "the last replay to
+  start" would wait forever where that replay underran, and an earlier prep
+  would overwrite head rows that the last replay still reads.
+* A group's head counts for a request only after the group's prep for that
+  very tile and a fresh status read from the partition.
+* A group also counts as staged when every half-beat of the tile has been
+  read from the landing buffer and the last one reaches the staging SRAM
+  at least one edge before the group's start.
+* A bad tile takes no staging set and gets no prep, so the sets of a group
+  alternate over the tiles that are fetched.
+* The drain starts a pair only once all of its beats have landed, and the
+  top sends nothing to a group before it reports ``stat_reset_done``.
+* The throughput claim holds for a stream that starts once its first tile
+  is staged, or, where masks change, once its second tile is written too.
+
 Clock gating and parking
 ------------------------
 
