@@ -104,6 +104,39 @@ proc scan_drive_output {port net} {
     scan_drive_port $port $net
 }
 
+# The flop of a chain nearest one of the level's ports
+proc scan_nearest_to_port {insts port} {
+    set box [[[ord::get_db_block] findBTerm $port] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    set best_distance {}
+    foreach inst $insts {
+        lassign [scan_location $inst] x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Put the flop nearest a chain's scan_in at its head and the one nearest its
+# scan_out at its tail. At the top the scan ports of the far groups see a long
+# wire, and in functional timing a chain end deep inside the block cost
+# another 200 ps there.
+proc scan_ends_at_ports {order index} {
+    if {[llength $order] < 3} { return $order }
+    set head [scan_nearest_to_port $order "scan_in\[$index\]"]
+    set position [lsearch -exact $order $head]
+    set order [lreplace $order $position $position]
+    set tail [scan_nearest_to_port $order "scan_out\[$index\]"]
+    set position [lsearch -exact $order $tail]
+    set order [lreplace $order $position $position]
+    return [concat [list $head] $order [list $tail]]
+}
+
 # Reorder each chain so that flops on one leaf of the clock tree follow each
 # other, keeping their order along the chain. A shift between two leaves
 # carries the skew and derates of both branches and needs hold cells, one
@@ -130,7 +163,7 @@ proc scan_reorder_by_leaf {chains} {
             set leaves {}
             foreach inst $order { dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst }
             set previous [port_side_net "scan_in\[$index\]"]
-            foreach inst [concat {*}[dict values $leaves]] {
+            foreach inst [scan_ends_at_ports [concat {*}[dict values $leaves]] $index] {
                 set pin [$inst findITerm SI]
                 lappend old_nets [$pin getNet]
                 $pin disconnect
