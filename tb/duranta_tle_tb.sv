@@ -443,6 +443,95 @@ module duranta_tle_tb;
             fail($sformatf("%s: lane 0 busy %0d%% of the stream", name, busy));
     endtask
 
+    // Pushes the tiles of one case and returns the edge that took the first of them
+    task automatic push_tiles(descriptor_t tiles [$], output int first_index, output longint origin);
+        first_index = u_score.tile_count + desc_queue.size();
+        foreach (tiles[k])
+            void'(push_descriptor(tiles[k]));
+        @(negedge clk);
+        while (u_score.tile_count <= first_index)
+            @(negedge clk);
+        origin = u_score.tile_accepted[first_index];
+    endtask
+
+    function automatic int total_replays(descriptor_t tiles [$]);
+        int total = 0;
+        foreach (tiles[k])
+            total += int'(tiles[k].replays_minus_one) + 1;
+        return total;
+    endfunction
+
+    // Outcome of the latest request, once its first lane has shown it
+    task automatic last_outcome(output int outcome);
+        int r;
+        r = u_score.request_count - 1;
+        wait_cycles(LATENCY + 16 * u_score.request_first_group[r] + 4);
+        outcome = u_score.request_outcome[r];
+    endtask
+
+    task automatic restart();
+        desc_queue.delete();
+        reset_main(RESET_CYCLES);
+        wait_cycles(20);
+    endtask
+
+    // From reset, the first edge after the first descriptor at which a request replays the first tile.
+    // The search steps by 16 edges and then by one, and every trial starts from a reset so that the
+    // fetch runs exactly as it will for the stream.
+    task automatic find_staged_edge(descriptor_t tiles [$], int earliest, output int offset);
+        int step;
+        int index;
+        int outcome;
+        longint origin;
+        offset = earliest;
+        step = 16;
+        for (int trial = 0; trial < 200; trial++) begin
+            restart();
+            push_tiles(tiles, index, origin);
+            request_at(origin + offset, HINT_AUTO);
+            last_outcome(outcome);
+            if (outcome == OUTCOME_REPLAY) begin
+                if (offset == earliest) begin
+                    fail($sformatf("bench: first tile already staged at edge %0d of the search", offset));
+                    return;
+                end
+                if (step == 1) begin
+                    $display("INFO first tile of mask %b staged from edge %0d after its descriptor",
+                             tiles[0].mask, offset);
+                    return;
+                end
+                offset -= step - 1;
+                step = 1;
+            end else begin
+                offset += step;
+            end
+        end
+        fail("bench: the first tile never became staged in the search");
+    endtask
+
+    // Requests every 128 cycles from origin + offset; those from index replay_from on must replay
+    task automatic stream_at(longint start, int count, int replay_from, output longint last);
+        for (int k = 0; k < count; k++)
+            request_at(start + REQUEST_SPACING * k, k >= replay_from ? HINT_REPLAY : HINT_AUTO);
+        last = start + REQUEST_SPACING * (count - 1);
+    endtask
+
+    // A stream from reset whose first request comes at the first staged edge
+    task automatic staged_stream(descriptor_t tiles [$], int offset, int replay_from, string name);
+        int index;
+        longint origin;
+        longint last;
+        int underruns;
+        restart();
+        underruns = u_score.underruns_seen;
+        push_tiles(tiles, index, origin);
+        stream_at(origin + offset, total_replays(tiles), replay_from, last);
+        if (tiles[0].mask[0] && replay_from < total_replays(tiles))
+            check_busy(origin + offset, last, name);
+        wait_quiet();
+        $display("INFO %s: %0d requests underran", name, u_score.underruns_seen - underruns);
+    endtask
+
     // Sustained workload (R1): four groups, transposed, two replays, R at full rate
     task automatic test_workload();
         descriptor_t tiles [$];
@@ -474,6 +563,7 @@ module duranta_tle_tb;
     task automatic test_mixed();
         descriptor_t tiles [$];
         bit order [10] = '{0, 1, 1, 0, 0, 1, 0, 1, 1, 0};
+        int latencies [2] = '{16, 50};
         longint first;
         longint last;
         for (int k = 0; k < 10; k++)
@@ -482,6 +572,78 @@ module duranta_tle_tb;
         check_busy(first, last, "forward and transposed mix");
         wait_quiet();
         check_registers("after the mix");
+
+        // Read latency at four groups: from the first staging edge, at read latencies of 16 and 50, no
+        // request after the first tile may underrun
+        foreach (latencies[n]) begin
+            int offset;
+            tiles.delete();
+            for (int k = 0; k < 10; k++)
+                tiles.push_back(tile(300 + 10 * n + k, (k + n) % `TLE_LAYOUTS, 4'hF, order[k], 2));
+            u_axi.latency = latencies[n];
+            find_staged_edge(tiles, 120, offset);
+            staged_stream(tiles, offset, 2, $sformatf("four groups at read latency %0d", latencies[n]));
+        end
+        u_axi.latency = 10;
+        check_registers("after the read latency streams");
+    endtask
+
+    // Prep on top of the last replay's head rows: A and B of group 1, B's block 0 written long before A's
+    // last request, so B's prep waits only for that replay. Rows 0 to 3 of A's last replay must be A's.
+    task automatic prep_after_last_replay(int base_index);
+        int offsets [6] = '{330, 338, 346, 350, 354, 370};
+        descriptor_t tiles [$];
+        int index;
+        longint origin;
+        for (int trial = 0; trial < 6; trial++) begin
+            tiles.delete();
+            for (int k = 0; k < 2; k++)
+                tiles.push_back(tile(base_index + 2 * trial + k, (trial + 3 * k) % `TLE_LAYOUTS, 4'b0010,
+                                     (trial + k) % 2, 2));
+            push_tiles(tiles, index, origin);
+            request_at(origin + offsets[trial], HINT_AUTO);
+            request_at(origin + offsets[trial] + REQUEST_SPACING, HINT_REPLAY);
+            request_at(origin + offsets[trial] + REQUEST_SPACING * 2, HINT_AUTO);
+            request_at(origin + offsets[trial] + REQUEST_SPACING * 3, HINT_AUTO);
+            wait_quiet();
+        end
+    endtask
+
+    // Prep waiting for a replay that never starts: A (0011, one replay) underruns while fetching, B (0011,
+    // two replays) underruns twice, and C (0001) lies in A's set of group 0. C and a later tile D of both
+    // groups must still get their preps, so once they are surely staged they replay their own rows.
+    task automatic prep_after_underruns(int base_index);
+        descriptor_t tiles [$];
+        int index;
+        int late_index;
+        longint origin;
+        longint first;
+        longint accepted;
+        for (int trial = 0; trial < 5; trial++) begin
+            tiles.delete();
+            tiles.push_back(tile(base_index + 4 * trial, trial % `TLE_LAYOUTS, 4'b0011, trial % 2, 1));
+            tiles.push_back(tile(base_index + 4 * trial + 1, (trial + 1) % `TLE_LAYOUTS, 4'b0011, 1'b1, 2));
+            tiles.push_back(tile(base_index + 4 * trial + 2, (trial + 2) % `TLE_LAYOUTS, 4'b0001, 1'b0, 2));
+            push_tiles(tiles, index, origin);
+            first = origin + 24 + 24 * trial;
+            request_at(first, HINT_UNDERRUN);
+            request_at(first + REQUEST_SPACING, HINT_AUTO);
+            request_at(first + REQUEST_SPACING * 2, HINT_AUTO);
+            if (trial < 4) begin
+                request_at(first + REQUEST_SPACING * (3 + trial), HINT_AUTO);
+                request_at(first + REQUEST_SPACING * (4 + trial), HINT_AUTO);
+            end else begin
+                request_at(first + REQUEST_SPACING * 8, HINT_REPLAY);
+                request_at(first + REQUEST_SPACING * 9, HINT_REPLAY);
+            end
+            late_index = push_descriptor(tile(base_index + 4 * trial + 3, (trial + 3) % `TLE_LAYOUTS, 4'b0011,
+                                              trial % 2, 2));
+            wait_landed(late_index);
+            wait_cycles(700);
+            request_held(HINT_REPLAY, accepted);
+            request_at(accepted + REQUEST_SPACING, HINT_REPLAY);
+            wait_quiet();
+        end
     endtask
 
     // One-, two- and three-group masks, each run at full rate
@@ -505,6 +667,14 @@ module duranta_tle_tb;
         end
         wait_quiet();
         check_registers("after the masks");
+
+        // Prep timing cases at a read latency of 16
+        u_axi.latency = 16;
+        prep_after_last_replay(60);
+        check_registers("after the preps behind a last replay");
+        prep_after_underruns(80);
+        check_registers("after the preps behind underruns");
+        u_axi.latency = 10;
     endtask
 
     // Every supported layout, an unsupported one, and a tile that wraps at 2^40
@@ -697,6 +867,98 @@ module duranta_tle_tb;
         $display("INFO ring accesses took at most %0d ring cycles", u_ring.longest);
     endtask
 
+    // Ring across a main reset: a read and then a write of a node whose register holds a known value, each
+    // with rst_n asserted at the same offset into the access. An access that the reset delayed was performed
+    // again after the release, so the read returns the reset value and the write stays in the register. One
+    // answered on time may also have been performed just after the release, which the read tells, and the
+    // write at that offset must then stay too. Where the read was performed before the reset the write may
+    // land on either side of it, because the specification does not tie a write's edge to a read's.
+    int redo_ring_cycles [5][2];
+    int redo_count [5];
+    int redo_boundary [5];
+
+    task automatic ring_timed(int node, bit write, logic [7:0] address, logic [15:0] data, real offset,
+                              output logic [15:0] value, output bit ok, output bit delayed);
+        longint start;
+        int took;
+        if (redo_ring_cycles[node][write] == 0) begin
+            start = u_ring.ring_cycle;
+            u_ring.access(node, write, address, data, value, ok, 0);
+            redo_ring_cycles[node][write] = int'(u_ring.ring_cycle - start);
+        end
+        fork
+            begin
+                start = u_ring.ring_cycle;
+                u_ring.access(node, write, address, data, value, ok, u_ring.bound + 4);
+                took = int'(u_ring.ring_cycle - start);
+            end
+            begin
+                #(offset);
+                rst_n = 1'b0;
+                repeat (RESET_CYCLES) @(posedge clk);
+                @(negedge clk);
+                rst_n = 1'b1;
+            end
+        join
+        delayed = took > redo_ring_cycles[node][write];
+    endtask
+
+    task automatic main_reset_redo(int node, real offset);
+        logic [7:0] address;
+        logic [15:0] reset_value;
+        logic [15:0] held;
+        logic [15:0] written;
+        logic [15:0] value;
+        logic [15:0] after;
+        bit ok;
+        bit read_delayed;
+        bit write_delayed;
+        bit read_before;
+        address = node == 0 ? TOP_PARK_CTRL : GROUP_SCRATCH;
+        reset_value = node == 0 ? 16'h000F : 16'h0000;
+        held = node == 0 ? 16'h0006 : 16'h6C00 | 16'($urandom % 256);
+        written = node == 0 ? 16'h0009 : 16'h0093 | {8'($urandom), 8'd0};
+
+        // Read
+        ring_write(node, address, held);
+        ring_timed(node, 1'b0, address, 16'h0000, offset, value, ok, read_delayed);
+        if (!ok) begin
+            fail($sformatf("read of node %0d lost across rst_n %0.1f ns in", node, offset));
+            return;
+        end
+        if (read_delayed && value !== reset_value)
+            fail($sformatf("read of node %0d delayed by rst_n %0.1f ns in answered %h, reset value %h",
+                           node, offset, value, reset_value));
+        else if (value !== held && value !== reset_value)
+            fail($sformatf("read of node %0d across rst_n %0.1f ns in answered %h for %h", node, offset, value, held));
+        read_before = !read_delayed && value === held;
+
+        // Write
+        ring_write(node, address, held);
+        ring_timed(node, 1'b1, address, written, offset, value, ok, write_delayed);
+        ring_read(node, address, after);
+        if (!ok) begin
+            fail($sformatf("write of node %0d lost across rst_n %0.1f ns in", node, offset));
+            return;
+        end
+        if (value !== written)
+            fail($sformatf("write of %h to node %0d across rst_n %0.1f ns in answered %h", written, node, offset, value));
+        if (write_delayed) begin
+            redo_count[node]++;
+            if (after !== written)
+                fail($sformatf("write of %h to node %0d delayed by rst_n %0.1f ns in, then reads %h",
+                               written, node, offset, after));
+        end else if (after !== written && after !== reset_value) begin
+            fail($sformatf("write of %h to node %0d across rst_n %0.1f ns in, then reads %h",
+                           written, node, offset, after));
+        end else if (read_before && after === written) begin
+            redo_boundary[node]++;
+        end else if (!read_delayed && !read_before && after !== written) begin
+            fail($sformatf("write of %h to node %0d answered on time, rst_n %0.1f ns in, reads %h, where a read was performed after the release",
+                           written, node, offset, after));
+        end
+    endtask
+
     // rst_n alone: a parked group holding a staged tile (R4), then mid-traffic
     task automatic test_reset_main();
         descriptor_t tiles [$];
@@ -802,6 +1064,18 @@ module duranta_tle_tb;
             main_reset_step(4, offset);
         for (real offset = 0.9; offset < 230.0; offset += 4.3)
             main_reset_step(0, offset);
+
+        // Performed again after the release, or exactly once
+        for (real offset = 0.3; offset < 230.0; offset += 1.3)
+            main_reset_redo(4, offset);
+        for (real offset = 0.9; offset < 230.0; offset += 4.3)
+            main_reset_redo(0, offset);
+        for (int node = 0; node < 5; node += 4) begin
+            $display("INFO node %0d: %0d writes delayed by rst_n and performed after it, %0d kept where a read had been performed before it",
+                     node, redo_count[node], redo_boundary[node]);
+            if (redo_count[node] == 0)
+                fail($sformatf("bench: rst_n never delayed a write of node %0d", node));
+        end
         reset_main(RESET_CYCLES);
         check_reset_values("after the rst_n sweep");
     endtask
@@ -870,6 +1144,60 @@ module duranta_tle_tb;
             fail($sformatf("node %0d reads %h after a write of %h met rst_n %0.1f ns in", node, value, written, offset));
     endtask
 
+    // Ring after a ring reset: a read of ID or a write cut in any stage of its handshake, then an access
+    // to the other register of the node. A node that started the next access on a stale acknowledge would
+    // answer it with the cut access's data, and a stale request would perform the cut write late.
+    task automatic ring_reset_handoff(int node, bit cut_write, real offset);
+        logic [7:0] address;
+        logic [7:0] id_address;
+        logic [15:0] id_value;
+        logic [15:0] cut_value;
+        logic [15:0] value;
+        bit ok;
+        address = node == 0 ? TOP_PARK_CTRL : GROUP_SCRATCH;
+        id_address = node == 0 ? TOP_ID : GROUP_ID;
+        id_value = node == 0 ? 16'h7E10 : 16'h7E11;
+        cut_value = ring_held[node] ^ (node == 0 ? 16'h0005 : 16'h5A5A);
+        ok = 0;
+        fork
+            if (cut_write)
+                u_ring.access(node, 1'b1, address, cut_value, value, ok, 0);
+            else
+                u_ring.access(node, 1'b0, id_address, 16'h0000, value, ok, 0);
+            begin
+                #(offset);
+                reset_ring(1'b0);
+            end
+        join
+        if (ok && !cut_write && value !== id_value)
+            fail($sformatf("node %0d ID read %h before a ring reset %0.1f ns in", node, value, offset));
+        if (ok && cut_write)
+            ring_held[node] = cut_value;
+
+        if (cut_write) begin
+            ring_read(node, id_address, value);
+            if (value !== id_value)
+                fail($sformatf("node %0d ID reads %h after a write of %h cut %0.1f ns in", node, value,
+                               cut_value, offset));
+            ring_read(node, address, value);
+            if (value !== ring_held[node] && value !== cut_value)
+                fail($sformatf("node %0d reads %h after a write of %h cut %0.1f ns in (held %h)", node, value,
+                               cut_value, offset, ring_held[node]));
+            ring_held[node] = value;
+        end else begin
+            ring_read(node, address, value);
+            if (value !== ring_held[node])
+                fail($sformatf("node %0d reads %h after an ID read cut %0.1f ns in, expected %h", node, value,
+                               offset, ring_held[node]));
+        end
+
+        // A write after it stays, so nothing of the cut access is performed later
+        ring_held[node] = node == 0 ? 16'($urandom % 16) : 16'($urandom);
+        ring_write(node, address, ring_held[node]);
+        wait_cycles(30);
+        ring_expect(node, address, ring_held[node], $sformatf("node %0d after an access cut %0.1f ns in", node, offset));
+    endtask
+
     // ring_rst_n alone, mid-traffic and swept over a ring access
     task automatic test_reset_ring();
         descriptor_t tiles [$];
@@ -913,6 +1241,18 @@ module duranta_tle_tb;
         for (int node = 0; node < 4; node++)
             for (real offset = 1.1 + node; offset < 230.0; offset += 6.1)
                 ring_reset_step(node, offset);
+
+        // Each stage of the handshake, group 1 finely as in the ring model, the other nodes coarsely
+        if (watchdog_cycles < 1500000)
+            watchdog_cycles = 1500000;
+        for (int cut_write = 0; cut_write < 2; cut_write++) begin
+            for (real offset = 0.7; offset < 230.0; offset += 2.3)
+                ring_reset_handoff(2, cut_write, offset);
+            for (int node = 0; node < 5; node++)
+                if (node != 2)
+                    for (real offset = 2.3 + node; offset < 230.0; offset += 13.1)
+                        ring_reset_handoff(node, cut_write, offset);
+        end
         ring_write(0, TOP_PARK_CTRL, 16'h000F);
         check_registers("after the ring reset sweep");
     endtask
@@ -980,6 +1320,47 @@ module duranta_tle_tb;
         check_registers("after both resets");
     endtask
 
+    // Release before the start: A, B and C of one group, C landed and waiting for A's set while A's last
+    // replay is decided but not yet started. The first request lands on either side of A's staging point,
+    // and the second must replay A with A's data on every row.
+    task automatic release_before_start(int mask, int base_index);
+        int offsets [6] = '{210, 216, 222, 228, 236, 252};
+        descriptor_t tiles [$];
+        int index;
+        longint origin;
+        for (int trial = 0; trial < 6; trial++) begin
+            tiles.delete();
+            for (int k = 0; k < 3; k++)
+                tiles.push_back(tile(base_index + 3 * trial + k, (trial + k) % `TLE_LAYOUTS, mask, (trial + k) % 2, 2));
+            push_tiles(tiles, index, origin);
+            request_at(origin + offsets[trial], HINT_AUTO);
+            request_at(origin + offsets[trial] + REQUEST_SPACING, HINT_REPLAY);
+            for (int k = 2; k < 6; k++)
+                request_at(origin + offsets[trial] + REQUEST_SPACING * k, HINT_AUTO);
+            wait_quiet();
+        end
+    endtask
+
+    // Head loaded for an older tile: W, X, Y and Z of one replay each, requested from early in the fetch,
+    // so that X is used up while its own fill still holds off its head load and Z then takes X's set.
+    // A request for Z replays Z's rows or underruns, never rows loaded under X's prep.
+    task automatic head_for_older_tile(int base_index);
+        int masks [3] = '{4'b0001, 4'b1001, 4'b0100};
+        descriptor_t tiles [$];
+        int index;
+        longint origin;
+        for (int trial = 0; trial < 12; trial++) begin
+            tiles.delete();
+            for (int k = 0; k < 4; k++)
+                tiles.push_back(tile(base_index + 4 * trial + k, (trial + 2 * k) % `TLE_LAYOUTS,
+                                     masks[trial % 3], (trial + k) % 2, 1));
+            push_tiles(tiles, index, origin);
+            for (int k = 0; k < 4; k++)
+                request_at(origin + 40 + 36 * trial + REQUEST_SPACING * k, HINT_AUTO);
+            wait_quiet();
+        end
+    endtask
+
     // Three replays a tile: tile n+2 waits in the landing buffer
     task automatic test_three_replays();
         descriptor_t tiles [$];
@@ -991,6 +1372,15 @@ module duranta_tle_tb;
         check_busy(first, last, "three replays a tile");
         wait_quiet();
         check_registers("after three replays a tile");
+
+        // Scheduling cases at a read latency of 16
+        u_axi.latency = 16;
+        release_before_start(4'b0001, 100);
+        release_before_start(4'b1000, 120);
+        check_registers("after the releases before a start");
+        head_for_older_tile(140);
+        check_registers("after the heads loaded for older tiles");
+        u_axi.latency = 10;
     endtask
 
     // Tiles landing around their first request: all groups replay or none
@@ -1018,6 +1408,52 @@ module duranta_tle_tb;
             fail("bench: the late-tile sweep did not cross the staging point");
         wait_quiet();
         check_registers("after the late tiles");
+
+        u_axi.latency = 16;
+        last_half_beats();
+        stream_start();
+        u_axi.latency = 10;
+        check_registers("after the stream starts");
+    endtask
+
+    // Last half-beats on the fill link: a stream of mask 1101 from the first edge at which its first tile
+    // is staged. At the third request group 3's last half-beat of tile 2 is still on its way to the
+    // staging SRAM, which counts as staged, so no request after the first tile may underrun.
+    task automatic last_half_beats();
+        descriptor_t tiles [$];
+        int offset;
+        for (int k = 0; k < 8; k++)
+            tiles.push_back(tile(200 + k, (k + 1) % `TLE_LAYOUTS, 4'b1101, k % 2, 2));
+        find_staged_edge(tiles, 200, offset);
+        staged_stream(tiles, offset, 2, "mask 1101 stream from its staging edge");
+    endtask
+
+    // Stream start: a tile of mask 1101, then tiles of 1111. Started at the first tile's staging edge the
+    // second tile may underrun, and the bench then checks only all or none, charging and data. Started
+    // once the second tile is written as well, no request may underrun.
+    task automatic stream_start();
+        descriptor_t tiles [$];
+        int offset;
+        int index;
+        longint origin;
+        longint start;
+        longint last;
+        tiles.push_back(tile(220, 2, 4'b1101, 1'b1, 2));
+        for (int k = 1; k < 6; k++)
+            tiles.push_back(tile(220 + k, (k + 4) % `TLE_LAYOUTS, 4'hF, k % 2, 2));
+        find_staged_edge(tiles, 200, offset);
+        staged_stream(tiles, offset, 12, "mask 1101 then 1111 from the first staging edge");
+
+        // The last pair of a four-group tile is written at most two pair drains after its last beat lands
+        restart();
+        push_tiles(tiles, index, origin);
+        wait_landed(index + 1);
+        start = u_score.tile_landed[index + 1] + 200;
+        if (start < origin + offset)
+            start = origin + offset;
+        stream_at(start, total_replays(tiles), 0, last);
+        check_busy(start, last, "mask 1101 then 1111 once the second tile is written");
+        wait_quiet();
     endtask
 
     // Random mix from a seed
@@ -1028,6 +1464,10 @@ module duranta_tle_tb;
         logic [15:0] value;
         tiles = 24;
         total = 0;
+
+        // Requests pause for up to 300 cycles and a tile takes up to four, so a landing pair can wait for
+        // a set release far longer than at full rate
+        u_score.rready_stall_limit = 4 * 300 * 4;
         u_axi.latency = 2 + $urandom % 40;
         u_axi.arready_stall_pct = $urandom % 30;
         u_axi.rvalid_gap_pct = $urandom % 15;

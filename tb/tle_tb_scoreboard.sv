@@ -105,7 +105,7 @@ module tle_tb_scoreboard (
     bit rready_up = 0;
     int rready_low_cycles = 0;
     int rready_stall = 0;
-    localparam int RREADY_STALL_LIMIT = 1000;
+    int rready_stall_limit = 1000;
 
     // Figures
     int max_latency = 0;
@@ -536,8 +536,8 @@ module tle_tb_scoreboard (
                 rready_stall++;
             else
                 rready_stall = 0;
-            if (rready_stall == RREADY_STALL_LIMIT)
-                fail($sformatf("m_axi_rready held a beat for %0d cycles", RREADY_STALL_LIMIT));
+            if (rready_stall == rready_stall_limit)
+                fail($sformatf("m_axi_rready held a beat for %0d cycles", rready_stall_limit));
         end else begin
             rready_stall = 0;
         end
