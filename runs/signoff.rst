@@ -52,3 +52,26 @@ stage2`` as one OA222 with the consensus term ``rst_n + stage2``, which
 cannot run, since their workload is the bench's. ``record`` has no row yet.
 The DRC deck ran on 36 of the die's 144 windows, so the other windows were not
 checked.
+
+Full-load window and the grid
+-----------------------------
+
+Sign-off first took the partition's power over the whole workload run, which
+includes the idle start. Over the full-load window alone (``[power]``
+``from_ns`` and ``to_ns`` at the workload's figures) the static drop on VDD
+read 0.54% at bank 1 of set 1, over the partition's 0.5% share. The SRAM
+straps on M5 now stand 2.7 um apart (5.4 before) and the M6 straps are
+0.416 um wide (0.288 before). The chains also start and end at the flops
+nearest their scan ports, for the top's functional timing of those ports.
+The next whole run, with ``--record``, gave SIGNOFF PASS; its summary lines
+are in ``tle_lane_group_signoff.txt``.
+
+=========================== ================ ================
+figure                      before           after
+=========================== ================ ================
+static drop, VDD            0.54%            0.47%
+setup, func, SS (ps)        +145             +150
+hold, func, FF (ps)         +14              +9.7
+power over the window (mW)  57.1             57.1
+verdict                     FAIL (ir)        PASS
+=========================== ================ ================
