@@ -70,8 +70,8 @@ are in ``tle_lane_group_signoff.txt``.
 figure                      before           after
 =========================== ================ ================
 static drop, VDD            0.54%            0.47%
-setup, func, SS (ps)        +145             +150
-hold, func, FF (ps)         +14              +9.7
-power over the window (mW)  57.1             57.1
+setup, func, SS (ps)        not kept         +150
+hold, func, FF (ps)         not kept         +9.7
+power over the window (mW)  not kept         57.1
 verdict                     FAIL (ir)        PASS
 =========================== ================ ================
