@@ -110,3 +110,9 @@ reason = "held by the ring side while the request crosses; the clk side reads th
 scheme = "qualified"
 from = ["u_ring_node.read_hold"]
 reason = "held by the clk side while the acknowledge is high; the ring side takes it once the synchronized acknowledge arrives"
+
+# Power and IR over the full-load window of the top's workload run
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
