@@ -244,12 +244,11 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.
 # GDS with the cells' and the partitions' own layouts; the landing SRAMs
 # have none
 gds-$(TOP): $(TOP_DIR)/final.gds
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(BLOCK_GDS) flow/gds_merge.py flow/gds_join_copies.py
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(BLOCK_GDS) flow/gds_merge.py
 	@$(PYTHON) flow/gds_merge.py --def $< --out $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP)) $(BLOCK_LEFS_$(TOP)) \
 	  --gds $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(BLOCK_GDS) \
 	  --allow-empty 'fakeram.*'
-	@$(PYTHON) flow/gds_join_copies.py $@
 
 picture-$(TOP): $(TOP_DIR)/final.def flow/picture.tcl
 	@$(call pnr_env,$(TOP)) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=runs/$(TOP).png \
@@ -498,3 +497,24 @@ wsa-search: $(CHECKS)/cells.f
 	  --netlists $(WSA_DIR)/$(TOP).v $(WSA_DIR)/$(PARTITION).v \
 	  --liberty $(CELL_LIBS_TT) $(call macro_libs,$(TOP)) $(call macro_libs,$(PARTITION)) \
 	  --seed $(WSA_SEED) --generations $(WSA_GENERATIONS) --start $(WSA_START) --jobs 2
+
+# ---------------------------------------------------------------------------
+# Full sign-off from a clean checkout: both levels to GDS, then the sign-off
+# command on each level, one at a time, and the project's own checks. Every
+# step runs; the target fails if any of them failed.
+SIGNOFF_OWN_CHECKS := flat-timing check-levels scan-shift-$(PARTITION) scan-shift-$(TOP) power \
+  check-$(PARTITION)
+.PHONY: signoff signoff-$(TOP)
+signoff-$(TOP): $(TOP_DIR)/final.gds
+	@mkdir -p $(BUILD)/signoff-top
+	@signoff run signoff/$(TOP).toml -j 6 --out $(BUILD)/signoff-top > $(BUILD)/signoff-top.log 2>&1; \
+	  status=$$?; grep -h "^FAIL\|^ERROR\|^SIGNOFF" $(BUILD)/signoff-top.log; exit $$status
+
+signoff: $(PARTITION) final-$(TOP)
+	@failed=0; \
+	for step in signoff-$(PARTITION) signoff-$(TOP) $(SIGNOFF_OWN_CHECKS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0

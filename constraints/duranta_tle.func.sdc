@@ -99,10 +99,6 @@ set_false_path -hold -from $resets
 # same bound.
 set_max_delay 2000 -ignore_clock_latency -to [get_pins {u_group*/rst_n u_group*/ring_rst_n}]
 
-# ring_out_valid is forced low by the synchronized ring reset, and the
-# bypass path from ring_rst_n gets both external budgets on top of a cycle.
-set_max_delay 6000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
-
 # Ring handshake and ring hold between ring_clk and clk: request, acknowledge
 # and hold pass two-flop synchronizers and address and data are held while
 # they cross, so each direction is bounded to one clk period and has no hold

@@ -164,11 +164,12 @@ Each exception has its reason beside it in the constraints. In short:
   as one complex gate with a consensus term, and case analysis on
   ``test_mode`` cannot cut it. ``rst_n`` is held for at least 16 cycles, so
   two are safe.
-* ``ring_out_valid`` is forced low by the synchronized ring reset, so the
-  bypass path from ``ring_rst_n`` runs straight to that output. It is bounded
-  at 6 ns, both external budgets and one cycle. In the partition the output
-  comes straight from the ring node's register, so no such path exists and
-  its constraints carry no bound.
+* ``ring_out_valid`` is forced low by the synchronized ring reset. In the
+  top's netlist the ring synchronizer's bypass is a plain AND-OR gate that
+  case analysis on ``test_mode`` cuts, so the functional mode has no path
+  from ``ring_rst_n`` to that output and needs no bound of its own. In the
+  shift mode the bypass is open and the 10 ns reset bound covers the path.
+  In the partition the output comes straight from the ring node's register.
 * Paths between ``clk`` and ``ring_clk`` pass the ring handshake's two-flop
   synchronizers, or carry address and data that stay still while they cross.
   Each direction is bounded to 1 ns and has no hold check. There are no clock
@@ -348,14 +349,148 @@ ports                         edge
 ============================= ==============================================
 ``desc_*``, ``m_axi_*``       west, above the notch, M4
 ``edge_*``                    east, M4
+``clk``                       north, M5, above the middle of the spine strip
 all others                    north, M5
 ============================= ==============================================
 
-Signals route on M2 to M7, over the partitions on M7 alone. The grid repeats
-the partition's M1, M2, M5 and M6 layers outside the partitions, adds M7
-straps (0.544 um at a 10.8 um pitch) over everything, which reach the
-partitions' M6 supply pins, and an M8 and M9 mesh (1.6 um at a 25 um pitch)
-that the bumps will feed on a 50 um grid. The vias from M6 to M7 and from M8
-to M9 use wider cut pitches than the grid generator's default, to keep to the
-kit's via spacing. The top has eight chains on ``clk`` and one on
-``ring_clk``, and the partitions' chains pass through to their own ports.
+Signals route on M2 to M7, over the partitions on M7 alone. The top has
+eight chains on ``clk`` and one on ``ring_clk``, and the partitions' chains
+pass through to their own ports.
+
+Top power grid and IR
+---------------------
+
+The grid repeats the partition's M1 and M2 rails and M5 and M6 straps outside
+the partitions. M5 straps cross the landing SRAMs and join their M4 supply
+stripes. M7 straps of 0.544 um at a 5.4 um pitch run over everything and
+reach the partitions' M6 supply pins. Above them lies an M8 and M9 mesh of
+2.0 um straps at a 10 um pitch, each VDD and VSS pair centred under a row
+(M8) or a column (M9) of bumps, so that every pad has one strap of each rail
+under it. The vias from M6 to M7 and from M8 to M9 use wider cut pitches than
+the grid generator's default, to keep to the kit's via spacing.
+
+The bumps stand on a 50 um grid centred on the die, VDD and VSS in a
+checkerboard, wherever the whole 16 um pad clears the notch: 22 VDD and 23 VSS
+bumps. Their grid is set in ``flow/duranta_tle.tcl``, and
+``make bumps-duranta_tle`` writes the feed points from the floorplan into the
+``[power]`` block of the top's sign-off configuration. Each bump feeds its
+rail by points every 2 um along the M9 strap under its pad, never over all
+straps.
+
+Static IR adds over the levels. The specification allows 3% at 1.25 times
+full load, which is 2.4% at full load, of which the partition takes 0.5% and
+the top 1.9%. ``make ir-duranta_tle`` solves both rails on the placed top at
+1.25 times an estimated full load of 219 mW (each partition 43.7 mW, the
+landing SRAMs 24 mW, the top's cells 20.3 mW), with each partition's power
+spread over its M6 supply pins:
+
+=============== ============ ============ ============ ============
+feed            VDD at 1.25  VSS at 1.25  VDD at 1.0   VSS at 1.0
+=============== ============ ============ ============ ============
+point a bump    3.26%        3.14%        2.61%        2.51%
+pad of a bump   2.10%        2.04%        1.68%        1.63%
+=============== ============ ============ ============ ============
+
+The kit allows no M8 or M9 wire over 2.0 um, so the pitch had to shrink
+instead. The first mesh (1.6 um at 25 um, M7 at 10.8 um) read 6% with pad
+feeds. The floorplan IR run record has the steps in between.
+
+Top clock structure
+-------------------
+
+The clock enters on the north edge above the spine. The four group gates
+(``u_gate<g>/u_clock_gate/u_icg``, sized up to ``ICGx8DC``) stand side by
+side 8 um below the port, group 0 to the west, and are fixed there at the
+floorplan. After placement each gate's enable flop, and the inverter after its
+``QN``, move beside it. The scan flops have only ``QN``, so that inverter is
+the one cell between flop and gate.
+
+The tree builder then builds the top's tree for its own registers and the
+four gated trunks, which run down the spine strip to each partition's ``clk``
+pin on its west edge, up to 450 um for group 3. It reads the partition's
+insertion delay from the partition's Liberty views (140 ps to 300 ps at SS,
+early to late) and balances the top's registers against the partition's.
+The landing SRAMs' clock pins are taken off before the tree. Each then gets
+a ``BUFx12f`` of its own, fed from the net above the leaf of its nearest
+free-running register, so that it sees the clock when its neighbours do
+without loading their leaf (hung on the leaf itself, two SRAMs took a leaf's
+slew to 67 ps at TT, over sign-off's 60 ps).
+
+=================================== =========== ===========
+clock arrival after the tree (ps)   SS          FF
+=================================== =========== ===========
+mean of the top's registers         517         295
+partition ``clk`` pins              288 to 300  162 to 182
+landing SRAM clock pins             560 to 567  321 to 327
+=================================== =========== ===========
+
+Every input port needs hold delay at the top. Its budget counts from the mean
+clock arrival, and at some 500 ps of insertion delay the 5% derates part the
+early and late clocks by about 50 ps, so hold repair adds delay cells on every
+input path (3,414 hold cells in all).
+
+The flow adds constraints of its own to the functional mode, in
+``flow/duranta_tle.backend.tcl``:
+
+* ``scan_en`` is left free for hold repair but kept out of setup repair,
+  since both sign-off modes hold it constant.
+* ``test_mode`` is left free with its own paths cut, so that the reset
+  synchronizers' bypass, which lies on the reset paths in the shift mode, is
+  repaired too. The bypass from ``ring_rst_n`` to ``ring_out_valid`` then
+  gets the shift mode's room, 6 ns with both budgets.
+* The partitions' reset pins are held to 1.7 ns instead of 2 ns, because the
+  partition's views read its reset paths 130 ps to 170 ps shorter than flat
+  timing does.
+
+Setup repair keeps 100 ps in hand, against 20 ps in the partition, because
+flat timing reads the paths into and out of the partitions up to 80 ps worse
+than the views do.
+
+Flat timing
+-----------
+
+The top's own timing takes the partition by its Liberty views, which leave
+out what lies behind the partition's pins. ``make flat-timing`` times the chip
+flat: the top's final netlist and SPEF, and the partition's netlist and SPEF
+under each of the four copies, one session for each corner (SS, FF) and mode
+(``func``, ``shift``), with the mode's own constraints as sign-off reads
+them. It fails where a loaded net has no parasitics or a path misses. Reports
+go to ``build/duranta_tle/flat/<corner>/``, with the paths that cross between
+the levels in files of their own.
+
+======== ====== ============== ============== =========== ===========
+mode     corner setup (ps)     TNS (ps)       hold (ps)   hold TNS
+======== ====== ============== ============== =========== ===========
+func     SS     -86.6          -847           +28.8       0
+func     FF     +133.0         0              +11.4       0
+shift    SS     +49.5          0              +28.8       0
+shift    FF     +446.2         0              +11.4       0
+======== ====== ============== ============== =========== ===========
+
+All 35 misses are scan ports of groups 2 and 3 in the functional mode at SS,
+``scan_in`` into their first flops and ``scan_out`` from their last ones.
+Both ends of a scan port give the outside 500 ps, as the top's other ports
+do, which leaves no time for the 200 um to 460 um between the north edge and
+these partitions: ``scan_out`` misses by up to 87 ps and ``scan_in`` by up
+to 71 ps. The top cannot close both ends with skew. In one trial group 3's
+trunk took wide wires and its clock came 60 ps earlier, which moved the worst
+``scan_out`` to -90 ps and the worst ``scan_in`` to -181 ps. Closing them
+needs a shorter scan budget at the partition's pins, or a pipeline flop at
+the top on each of these chains (an RTL change).
+
+Size and timing of the top
+--------------------------
+
+========================= =========================================
+figure                    value
+========================= =========================================
+synthesized cells         16,373 (5,176 flops, 4 SRAMs)
+placed instances          31,088
+instances after routing   46,080 (1,694,058 with fill)
+port buffers              1,544 (``BUFx4``)
+utilization               55.5% of the 119,922 um2 core (cells, taps and macros)
+SLVT share                6.0% of the standard cells
+global route overflow     0
+router violations         0 (antenna rules: none in the kit)
+wire length               486,564 um
+========================= =========================================

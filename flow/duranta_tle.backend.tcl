@@ -17,6 +17,9 @@ proc read_top_libraries {} {
     foreach lib [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_LIB_FAST)] { read_liberty -corner fast $lib }
 }
 
+# Port buffers
+set port_buffer_cell BUFx4_ASAP7_75t_R
+
 # Clock tree: BUFx12-class cells, wires priced on M5. The skew bound keeps
 # the port registers inside sign-off's 30 ps of the mean.
 set clock_root_cell BUFx24_ASAP7_75t_R
@@ -24,12 +27,13 @@ set clock_cells {BUFx12f_ASAP7_75t_R}
 set clock_max_skew 25
 set clock_cluster_size 24
 set clock_cluster_diameter 30
+set sram_clock_cell BUFx12f_ASAP7_75t_R
 
 # Repair margins in ps. Setup keeps more in hand than in the partition,
 # because flat timing reads paths into and out of the partitions up to 80 ps
-# worse than their views do. Every input port needs hold
-# delay, since its budget counts from the mean clock arrival and the derates
-# part early and late clocks by some 50 ps at this insertion delay.
+# worse than their views do. Every input port needs hold delay, since its
+# budget counts from the mean clock arrival and the derates part early and
+# late clocks by some 50 ps at this insertion delay.
 set setup_margin 100
 set hold_margin 10
 set hold_cells */HB*xp67_ASAP7_75t_R
@@ -86,18 +90,27 @@ proc clock_pin_arrival {iterm scene} {
     format %.1f [expr {($early + $late) / 2}]
 }
 
-# Flow-only constraints on top of the mode's own. The flow leaves scan_en
-# free, so that shift paths get their hold repair, while both sign-off modes
-# hold it constant; its paths into the partitions' ring_clk chain cannot
-# meet the crossing bound and stay out of setup repair. The partitions' views
-# read their reset paths about 100 ps shorter than flat timing does, so their
-# reset pins are held to 1.9 ns instead of the 2 ns bound.
+# Flow-only constraints on top of the mode's own:
+# - scan_en is left free, so that shift paths get their hold repair, while
+#   both sign-off modes hold it constant. Its paths into the partitions'
+#   ring_clk chain cannot meet the crossing bound and stay out of setup
+#   repair.
+# - test_mode is left free too, with its own paths cut, because in the
+#   shift mode the reset synchronizers' bypass lies on the paths from both
+#   resets to the ports. The functional 2 ns reset bound then covers those
+#   as well, and the bypass from ring_rst_n to ring_out_valid, which only the
+#   shift mode has, gets 6 ns: both budgets and a cycle, as there.
+# - The partitions' views read their reset paths 130 ps to 170 ps shorter
+#   than flat timing does, so their reset pins are held to 1.7 ns.
 proc flow_constraints {} {
+    unset_case_analysis [get_ports test_mode]
+    set_false_path -from [get_ports test_mode]
     set_false_path -setup -from [get_ports scan_en]
+    set_max_delay 6000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
     set_max_delay $::partition_reset_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] \
         -to [get_pins {u_group*/rst_n u_group*/ring_rst_n}]
 }
-set partition_reset_bound 1900
+set partition_reset_bound 1700
 
 # Fill: plain fillers, since decap cells can break spacing to routed wires
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -11,6 +11,11 @@ flow_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# Sign-off wants a buffer at every port that switches; the edge_* buffers
+# land in the strip east of the partitions
+buffer_ports -buffer_cell $port_buffer_cell
+detailed_placement
+
 # Each enable flop, and the inverter after its QN, beside its gate
 dict for {group parts} [group_gates] {
     lassign $parts gate flop between
@@ -34,7 +39,7 @@ set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} continue
     set pin [$inst findITerm clk]
-    lappend sram_clocks $pin [$pin getNet]
+    lappend sram_clocks $pin
     $pin disconnect
 }
 
@@ -45,8 +50,9 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
     {*}[step_options clock_tree]
 report_cts -out_file $build/cts.rpt
 
-# Each landing SRAM on the leaf net of its nearest free-running register,
-# so that it sees the clock when its neighbours do
+# Each landing SRAM takes its clock through a buffer of its own from the net
+# above the leaf of its nearest free-running register, so that it sees the
+# clock when its neighbours do and adds no load to their leaf
 set registers {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -55,7 +61,7 @@ foreach inst [$block getInsts] {
     if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![ungated_clock $clock clk]} continue
     lappend registers [list $clock {*}[lrange [$clock getAvgXY] 1 2]]
 }
-foreach {pin old_net} $sram_clocks {
+foreach pin $sram_clocks {
     lassign [lrange [$pin getAvgXY] 1 2] pin_x pin_y
     set best ""
     set distance 1e18
@@ -64,8 +70,17 @@ foreach {pin old_net} $sram_clocks {
         set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$d < $distance} { set distance $d; set best $clock }
     }
-    $pin connect [$best getNet]
-    puts [format "cts: %s on %s, %.1f um away" [[$pin getInst] getName] [[$best getNet] getName] [microns $distance]]
+    set leaf [driver_of_net [$best getNet]]
+    $pin connect [[$leaf findITerm A] getNet]
+
+    # Into the pin channel, clear of the keep-out
+    set sram [[$pin getInst] getName]
+    set macro_box [[$pin getInst] getBBox]
+    set outward [expr {$pin_x > [$macro_box xCenter] ? 1 : -1}]
+    set x [expr {[microns $pin_x] + $outward * ($macro_halo + 1.0)}]
+    insert_buffer -load_pins [get_pins $sram/clk] -buffer_cell $sram_clock_cell \
+        -location [list $x [microns $pin_y]] -buffer_name sram_clock_buffer -net_name sram_clock
+    puts [format "cts: %s from above %s, %.1f um away" $sram [$leaf getName] [microns $distance]]
 }
 detailed_placement
 

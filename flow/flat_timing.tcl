@@ -49,6 +49,7 @@ foreach {kind side} {setup max hold min} {
     append line [format " %s %.1f tns %.1f" $kind $worst $total]
     if {$worst < 0} { incr failures }
     report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded > $out/$mode.$kind.rpt
+    report_checks -path_delay $side -slack_max 0 -group_path_count 100000 -format end > $out/$mode.$kind.violations
 }
 
 # Paths that cross between the levels, the ones that only flat timing sees

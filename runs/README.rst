@@ -55,3 +55,34 @@ full-load data   as the first power row       checker pattern best, 199.5 pF per
 
 .. _Power: power_placed.rst
 .. _Full-load data: wsa_search.rst
+
+Top level
+---------
+
+The runs of the top ``duranta_tle``, each against the partition's routed
+views. Slack is flat timing's (``make flat-timing``) in ps, setup in the
+functional mode at SS and hold at FF. IR is the floorplan run's drop at 1.25
+times the estimated full load, VDD with pad feeds. ``duranta_tle.png`` shows
+the last layout.
+
+========================= ============ ====== ======= ===== ======== === ===== ======= ==================
+run                       stage        setup  TNS     hold  overflow DRC area  IR      record
+                          reached
+========================= ============ ====== ======= ===== ======== === ===== ======= ==================
+mesh 1.6 um at 25 um      floorplan    --     --      --    --       --  --    5.98%   `Top IR`_
+mesh 2.0 um at 10 um,     placement    --     --      --    --       --  54.5% 2.10%   `Top IR`_
+M7 at 5.4 um
+scan inputs cut           final        -696.6 -49,269 --    0        0   55.3% --      `Top layout`_
+margin 100, resets 1.9 ns final        -88.6  -938    +9.9  0        0   55.5% --      `Top layout`_
+test_mode free, resets    final        -186.6 -3,107  +7.4  0        0   55.4% 2.10%   `Top layout`_
+1.7 ns
+port buffers, no dead     final        -150.7 -2,872  +10.0 0        0   55.6% 2.10%   `Top layout`_
+reset bound
+SRAM clock buffers,       final        -86.6  -847    +11.4 0        0   55.5% 2.10%   `Top layout`_
+next partition views
+========================= ============ ====== ======= ===== ======== === ===== ======= ==================
+
+The last row is the layout that sign-off judged.
+
+.. _Top IR: top_floorplan_ir.rst
+.. _Top layout: duranta_tle_layout.rst
