@@ -86,3 +86,10 @@ The last row is the layout that sign-off judged.
 
 .. _Top IR: top_floorplan_ir.rst
 .. _Top layout: duranta_tle_layout.rst
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 043b52a, after the scheduler's table writes were
+made readable alike by synthesis and by the mutation check. Every run above
+from then on used that RTL.

@@ -19,7 +19,48 @@ each step are listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-The design is **not signed off**. TARGETS_PLACEHOLDER
+The design is **not signed off**. The partition `tle_lane_group` passed
+the whole sign-off (SIGNOFF PASS) at commit 634dd1a, with its figures in
+`runs/signoff.csv`. The top `duranta_tle` reached a merged GDS, and its last
+whole layout run failed on the items in `signoff/pending`: functional timing
+of the scan ports of groups 2 and 3, deck markers and a stale partition in
+the merged GDS, and levels. The top's function checks (bench, coverage,
+mutants) passed on their own.
+
+Figures below come from the partition's sign-off at 634dd1a, the top's
+whole run and flat timing at 10a4397 (the layout before the partition's last
+grid change), the top's function run at 043b52a, and the power check on the
+routed partition and the placed top at 9ba61d5. Powers are estimates: they
+rest on the SRAM figures and on typical-only SRAM views.
+
+| target | limit | measured |
+|---|---|---|
+| setup at SS, 1.0 GHz, 30 ps uncertainty | 0 ps or more | partition +150 ps; top -63 ps (scan ports only), flat -86.6 ps |
+| hold at FF, 8 ps uncertainty | 0 ps or more | partition +9.7 ps; top +11.1 ps; flat +11.4 ps |
+| scan shift at 100 MHz, setup at SS | 0 ps or more | partition +488 ps; top +53 ps; flat +49.5 ps |
+| ring clock 100 MHz, asynchronous | listed crossings | partition passed; top listed after its run, not rerun |
+| SLVT share | 32% of cells at most | partition 0.1%; top 5.7% |
+| partition utilization | 46% at floorplan | sized at 46% of the synthesized area; 52.1% after repair and the tree |
+| channels between partitions | 12 um at most | 10.8 um |
+| routing layers | M1-M6 partition, M1-M7 top | both passed |
+| static IR drop, per rail | 0.5% partition, 1.9% top at full load (3% at 1.25 times) | 0.47% and 1.13% (2.0% together at 1.25 times) |
+| idle cell power | 15% of full load | 1.4% (2.35 of 173.2 mW) |
+| one group streaming, three parked | 40% of full load | 27.5% (47.7 mW) |
+| edge busy at full load | 100% | 100% |
+| replay latency | 10 cycles at most | 8, in every run |
+| size | about 112,000 placed instances, 36 SRAMs | 4 x 23,402 + 33,759 placed cells, 36 SRAMs |
+
+RTL freeze is declared at commit 043b52a: from then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+outline of the partition is 119.232 x 116.640 um (13,907 um2), and the top's
+bounding box 312.336 x 520.560 um (162,590 um2) with the south-west quarter
+(156.4 x 261.4 um) left out.
+
+Open, besides the pending rows: at full load an R stall longer than about 17
+cycles costs the first replay of every later tile, because nothing is dropped
+to catch up; four mutants survive with no port-visible effect (see
+doc/verification.rst); the top was rebuilt on the partition's final views
+after its last sign-off run and has not been judged since.
 
 ## Building
 
