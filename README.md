@@ -25,7 +25,10 @@ the whole sign-off (SIGNOFF PASS) at commit 634dd1a, with its figures in
 whole layout run failed on the items in `signoff/pending`: functional timing
 of the scan ports of groups 2 and 3, deck markers and a stale partition in
 the merged GDS, and levels. The top's function checks (bench, coverage,
-mutants) passed on their own.
+mutants) passed on their own. Rebuilt on the partition's final views, the top
+then passed structure, crossings, LVS and levels, and its functional setup
+slack became -56 ps, on the scan ports alone (a sign-off run limited to
+those checks at commit 6af2941).
 
 Figures below come from the partition's sign-off at 634dd1a, the top's
 whole run and flat timing at 10a4397 (the layout before the partition's last
@@ -35,7 +38,7 @@ rest on the SRAM figures and on typical-only SRAM views.
 
 | target | limit | measured |
 |---|---|---|
-| setup at SS, 1.0 GHz, 30 ps uncertainty | 0 ps or more | partition +150 ps; top -63 ps (scan ports only), flat -86.6 ps |
+| setup at SS, 1.0 GHz, 30 ps uncertainty | 0 ps or more | partition +150 ps; top -56 ps (scan ports only; -63 ps at 10a4397), flat -86.6 ps at 10a4397 |
 | hold at FF, 8 ps uncertainty | 0 ps or more | partition +9.7 ps; top +11.1 ps; flat +11.4 ps |
 | scan shift at 100 MHz, setup at SS | 0 ps or more | partition +488 ps; top +53 ps; flat +49.5 ps |
 | ring clock 100 MHz, asynchronous | listed crossings | partition passed; top listed after its run, not rerun |
@@ -59,8 +62,8 @@ bounding box 312.336 x 520.560 um (162,590 um2) with the south-west quarter
 Open, besides the pending rows: at full load an R stall longer than about 17
 cycles costs the first replay of every later tile, because nothing is dropped
 to catch up; four mutants survive with no port-visible effect (see
-doc/verification.rst); the top was rebuilt on the partition's final views
-after its last sign-off run and has not been judged since.
+doc/verification.rst); since its rebuild on the partition's final views the
+top has been judged only on structure, crossings, LVS, levels and slack.
 
 ## Building
 
