@@ -380,15 +380,15 @@ straps.
 Static IR adds over the levels. The specification allows 3% at 1.25 times
 full load, which is 2.4% at full load, of which the partition takes 0.5% and
 the top 1.9%. ``make ir-duranta_tle`` solves both rails on the placed top at
-1.25 times an estimated full load of 219 mW (each partition 43.7 mW, the
-landing SRAMs 24 mW, the top's cells 20.3 mW), with each partition's power
+1.25 times an estimated full load of 219 mW (each partition 44.0 mW, the
+landing SRAMs 24 mW, the top's cells 18.9 mW), with each partition's power
 spread over its M6 supply pins:
 
 =============== ============ ============ ============ ============
 feed            VDD at 1.25  VSS at 1.25  VDD at 1.0   VSS at 1.0
 =============== ============ ============ ============ ============
-point a bump    3.26%        3.14%        2.61%        2.51%
-pad of a bump   2.10%        2.04%        1.68%        1.63%
+point a bump    3.18%        3.05%        2.54%        2.44%
+pad of a bump   2.02%        1.95%        1.62%        1.56%
 =============== ============ ============ ============ ============
 
 The kit allows no M8 or M9 wire over 2.0 um, so the pitch had to shrink
@@ -408,7 +408,7 @@ the one cell between flop and gate.
 The tree builder then builds the top's tree for its own registers and the
 four gated trunks, which run down the spine strip to each partition's ``clk``
 pin on its west edge, up to 450 um for group 3. It reads the partition's
-insertion delay from the partition's Liberty views (140 ps to 300 ps at SS,
+insertion delay from the partition's Liberty views (140 ps to 280 ps at SS,
 early to late) and balances the top's registers against the partition's.
 The landing SRAMs' clock pins are taken off before the tree. Each then gets
 a ``BUFx12f`` of its own, fed from the net above the leaf of its nearest
@@ -419,15 +419,15 @@ slew to 67 ps at TT, over sign-off's 60 ps).
 =================================== =========== ===========
 clock arrival after the tree (ps)   SS          FF
 =================================== =========== ===========
-mean of the top's registers         517         295
-partition ``clk`` pins              288 to 300  162 to 182
-landing SRAM clock pins             560 to 567  321 to 327
+mean of the top's registers         493         280
+partition ``clk`` pins              275 to 294  154 to 185
+landing SRAM clock pins             529 to 535  294 to 300
 =================================== =========== ===========
 
 Every input port needs hold delay at the top. Its budget counts from the mean
 clock arrival, and at some 500 ps of insertion delay the 5% derates part the
 early and late clocks by about 50 ps, so hold repair adds delay cells on every
-input path (3,414 hold cells in all).
+input path (3,210 hold cells in all).
 
 The flow adds constraints of its own to the functional mode, in
 ``flow/duranta_tle.backend.tcl``:
@@ -461,22 +461,28 @@ the levels in files of their own.
 ======== ====== ============== ============== =========== ===========
 mode     corner setup (ps)     TNS (ps)       hold (ps)   hold TNS
 ======== ====== ============== ============== =========== ===========
-func     SS     -86.6          -847           +28.8       0
-func     FF     +133.0         0              +11.4       0
-shift    SS     +49.5          0              +28.8       0
-shift    FF     +446.2         0              +11.4       0
+func     SS     -72.4          -1,904         +30.1       0
+func     FF     +136.8         0              +9.0        0
+shift    SS     +102.1         0              +30.1       0
+shift    FF     +478.1         0              +9.0        0
 ======== ====== ============== ============== =========== ===========
 
-All 35 misses are scan ports of groups 2 and 3 in the functional mode at SS,
-``scan_in`` into their first flops and ``scan_out`` from their last ones.
-Both ends of a scan port give the outside 500 ps, as the top's other ports
-do, which leaves no time for the 200 um to 460 um between the north edge and
-these partitions: ``scan_out`` misses by up to 87 ps and ``scan_in`` by up
-to 71 ps. The top cannot close both ends with skew. In one trial group 3's
-trunk took wide wires and its clock came 60 ps earlier, which moved the worst
-``scan_out`` to -90 ps and the worst ``scan_in`` to -181 ps. Closing them
-needs a shorter scan budget at the partition's pins, or a pipeline flop at
-the top on each of these chains (an RTL change).
+All misses are in the functional mode at SS. Forty-seven are scan ports of
+groups 1 to 3, ``scan_in`` into their first flops and ``scan_out`` from their
+last ones. Both ends of a scan port give the outside 500 ps, as the top's
+other ports do, which leaves no time for the 200 um to 460 um between the
+north edge and these partitions: ``scan_out`` misses by up to 72 ps and
+``scan_in`` by up to 69 ps. The top cannot close both ends with skew. In one
+trial group 3's trunk took wide wires and its clock came 60 ps earlier, which
+moved the worst ``scan_out`` to -90 ps and the worst ``scan_in`` to -181 ps.
+Closing them needs a shorter scan budget at the partition's pins, or a
+pipeline flop at the top on each of these chains (an RTL change).
+
+The other 43 misses, by up to 19 ps, are descriptor and AXI4 inputs into
+early registers of the queue, fetch and landing logic. Flat timing counts
+their budget from the mean arrival of all registers, which the partitions'
+registers (24,000 of 29,000) put later than the top's registers alone do.
+The layout before, on the partition's previous views, had none of them.
 
 Size and timing of the top
 --------------------------
@@ -485,12 +491,12 @@ Size and timing of the top
 figure                    value
 ========================= =========================================
 synthesized cells         16,373 (5,176 flops, 4 SRAMs)
-placed instances          31,088
-instances after routing   46,080 (1,694,058 with fill)
-port buffers              1,544 (``BUFx4``)
-utilization               55.5% of the 119,922 um2 core (cells, taps and macros)
-SLVT share                6.0% of the standard cells
+placed instances          30,625
+instances after routing   44,623 (1,696,008 with fill)
+port buffers              1,570 (``BUFx4``)
+utilization               55.4% of the 119,922 um2 core (cells, taps and macros)
+SLVT share                5.7% of the standard cells
 global route overflow     0
 router violations         0 (antenna rules: none in the kit)
-wire length               486,564 um
+wire length               485,629 um
 ========================= =========================================

@@ -80,6 +80,8 @@ port buffers, no dead     final        -150.7 -2,872  +10.0 0        0   55.6% 2
 reset bound
 SRAM clock buffers,       final        -86.6  -847    +11.4 0        0   55.5% 2.10%   `Top layout`_
 next partition views
+signed-off partition      final        -72.4  -1,904  +9.0  0        0   55.4% 2.02%   `Top layout`_
+views
 ========================= ============ ====== ======= ===== ======== === ===== ======= ==================
 
 The last row is the layout that sign-off judged.

@@ -46,6 +46,9 @@ run  change                                         func      func TNS  worst pa
 9    run 8 without the dead ``ring_rst_n`` bound    -150.7    -2,872    scan ports of groups 1 to 3
 10   SRAM clocks through buffers of their own       -154.5    -3,085    scan ports of groups 1 to 3
 11   run 10 on the partition's next views           -86.6     -847      scan ports of groups 2, 3
+12   run 11 on the partition's signed-off views     -72.4     -1,904    scan ports of groups 1 to
+                                                                        3, inputs into early
+                                                                        registers
 ==== ============================================== ========= ========= ==========================
 
 Run 1 cut every scan input from setup repair, on the grounds that
@@ -61,6 +64,10 @@ below what flat timing finds. The flow now holds the partitions' reset pins
 to a tighter bound than the constraint, and setup repair keeps 100 ps in
 hand. A bound of 1.9 ns still missed by 69 ps in run 5, so it is 1.7 ns
 since run 6.
+
+Run 4 sped up group 3's trunk with wide wires, which brought its clock 60 ps
+earlier. ``scan_out`` gained what ``scan_in`` lost, so the wires went back to
+the tree's own.
 
 Run 5 failed in the shift mode, which the flow does not time: there the reset
 synchronizers' bypass adds its gate between ``ring_rst_n`` and
@@ -79,43 +86,43 @@ two SRAMs of pair 0 on one leaf took its slew to 67 ps at TT, where sign-off
 allows 60 ps. From run 10 each SRAM has a clock buffer of its own, fed from
 the net above that leaf.
 
-Run 4 sped up group 3's trunk with wide wires, which brought its clock 60 ps
-earlier. ``scan_out`` gained what ``scan_in`` lost, so the wires went back to
-the tree's own.
-
 The last layout
 ---------------
 
 =============================== ============================================
-figure                          run 11
+figure                          run 12
 =============================== ============================================
-instances                       31,088 placed, 46,080 routed, 1,694,058
+instances                       30,625 placed, 44,623 routed, 1,696,008
                                 with fill
-port and hold cells             1,544 port buffers, 3,414 hold cells
-global route                    0 overflow after 95,934 on the first routes
-router                          0 violations, 486,564 um of wire
+port and hold cells             1,570 port buffers, 3,210 hold cells
+global route                    0 overflow after 102,999 on the first routes
+router                          0 violations, 485,629 um of wire
 antenna check                   0 (the kit has no antenna rules)
-flat func SS                    setup -86.6 (TNS -847), hold +28.8
-flat func FF                    setup +133.0, hold +11.4
-flat shift SS                   setup +49.5, hold +28.8
-flat shift FF                   setup +446.2, hold +11.4
-GDS                             ``build/duranta_tle/final.gds``, 344 cells,
+flat func SS                    setup -72.4 (TNS -1,904), hold +30.1
+flat func FF                    setup +136.8, hold +9.0
+flat shift SS                   setup +102.1, hold +30.1
+flat shift FF                   setup +478.1, hold +9.0
+GDS                             ``build/duranta_tle/final.gds``, 322 cells,
                                 the partition's GDS merged
 =============================== ============================================
 
-The 35 paths that miss are all scan ports of groups 2 and 3 in the
+Of the 90 paths that miss, 47 are scan ports of groups 1 to 3 in the
 functional mode at SS, with 500 ps outside at the top's port and 500 ps
-outside at the partition's pin. For example, in run 7::
+outside at the partition's pin. The other 43 are descriptor and AXI4 inputs
+into early registers of ``u_desc_queue``, ``u_fetch`` and ``u_landing``, by up
+to 19 ps: flat timing counts their budget from the mean of all registers,
+most of which lie in the partitions. Run 11 had none of these on the
+partition's earlier views. For example, a scan output in run 7::
 
-    u_group3/u_clock_gate/u_icg/GCLK               87.6
+    u_gate3/u_clock_gate/u_icg/GCLK                87.6
     u_group3/clkbuf_0_clk/Y                        382.4   (inside the partition)
     u_group3/u_fill_port/u_swizzle/bank_data[62]   QN at 687.9
     u_group3/output2766/Y                          769.8   (partition pin)
     scan_out[58]                                   999.4   required 924.6
 
 The trunk from the group gate to group 3's clock pin takes about 230 ps, and
-the 460 um to the port 230 ps more. Each chain needs either a
-smaller scan budget at the partition's pins or a pipeline flop at the top.
+the 460 um to the port 230 ps more. Each such chain needs either a smaller
+scan budget at the partition's pins or a pipeline flop at the top.
 
 The GDS merge brings the cells of the partition's GDS in a second time, as
 ``NAME$1``, which sign-off reads as the cell of that name. A first try at
