@@ -38,7 +38,7 @@ rest on the SRAM figures and on typical-only SRAM views.
 
 | target | limit | measured |
 |---|---|---|
-| setup at SS, 1.0 GHz, 30 ps uncertainty | 0 ps or more | partition +150 ps; top -56 ps (scan ports only; -63 ps at 10a4397), flat -86.6 ps at 10a4397 |
+| setup at SS, 1.0 GHz, 30 ps uncertainty | 0 ps or more | partition +150 ps; top -56 ps (scan ports only; -63 ps at 10a4397), flat -72.4 ps on the rebuilt top |
 | hold at FF, 8 ps uncertainty | 0 ps or more | partition +9.7 ps; top +11.1 ps; flat +11.4 ps |
 | scan shift at 100 MHz, setup at SS | 0 ps or more | partition +488 ps; top +53 ps; flat +49.5 ps |
 | ring clock 100 MHz, asynchronous | listed crossings | partition passed; top listed after its run, not rerun |
