@@ -39,6 +39,23 @@ puts [format "ir power: top cells %.2f mW, landing SRAMs %.2f mW, partitions %.2
     {*}[lmap kind {cells srams partitions} { expr {1e3 * [dict get $totals $kind]} }] $scale \
     [expr {1e3 * $scale * ([dict get $totals cells] + [dict get $totals srams] + [dict get $totals partitions])}]]
 
+# The grid's block pins cover every M9 strap, and the solver would feed the
+# rails over all of them. They become plain wires here, so that the bumps
+# alone feed the rails.
+set block [ord::get_db_block]
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+            }
+            odb::dbBPin_destroy $bpin
+        }
+    }
+}
+
 # One run a rail and feed; the drop is read from the pins' voltages
 set out $::env(IR_OUT)
 file mkdir $out
