@@ -22,15 +22,17 @@ set supply_top_layer M9
 
 # Bumps: a 50 um grid centred on the die, VDD and VSS in a checkerboard, each
 # fed over its 16 um pad. The M8 and M9 pairs are centred under every bump
-# row and column and halfway between them.
+# row and column, eight pairs to a bump pitch, so that each pad lands on three
+# straps of its net. The straps are at the layers' 2 um width limit, and the
+# deck's 1 um spacing for long edges sets the pitch.
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_origin {31.168 35.28}
 set bump_columns 6
 set bump_rows 10
 set mesh_width 2.0
-set mesh_spacing 1.6
-set mesh_pitch 10.0
+set mesh_spacing 1.0
+set mesh_pitch 6.25
 set signal_layers M2-M7
 set pin_layer M4
 set pin_layers {M4 M5}

@@ -33,8 +33,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# Over the partitions M7 carries no signals, and straps at half the core's
+# pitch halve the run of M6 pin between a partition's load and the top's grid
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::partition_master
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.256 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partitions -layers {M7 M8}
 
