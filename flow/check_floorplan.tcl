@@ -63,7 +63,7 @@ foreach bterm [$block getBTerms] {
         foreach box [$bpin getBoxes] {
             dict incr layers [[$box getTechLayer] getName]
             set on [dict create east [expr {[$box xMax] == [$die xMax]}] west [expr {[$box xMin] == [$die xMin]}] \
-                        north [expr {[$box yMax] == [$die yMax]}]]
+                        north [expr {[$box yMax] == [$die yMax]}] south [expr {[$box yMin] == [$die yMin]}]]
             if {![dict get $on $side]} { lappend misplaced $name }
         }
     }

@@ -39,9 +39,13 @@ set pin_layers {M4 M5}
 set place_density 0.55
 
 # Pins: the array edge leaves east, descriptors and AXI4 enter from the west
-# above the notch, everything else from the north
+# above the notch, the scan ports of groups 2 and 3 from the south below
+# their partitions, everything else from the north. From the north edge the
+# wire down to group 3 alone took more than a scan port's functional budget.
 set east_ports {edge_valid* edge_data*}
 set west_ports {desc_* m_axi_*}
+set south_scan_groups {2 3}
+set partition_chains 13
 
 # Clock root above the spine strip, with the group gates just below it
 set clock_root_x [expr {$notch_width + $spine_strip / 2}]
@@ -145,11 +149,16 @@ proc place_block_macros {} {
 proc pin_side {name} {
     foreach pattern $::east_ports { if {[string match $pattern $name]} { return east } }
     foreach pattern $::west_ports { if {[string match $pattern $name]} { return west } }
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain]} {
+        set top_chains [tcl::mathop::+ {*}[lmap entry $::scan_chains { lindex $entry 1 }]]
+        set group [expr {($chain - $top_chains) / $::partition_chains}]
+        if {$chain >= $top_chains && $group in $::south_scan_groups} { return south }
+    }
     return north
 }
 
 proc place_block_pins {} {
-    set sides {east {} west {} north {}}
+    set sides {east {} west {} north {} south {}}
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
         dict lappend sides [pin_side [$bterm getName]] [$bterm getName]
@@ -157,6 +166,7 @@ proc place_block_pins {} {
     set_io_pin_constraint -pin_names [dict get $sides east] -region right:*
     set_io_pin_constraint -pin_names [dict get $sides west] -region left:$::notch_height-$::die_height
     set_io_pin_constraint -pin_names [dict get $sides north] -region top:*
+    set_io_pin_constraint -pin_names [dict get $sides south] -region bottom:$::notch_width-$::die_width
     place_pin -pin_name clk -layer M5 -location [list $::clock_root_x $::die_height] -force_to_die_boundary
     place_pins -hor_layers $::pin_layer -ver_layers M5
     place_group_gates
