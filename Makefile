@@ -193,7 +193,7 @@ top_run = $(top_env) $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit -l
   flow/$(TOP).$(1).tcl > /dev/null || { tail -20 $(TOP_DIR)/$(1).log; exit 1; }; \
   grep -h "^$(1)\|^tree:\|^cts:\|^grt_first:" $(TOP_DIR)/$(1).log | tail -8
 
-.PHONY: bumps-$(TOP) ir-$(TOP) cts-$(TOP) grt-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP) picture-$(TOP) \
+.PHONY: bumps-$(TOP) ir-$(TOP) cts-$(TOP) grt-$(TOP) route-$(TOP) eco-$(TOP) final-$(TOP) gds-$(TOP) picture-$(TOP) \
         flat-timing check-levels
 
 # Bump feeds for sign-off's IR check, written into the top's configuration
@@ -225,6 +225,7 @@ TOP_BACKEND := flow/common.tcl flow/backend.tcl flow/$(TOP).tcl flow/$(TOP).back
 cts-$(TOP): $(TOP_DIR)/cts.odb
 grt-$(TOP): $(TOP_DIR)/grt.odb
 route-$(TOP): $(TOP_DIR)/route.odb
+eco-$(TOP): $(TOP_DIR)/eco.odb
 final-$(TOP): $(TOP_DIR)/final.odb
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb flow/$(TOP).cts.tcl $(TOP_BACKEND)
@@ -236,7 +237,10 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb flow/$(TOP).grt.tcl $(TOP_BACKEND)
 $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb flow/$(TOP).route.tcl $(TOP_BACKEND)
 	@echo "detailed route $(TOP)"
 	@$(call top_run,route)
-$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/$(TOP).final.tcl $(TOP_BACKEND)
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb flow/$(TOP).eco.tcl $(TOP_BACKEND)
+	@echo "eco $(TOP)"
+	@$(call top_run,eco)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb flow/$(TOP).final.tcl $(TOP_BACKEND)
 	@echo "final $(TOP)"
 	@$(call top_run,final)
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;

@@ -38,6 +38,8 @@ set setup_margin 100
 set hold_margin 10
 set hold_cells */HB*xp67_ASAP7_75t_R
 set hold_buffer_percent 40
+set eco_setup_margin 20
+set eco_hold_margin 10
 
 # Routing: signals on M2 to M7, the clock from M4 up
 set clock_layers M4-M7

@@ -6,7 +6,7 @@ source flow/$level.tcl
 source flow/$level.backend.tcl
 
 read_top_libraries
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # Fill every gap in the rows; the taps stay where they are
 filler_placement $fill_cells

@@ -1,0 +1,42 @@
+# duranta_tle: last repairs on the routed top, timed on extracted wires
+source flow/common.tcl
+source flow/backend.tcl
+source flow/$level.tcl
+source flow/$level.backend.tcl
+
+read_top_libraries
+read_db $build/route.odb
+read_clocked_constraints
+flow_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global routing prices the group trunks' long wires well above their
+# extraction, so hold repair there pads the scan inputs of the lower
+# partitions by up to 70 ps more than they need, which setup then misses.
+# Both repairs run again here on the extracted wires, setup in the
+# functional mode as sign-off reads it.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_before.spef
+read_spef -corner slow $build/eco_before.spef
+read_spef -corner fast $build/eco_before.spef
+set_case_analysis 0 [get_ports scan_en]
+report_backend_paths eco_before
+report_backend_stage eco_before
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use [get_lib_cells $hold_cells]
+detailed_placement
+global_route -end_incremental
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+check_antennas -report_file $build/eco_antenna.rpt
+
+estimate_parasitics -global_routing
+report_backend_stage eco
+save_stage eco
