@@ -384,8 +384,8 @@ check-levels: $(CHECK_TOP_DEF) flow/check_levels.py
 CHECKS := $(BUILD)/checks
 CHECK_THREADS ?= 2
 KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
-SCAN_STAGE ?= placed
-POWER_STAGE ?= placed
+SCAN_STAGE ?= final
+POWER_STAGE ?= final
 POWER_PATTERN ?= 1
 SCAN_BLOCKS_duranta_tle = $(BUILD)/$(PARTITION)/$(SCAN_STAGE).v
 scan_netlist = $(or $(SCAN_NETLIST),$(BUILD)/$(1)/$(SCAN_STAGE).v)

@@ -49,6 +49,12 @@ power            top ``placed.v`` 6f2e44d7,   full 157.7 mW, idle 2.28 mW (1.4%)
 power            top ``placed.v`` 5f7b72a0,   full 173.2 mW, idle 2.35 mW (1.4%),          `Power`_
                  partition ``final.v``        partial 47.7 mW (27.5%)
                  f8ba0587 and SPEF (9ba61d5)
+scan shift       top ``final.v`` 63144371     61 chains as above, after the ECO step;      --
+                 with partition ``final.v``   every pattern out on time
+                 d1225461 (after c7dff9c)
+power            top ``final.v`` 63144371,    full 179.7 mW, idle 4.19 mW (2.3%),          `Power`_
+                 partition ``final.v``, both  partial 50.7 mW (28.2%)
+                 with SPEF (after c7dff9c)
 full-load data   as the first power row       checker pattern best, 199.5 pF per cycle;    `Full-load data`_
                                               the search's best 199.0
 ================ ============================ ============================================ =======================
