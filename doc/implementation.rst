@@ -350,8 +350,15 @@ ports                         edge
 ``desc_*``, ``m_axi_*``       west, above the notch, M4
 ``edge_*``                    east, M4
 ``clk``                       north, M5, above the middle of the spine strip
+``scan_*`` of groups 2 and 3  south, below the partition column, M5
+(chains 35 to 60)
 all others                    north, M5
 ============================= ==============================================
+
+The scan ports of groups 2 and 3 leave the south edge. In the functional mode
+sign-off gives every port 500 ps outside, scan ports too, and from the north
+edge the wire down to group 3 alone took the rest of the cycle (setup missed
+by 56 ps on ``scan_in`` and by 39 ps on ``scan_out``).
 
 Signals route on M2 to M7, over the partitions on M7 alone. The top has
 eight chains on ``clk`` and one on ``ring_clk``, and the partitions' chains
@@ -362,38 +369,49 @@ Top power grid and IR
 
 The grid repeats the partition's M1 and M2 rails and M5 and M6 straps outside
 the partitions. M5 straps cross the landing SRAMs and join their M4 supply
-stripes. M7 straps of 0.544 um at a 5.4 um pitch run over everything and
-reach the partitions' M6 supply pins. Above them lies an M8 and M9 mesh of
-2.0 um straps at a 10 um pitch, each VDD and VSS pair centred under a row
-(M8) or a column (M9) of bumps, so that every pad has one strap of each rail
-under it. The vias from M6 to M7 and from M8 to M9 use wider cut pitches than
-the grid generator's default, to keep to the kit's via spacing.
+stripes. M7 straps of 0.544 um run at a 5.4 um pitch over the core and at
+2.7 um over the partitions, where M7 carries no signals, and reach the
+partitions' M6 supply pins. Above them lies an M8 and M9 mesh of 2.0 um
+straps, the kit's widest, in VDD and VSS pairs 1.0 um apart (the spacing that
+long edges need) at a 6.25 um pitch. Eight pairs fit in a bump pitch, and
+one pair in eight is centred under a row (M8) or a column (M9) of bumps, so
+that every pad has three straps of its own rail under it. The vias from M6 to
+M7 and from M8 to M9 use wider cut pitches than the grid generator's default,
+to keep to the kit's via spacing.
 
 The bumps stand on a 50 um grid centred on the die, VDD and VSS in a
 checkerboard, wherever the whole 16 um pad clears the notch: 22 VDD and 23 VSS
 bumps. Their grid is set in ``flow/duranta_tle.tcl``, and
 ``make bumps-duranta_tle`` writes the feed points from the floorplan into the
 ``[power]`` block of the top's sign-off configuration. Each bump feeds its
-rail by points every 2 um along the M9 strap under its pad, never over all
-straps.
+rail by points every 2 um along the three M9 straps under its pad (1,215
+points in all), never over all straps.
 
 Static IR adds over the levels. The specification allows 3% at 1.25 times
 full load, which is 2.4% at full load, of which the partition takes 0.5% and
 the top 1.9%. ``make ir-duranta_tle`` solves both rails on the placed top at
-1.25 times an estimated full load of 219 mW (each partition 44.0 mW, the
-landing SRAMs 24 mW, the top's cells 18.9 mW), with each partition's power
+1.25 times an estimated full load of 221 mW (each partition 44.0 mW, the
+landing SRAMs 24 mW, the top's cells 21.1 mW), with each partition's power
 spread over its M6 supply pins:
 
 =============== ============ ============ ============ ============
 feed            VDD at 1.25  VSS at 1.25  VDD at 1.0   VSS at 1.0
 =============== ============ ============ ============ ============
-point a bump    3.18%        3.05%        2.54%        2.44%
-pad of a bump   2.02%        1.95%        1.62%        1.56%
+point a bump    2.04%        1.98%        1.63%        1.58%
+pad of a bump   1.02%        0.97%        0.82%        0.78%
 =============== ============ ============ ============ ============
 
-The kit allows no M8 or M9 wire over 2.0 um, so the pitch had to shrink
-instead. The first mesh (1.6 um at 25 um, M7 at 10.8 um) read 6% with pad
-feeds. The floorplan IR run record has the steps in between.
+Sign-off's own ir check counts more load and reads more drop. It takes each
+partition at the 57.1 mW of the partition's own sign-off run, which gives
+274 mW in all, and its worst points lie at the middle of the partitions' M6
+supply pins. On the mesh above it reads 1.55% (VDD) and 1.61% (VSS). The
+mesh before it, 2.0 um straps at a 10 um pitch with one strap under each pad
+and M7 at 5.4 um over the partitions, read 3.01% and 3.18% there, although
+an earlier version of this floorplan run, which also fed the rails over the
+grid's block pins, had put it at 1.62% with pad feeds. The kit allows no M8
+or M9 wire over 2.0 um, so the pitch had to shrink instead. The first mesh
+(1.6 um at 25 um, M7 at 10.8 um) read 6% with pad feeds. The floorplan IR
+run record has the steps in between.
 
 Top clock structure
 -------------------
@@ -419,15 +437,15 @@ slew to 67 ps at TT, over sign-off's 60 ps).
 =================================== =========== ===========
 clock arrival after the tree (ps)   SS          FF
 =================================== =========== ===========
-mean of the top's registers         493         280
-partition ``clk`` pins              275 to 294  154 to 185
-landing SRAM clock pins             529 to 535  294 to 300
+mean of the top's registers         500         281
+partition ``clk`` pins              278 to 295  154 to 183
+landing SRAM clock pins             540 to 549  300 to 309
 =================================== =========== ===========
 
 Every input port needs hold delay at the top. Its budget counts from the mean
 clock arrival, and at some 500 ps of insertion delay the 5% derates part the
 early and late clocks by about 50 ps, so hold repair adds delay cells on every
-input path (3,210 hold cells in all).
+input path (4,202 hold cells in all).
 
 The flow adds constraints of its own to the functional mode, in
 ``flow/duranta_tle.backend.tcl``:
@@ -446,6 +464,16 @@ Setup repair keeps 100 ps in hand, against 20 ps in the partition, because
 flat timing reads the paths into and out of the partitions up to 80 ps worse
 than the views do.
 
+An ECO step follows detailed routing (``flow/duranta_tle.eco.tcl``). Global
+routing prices the group trunks' long wires well above their extraction
+(group 3's clock pin at 265 ps at FF against 187 ps once extracted), so hold
+repair there padded the short scan inputs of group 3 by about 70 ps more than
+they need, and setup at SS then missed by 42 ps. The ECO extracts the routed
+wires, repairs setup in the functional mode as sign-off reads it, where
+buffers may also come out, then hold, and routes the nets that changed again.
+It left setup at +31.1 ps (SS) and hold at +12.4 ps (FF) in the flow's own
+timing, with 1,109 more cells.
+
 Flat timing
 -----------
 
@@ -461,28 +489,20 @@ the levels in files of their own.
 ======== ====== ============== ============== =========== ===========
 mode     corner setup (ps)     TNS (ps)       hold (ps)   hold TNS
 ======== ====== ============== ============== =========== ===========
-func     SS     -72.4          -1,904         +30.1       0
-func     FF     +136.8         0              +9.0        0
-shift    SS     +102.1         0              +30.1       0
-shift    FF     +478.1         0              +9.0        0
+func     SS     +35.5          0              +30.1       0
+func     FF     +233.3         0              +9.8        0
+shift    SS     +69.3          0              +30.1       0
+shift    FF     +448.1         0              +9.8        0
 ======== ====== ============== ============== =========== ===========
 
-All misses are in the functional mode at SS. Forty-seven are scan ports of
-groups 1 to 3, ``scan_in`` into their first flops and ``scan_out`` from their
-last ones. Both ends of a scan port give the outside 500 ps, as the top's
-other ports do, which leaves no time for the 200 um to 460 um between the
-north edge and these partitions: ``scan_out`` misses by up to 72 ps and
-``scan_in`` by up to 69 ps. The top cannot close both ends with skew. In one
-trial group 3's trunk took wide wires and its clock came 60 ps earlier, which
-moved the worst ``scan_out`` to -90 ps and the worst ``scan_in`` to -181 ps.
-Closing them needs a shorter scan budget at the partition's pins, or a
-pipeline flop at the top on each of these chains (an RTL change).
-
-The other 43 misses, by up to 19 ps, are descriptor and AXI4 inputs into
-early registers of the queue, fetch and landing logic. Flat timing counts
-their budget from the mean arrival of all registers, which the partitions'
-registers (24,000 of 29,000) put later than the top's registers alone do.
-The layout before, on the partition's previous views, had none of them.
+Every path meets. The layout before, with all scan ports on the north edge
+and no ECO step, missed by 72.4 ps (TNS -1,904 ps) in the functional mode at
+SS. Forty-seven of those misses were scan ports of groups 1 to 3, whose
+500 ps outside left no time for the 200 um to 460 um between the north edge
+and these partitions. The other 43, by up to 19 ps, were descriptor and AXI4
+inputs into early registers of the queue, fetch and landing logic, whose
+budget flat timing counts from the mean arrival of all registers, the
+partitions' 24,000 included.
 
 Size and timing of the top
 --------------------------

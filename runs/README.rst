@@ -51,7 +51,7 @@ power            top ``placed.v`` 5f7b72a0,   full 173.2 mW, idle 2.35 mW (1.4%)
                  f8ba0587 and SPEF (9ba61d5)
 scan shift       top ``final.v`` 63144371     61 chains as above, after the ECO step;      --
                  with partition ``final.v``   every pattern out on time
-                 d1225461 (after c7dff9c)
+                 746e1f06 (after c7dff9c)
 power            top ``final.v`` 63144371,    full 179.7 mW, idle 4.19 mW (2.3%),          `Power`_
                  partition ``final.v``, both  partial 50.7 mW (28.2%)
                  with SPEF (after c7dff9c)
