@@ -14,7 +14,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.0
+set core_m7_offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset $core_m7_offset
 
 # Mesh pairs centred on the bump columns (M9) and rows (M8)
 set core [[ord::get_db_block] getCoreArea]
@@ -34,9 +35,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Over the partitions M7 carries no signals, and straps at half the core's
-# pitch halve the run of M6 pin between a partition's load and the top's grid
+# pitch halve the run of M6 pin between a partition's load and the top's grid.
+# Every second one lies on a core strap, so that none ends 0.1 um beside one.
+set partition_m7_pitch 2.7
+set partition_x [microns [[[lindex [masters_named $::partition_master] 0] getBBox] xMin]]
+set partition_m7_offset [expr {fmod([microns [$core xMin]] + $core_m7_offset - $partition_x \
+    + 1000 * $partition_m7_pitch, $partition_m7_pitch)}]
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::partition_master
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.256 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.256 -pitch $partition_m7_pitch \
+    -offset $partition_m7_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partitions -layers {M7 M8}
 
@@ -49,3 +56,37 @@ add_pdn_connect -grid landing -layers {M4 M5}
 add_pdn_connect -grid landing -layers {M5 M6}
 
 pdngen
+
+# Where a core M7 strap begins over a channel's M6 strap, the generator cuts
+# the crossing into pieces and puts one-row V6 arrays on the slivers, 40 nm
+# from the crossing's full array, which breaks the kit's V6 spacing. Those
+# sliver arrays go; the full array stays.
+set removed 0
+set reach [expr {round(0.1 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+        set columns {}
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M6"} continue
+            dict lappend columns [$box xCenter] $box
+        }
+        dict for {x boxes} $columns {
+            set boxes [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} $boxes]
+            set previous ""
+            foreach box $boxes {
+                if {$previous ne "" && [$box yMin] < [$previous yMax] + $reach} {
+                    set small [expr {[$box dy] < [$previous dy] ? $box : $previous}]
+                    set previous [expr {$small eq $box ? $previous : $box}]
+                    odb::dbSBox_destroy $small
+                    incr removed
+                    continue
+                }
+                set previous $box
+            }
+        }
+    }
+}
+puts "grid: $removed V6 arrays on M6 slivers removed"
+
