@@ -117,3 +117,10 @@ set partition_reset_bound 1700
 # Fill: plain fillers, since decap cells can break spacing to routed wires
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
+
+# Stop when the router leaves violations: its report is empty when it closes
+proc require_clean_route {report} {
+    if {![file exists $report]} { error "route: no violation report $report" }
+    if {[file size $report] > 0} { error "route: the router left violations, listed in $report" }
+    puts "route: no violations left in $report"
+}

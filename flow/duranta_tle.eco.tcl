@@ -37,6 +37,8 @@ detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $bottom_laye
     -top_routing_layer $top_layer -verbose 1
 check_antennas -report_file $build/eco_antenna.rpt
 
+require_clean_route $build/eco_drc.rpt
+
 estimate_parasitics -global_routing
 report_backend_stage eco
 save_stage eco

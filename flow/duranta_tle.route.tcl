@@ -22,6 +22,8 @@ if {$antennas > 0} {
         -top_routing_layer $top_layer -verbose 1
 }
 
+require_clean_route $build/route_drc.rpt
+
 estimate_parasitics -global_routing
 report_backend_stage route
 save_stage route
