@@ -78,3 +78,35 @@ S5   high     Three-group tiles drained groups 0 and 1  A free drain slot takes 
               then 2 and 3 take 272 cycles a tile,      the pair at once, so a three-group pair     replays keeps the edge full)
               more than two replays.                    drains in 80 cycles, 240 a tile.
 ==== ======== ========================================= ========================================== =====================================
+
+Review of the top's closing changes
+-----------------------------------
+
+The scan ports of groups 2 and 3 left the plan's north edge, the top's M8 and
+M9 mesh and its M7 straps over the partitions became denser, and an ECO step
+follows routing. This review worked the layout of 6ef6ace against the kit's
+rules, the pin plan, hold at FF and the shift mode.
+
+==== ======== ========================================= ========================================== =====================================
+id   severity failing case                              fix                                        covered by
+==== ======== ========================================= ========================================== =====================================
+T1   high     Where the core M7 straps begin over the   The grid script removes the sliver arrays   sign-off drc on the top; the route and
+              M6 strap above group 2, one-row V6 arrays after building the grid, and the            ECO steps stop on any router violation
+              on M6 slivers stand 8 nm from the full    partition's M7 straps lie on the core's.
+              array (88 pairs). The router left them    The route and ECO steps now fail when the
+              without stopping the flow.                router leaves violations.
+T2   medium   The pending list was emptied before the   Rows are removed only after the run that    sign-off's own pending check
+              run that judged the change had ended.     judges them has passed.
+T3   low      The moved scan ports lie at x = 184.2 to  The implementation notes give their        --
+              189.1 um on the south edge, under the     positions.
+              spine strip and group 3's west edge.   
+==== ======== ========================================= ========================================== =====================================
+
+Checked without a finding: the mesh's 2.0 um straps and 1.0 um pair spacing
+(at the deck's limits), V7 and V8 spacing, every feed point on a strap of its
+own rail inside its pad, IR (1.55% and 1.61%), M7 over the partitions (no
+signal wires, 43% of tracks free), pins per edge (52 on the south edge in
+4.9 um of 156 um), hold at FF on the short scan inputs (+28.2 ps sign-off,
++35.1 ps flat), shift setup (+56 ps at SS) and scan shift through all 61
+chains. Not checked: DRC inside the partitions, and where the chip's test
+access reaches the block, which the requirements leave open.

@@ -350,12 +350,13 @@ ports                         edge
 ``desc_*``, ``m_axi_*``       west, above the notch, M4
 ``edge_*``                    east, M4
 ``clk``                       north, M5, above the middle of the spine strip
-``scan_*`` of groups 2 and 3  south, below the partition column, M5
-(chains 35 to 60)
+``scan_*`` of groups 2 and 3  south, x = 184.2 to 189.1 um, where the spine
+(chains 35 to 60)             strip meets the partitions, M5
 all others                    north, M5
 ============================= ==============================================
 
-The scan ports of groups 2 and 3 leave the south edge. In the functional mode
+The scan ports of groups 2 and 3 leave the south edge, next to group 3's
+``scan_*`` pins on its west side. In the functional mode
 sign-off gives every port 500 ps outside, scan ports too, and from the north
 edge the wire down to group 3 alone took the rest of the cycle (setup missed
 by 56 ps on ``scan_in`` and by 39 ps on ``scan_out``).

@@ -54,7 +54,8 @@ The block is an L: its bounding box is about 312 x 521 um and the south-west
 quarter is left to the NoC router. The AXI4 and descriptor ports are on the
 west edge above the notch, the ring, replay, clock, reset and test ports on
 the north edge, except the scan ports of chains 35 to 60 (groups 2 and 3),
-which are on the south edge below the partition column, and the array edge
+which are on the south edge where the spine strip meets the partitions, and
+the array edge
 on the east edge. Signals use M1 to M7.
 Supply comes from bumps on a 50 um grid over the whole L on M8 and M9, VDD
 and VSS in a checkerboard. The implementation notes give the exact outline,
