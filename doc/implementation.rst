@@ -472,8 +472,8 @@ repair there padded the short scan inputs of group 3 by about 70 ps more than
 they need, and setup at SS then missed by 42 ps. The ECO extracts the routed
 wires, repairs setup in the functional mode as sign-off reads it, where
 buffers may also come out, then hold, and routes the nets that changed again.
-It left setup at +31.1 ps (SS) and hold at +12.4 ps (FF) in the flow's own
-timing, with 1,109 more cells.
+It left setup at +18.1 ps (SS) and hold at +13.8 ps (FF) in the flow's own
+timing, with 1,100 more cells.
 
 Flat timing
 -----------
@@ -490,13 +490,13 @@ the levels in files of their own.
 ======== ====== ============== ============== =========== ===========
 mode     corner setup (ps)     TNS (ps)       hold (ps)   hold TNS
 ======== ====== ============== ============== =========== ===========
-func     SS     +35.5          0              +30.1       0
-func     FF     +233.3         0              +9.8        0
-shift    SS     +69.3          0              +30.1       0
+func     SS     +6.7           0              +30.1       0
+func     FF     +230.0         0              +9.8        0
+shift    SS     +66.1          0              +30.1       0
 shift    FF     +448.1         0              +9.8        0
 ======== ====== ============== ============== =========== ===========
 
-Every path meets. The layout before, with all scan ports on the north edge
+Every path meets, on the layout of commit 701a6d9. The layout before, with all scan ports on the north edge
 and no ECO step, missed by 72.4 ps (TNS -1,904 ps) in the functional mode at
 SS. Forty-seven of those misses were scan ports of groups 1 to 3, whose
 500 ps outside left no time for the 200 um to 460 um between the north edge

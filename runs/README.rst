@@ -49,12 +49,12 @@ power            top ``placed.v`` 6f2e44d7,   full 157.7 mW, idle 2.28 mW (1.4%)
 power            top ``placed.v`` 5f7b72a0,   full 173.2 mW, idle 2.35 mW (1.4%),          `Power`_
                  partition ``final.v``        partial 47.7 mW (27.5%)
                  f8ba0587 and SPEF (9ba61d5)
-scan shift       top ``final.v`` 63144371     61 chains as above, after the ECO step;      --
+scan shift       top ``final.v`` cadcda2c     61 chains as above, after the ECO step;      --
                  with partition ``final.v``   every pattern out on time
-                 746e1f06 (after c7dff9c)
-power            top ``final.v`` 63144371,    full 179.7 mW, idle 4.19 mW (2.3%),          `Power`_
-                 partition ``final.v``, both  partial 50.7 mW (28.2%)
-                 with SPEF (after c7dff9c)
+                 746e1f06 (701a6d9)
+power            top ``final.v`` cadcda2c,    full 179.9 mW, idle 4.28 mW (2.4%),          `Power`_
+                 partition ``final.v``, both  partial 50.8 mW (28.2%)
+                 with SPEF (701a6d9)
 full-load data   as the first power row       checker pattern best, 199.5 pF per cycle;    `Full-load data`_
                                               the search's best 199.0
 ================ ============================ ============================================ =======================
@@ -88,11 +88,16 @@ SRAM clock buffers,       final        -86.6  -847    +11.4 0        0   55.5% 2
 next partition views
 signed-off partition      final        -72.4  -1,904  +9.0  0        0   55.4% 2.02%   `Top layout`_
 views
+mesh 2.0 um at 6.25 um,   final        +35.5  0       +9.8  0        8   55.5% 1.02%   `Top closure`_
+south scan ports, ECO
+sliver vias removed       final        +6.7   0       +9.8  0        0   55.5% 1.02%   `Top closure`_
 ========================= ============ ====== ======= ===== ======== === ===== ======= ==================
 
-The last row is the layout that sign-off judged.
+The DRC column counts sign-off's markers in its sampled windows. The last row
+is the layout that passed the whole sign-off (commit 701a6d9).
 
 .. _Top IR: top_floorplan_ir.rst
+.. _Top closure: duranta_tle_closure.rst
 .. _Top layout: duranta_tle_layout.rst
 
 RTL freeze
