@@ -470,10 +470,12 @@ routing prices the group trunks' long wires well above their extraction
 (group 3's clock pin at 265 ps at FF against 187 ps once extracted), so hold
 repair there padded the short scan inputs of group 3 by about 70 ps more than
 they need, and setup at SS then missed by 42 ps. The ECO extracts the routed
-wires, repairs setup in the functional mode as sign-off reads it, where
-buffers may also come out, then hold, and routes the nets that changed again.
-It left setup at +18.1 ps (SS) and hold at +13.8 ps (FF) in the flow's own
-timing, with 1,100 more cells.
+wires, repairs setup in the functional mode as sign-off reads it, then hold,
+and routes the nets that changed again. On the signed-off layout setup repair
+resized 28 cells (11 endpoints had missed) and took out no buffer, and hold
+repair, with no end missing, padded 927 ends that met hold narrowly with
+1,100 hold cells. It left setup at +18.1 ps (SS) and hold at +13.8 ps (FF) in
+the flow's own timing.
 
 Flat timing
 -----------

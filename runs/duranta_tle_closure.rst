@@ -34,7 +34,8 @@ to the south edge below the partition column. The short paths then got hold
 cells at global routing, where the group trunks' long wires are priced well
 above their extraction (group 3's clock pin at 265 ps at FF against 187 ps
 extracted), and setup missed by 42 ps after routing. An ECO step after
-detailed routing now repairs setup and then hold on extracted wires.
+detailed routing now repairs setup and then hold on extracted wires. It
+closed the 11 failing ends by resizing 28 cells; no hold cell came out.
 
 DRC
 ---
