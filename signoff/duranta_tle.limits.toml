@@ -99,3 +99,9 @@ min = 100
 [[goal]]
 figure = "bench_max_replay_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: the L's bounding box, 312.336 x 520.560 um, set by
+# four partitions stacked with channels of at most 12 um and the notch
+[[goal]]
+figure = "die_area_um2"
+max = 162590

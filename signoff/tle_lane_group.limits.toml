@@ -29,3 +29,9 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw.fakeram7_128x64 = 2.5
+
+# Outline at RTL freeze: the rectangle that 46% utilization gives,
+# 119.232 x 116.640 um
+[[goal]]
+figure = "die_area_um2"
+max = 13908
