@@ -27,3 +27,8 @@ SIM := poppy
 SIM_NETLIST = $(SIM) sim -nospecify --threads $(THREADS)
 SIM_SOURCES = -f {files} --top {top}
 SIM_ACTIVITY = --activity {saif} --activity-scope {scope} --activity-from {start_ps}
+
+# Four-state runs of the reset check, from an unknown start or from a random
+# two-state start of the design; the check's target fills in the braces
+SIM_FOUR_STATE = $(SIM) sim --threads 2 -f {files} --top {top}
+SIM_RANDOM_START = --two-state=random:{seed} --two-state-module {module}
