@@ -245,6 +245,17 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb flow/$(TOP).final.tcl $(TOP_BACKEND)
 	@$(call top_run,final)
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
 
+# Hold cells of a routed top by the path they pad (HOLD_DIR holds its stage's
+# database and SPEF)
+HOLD_DIR ?= $(TOP_DIR)
+HOLD_STAGE ?= final
+.PHONY: hold-cells-$(TOP)
+hold-cells-$(TOP):
+	@$(top_env) BUILD_DIR=$(HOLD_DIR) HOLD_STAGE=$(HOLD_STAGE) HOLD_OUT=$(HOLD_DIR)/hold_cells.tsv \
+	  $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit -log $(HOLD_DIR)/hold_cells.log \
+	  flow/hold_cells.tcl > /dev/null || { tail -20 $(HOLD_DIR)/hold_cells.log; exit 1; }
+	@$(PYTHON) flow/hold_cells.py $(HOLD_DIR)/hold_cells.tsv
+
 # GDS with the cells' and the partitions' own layouts; the landing SRAMs
 # have none
 gds-$(TOP): $(TOP_DIR)/final.gds
@@ -485,6 +496,36 @@ power: $(CHECKS)/cells.f
 	$(call power_load,partial)
 	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) idle partial
 
+# Four-state reset check: after both resets at their minimum lengths no
+# control output is unknown, from an unknown start and from random ones. The
+# same bench with a reset too short must fail, or the check proves nothing.
+XCHECK_DIR := $(CHECKS)/xcheck
+XCHECK_SEEDS ?= 1 2 3
+xcheck_sim = $(subst {top},reset_xcheck_tb,$(subst {files},tb/reset_xcheck.f,$(SIM_FOUR_STATE)))
+xcheck_start = $(subst {module},$(TOP),$(subst {seed},$(1),$(SIM_RANDOM_START)))
+xcheck_run = FLOW_HOME=$(FLOW_HOME) $(xcheck_sim) $(2) > $(XCHECK_DIR)/$(1).log 2>&1; result=$$?; \
+  grep -q "^BENCH PASS" $(XCHECK_DIR)/$(1).log || result=1
+xcheck_report = if test $$result -eq 0; then echo "reset check from start $(1): pass"; \
+  else echo "reset check from start $(1): FAIL"; grep -h "^ERROR" $(XCHECK_DIR)/$(1).log | head -5; \
+  failed=$$((failed + 1)); fi
+.PHONY: reset-xcheck
+reset-xcheck:
+	@test -n "$(SIM_FOUR_STATE)" -a -n "$(SIM_RANDOM_START)" \
+	  || { echo "reset check: tools/tools.mk sets no SIM_FOUR_STATE or SIM_RANDOM_START"; exit 1; }
+	@mkdir -p $(XCHECK_DIR)
+	@failed=0; \
+	$(call xcheck_run,unknown,); $(call xcheck_report,unknown); \
+	for seed in $(XCHECK_SEEDS); do \
+	  $(call xcheck_run,random_$$seed,$(call xcheck_start,$$seed)); $(call xcheck_report,random_$$seed); \
+	done; \
+	$(call xcheck_run,unknown_no_reset,+reset_cycles=0); \
+	if test $$result -eq 0; then echo "reset check: FAIL, no reset from an unknown start passed"; failed=$$((failed + 1)); \
+	else echo "reset check with no reset from an unknown start: fails, as it must"; fi; \
+	$(call xcheck_run,random_1_short_reset,$(call xcheck_start,1) +reset_cycles=1); \
+	if test $$result -eq 0; then echo "reset check: FAIL, a one-cycle reset from random start 1 passed"; failed=$$((failed + 1)); \
+	else echo "reset check with a one-cycle reset from random start 1: fails, as it must"; fi; \
+	test $$failed -eq 0
+
 # Search for the full-load data, two simulations at a time. The first generation
 # holds the family's forms of the package's alternate and zero patterns.
 WSA_SEED ?= 1
@@ -507,7 +548,7 @@ wsa-search: $(CHECKS)/cells.f
 # command on each level, one at a time, and the project's own checks. Every
 # step runs; the target fails if any of them failed.
 SIGNOFF_OWN_CHECKS := flat-timing check-levels scan-shift-$(PARTITION) scan-shift-$(TOP) power \
-  check-$(PARTITION)
+  reset-xcheck check-$(PARTITION) check-$(TOP)
 .PHONY: signoff signoff-$(TOP)
 signoff-$(TOP): $(TOP_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff-top
