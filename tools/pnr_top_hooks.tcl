@@ -7,6 +7,12 @@ proc tool_top_step_options {step} {
             # wider wires on the upper layers where that gains time
             list -wide_late_nets 4
         }
+        hold {
+            # Hold repair otherwise also pads ends that meet the margin, for
+            # coupling and variation. On the top that was over 3,000 cells,
+            # at ends that meet hold at FF by 10 ps or more without them.
+            list -hold_missed_only
+        }
         default { list }
     }
 }
