@@ -353,10 +353,12 @@ picture-$(PARTITION): $(PART_DIR)/final.def flow/picture.tcl
 	  PICTURE_WIDTH=480 openroad -no_splash -no_init -exit flow/picture.tcl > $(PART_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(PART_DIR)/picture.log; exit 1; }
 
-# The whole sign-off of the partition, one at a time on a machine
+# The whole sign-off of the partition, one at a time on a machine;
+# SIGNOFF_ARGS may add --record or --release to both levels' runs
+SIGNOFF_ARGS ?=
 signoff-$(PARTITION): $(PART_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff-part
-	@signoff run signoff/$(PARTITION).toml -j 6 --out $(BUILD)/signoff-part > $(BUILD)/signoff-part.log 2>&1; \
+	@signoff run signoff/$(PARTITION).toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD)/signoff-part > $(BUILD)/signoff-part.log 2>&1; \
 	  status=$$?; grep -h "^FAIL\|^SIGNOFF" $(BUILD)/signoff-part.log; exit $$status
 
 # Flat timing across both levels: the top's final netlist and wires with the
@@ -552,7 +554,7 @@ SIGNOFF_OWN_CHECKS := flat-timing check-levels scan-shift-$(PARTITION) scan-shif
 .PHONY: signoff signoff-$(TOP)
 signoff-$(TOP): $(TOP_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff-top
-	@signoff run signoff/$(TOP).toml -j 6 --out $(BUILD)/signoff-top > $(BUILD)/signoff-top.log 2>&1; \
+	@signoff run signoff/$(TOP).toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD)/signoff-top > $(BUILD)/signoff-top.log 2>&1; \
 	  status=$$?; grep -h "^FAIL\|^ERROR\|^SIGNOFF" $(BUILD)/signoff-top.log; exit $$status
 
 signoff: $(PARTITION) final-$(TOP)

@@ -53,6 +53,14 @@ foreach {name saif} $::env(POWER_RUNS) {
     }
     set cells [expr {1e3 * ($total - $sram)}]
     puts [format "power: %s cells %.4f mW, SRAMs by their views %.4f mW" $name $cells [expr {1e3 * $sram}]]
+
+    # Hold repair's cells, for the share of power that hold costs
+    set hold 0.0
+    set hold_cells [get_cells -quiet hold*]
+    foreach inst $hold_cells {
+        set hold [expr {$hold + [lindex [sta::instance_power $inst $corner] 3]}]
+    }
+    puts [format "power: %s hold cells %.4f mW in %d cells" $name [expr {1e3 * $hold}] [llength $hold_cells]]
     puts $channel [format "%s %.6f %.6f" $name $cells [expr {1e3 * $sram}]]
 }
 close $channel

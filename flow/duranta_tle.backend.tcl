@@ -111,8 +111,21 @@ proc flow_constraints {} {
     set_max_delay 6000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
     set_max_delay $::partition_reset_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] \
         -to [get_pins {u_group*/rst_n u_group*/ring_rst_n}]
+
+    # Flat timing counts port budgets from a register at the mean clock
+    # arrival of both levels, which at SS lies some 60 ps before the top's
+    # own reference. It read the top's own scan ports that much worse than
+    # the top does (scan_out[5] setup and scan_in[7] hold), so the flow keeps
+    # the difference in hand on them.
+    set main [at_mean_arrival clk]
+    set inputs [get_ports [lmap chain $::top_scan_chains { string cat "scan_in\[" $chain "\]" }]]
+    set outputs [get_ports [lmap chain $::top_scan_chains { string cat "scan_out\[" $chain "\]" }]]
+    set_input_delay {*}$main -min [expr {-$::flat_reference_offset}] $inputs
+    set_output_delay {*}$main -max [expr {500 + $::flat_reference_offset}] $outputs
 }
 set partition_reset_bound 1700
+set top_scan_chains {0 1 2 3 4 5 6 7}
+set flat_reference_offset 65
 
 # Fill: plain fillers, since decap cells can break spacing to routed wires
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
