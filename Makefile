@@ -565,3 +565,6 @@ signoff: $(PARTITION) final-$(TOP)
 	done; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
+
+# Hand-off views of both levels
+include flow/views.mk
