@@ -267,7 +267,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(BLOCK_GDS) flow/gds_merge.py
 
 picture-$(TOP): $(TOP_DIR)/final.def flow/picture.tcl
 	@$(call pnr_env,$(TOP)) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=runs/$(TOP).png \
-	  PICTURE_WIDTH=360 openroad -no_splash -no_init -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
+	  PICTURE_WIDTH=360 openroad -no_splash -no_init -gui -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
 # ---------------------------------------------------------------------------
@@ -350,7 +350,7 @@ $(PART_DIR)/views/$(PARTITION).gds: $(PART_DIR)/final.gds
 # Picture of the routed partition for the run records
 picture-$(PARTITION): $(PART_DIR)/final.def flow/picture.tcl
 	@$(call pnr_env,$(PARTITION)) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=runs/$(PARTITION).png \
-	  PICTURE_WIDTH=480 openroad -no_splash -no_init -exit flow/picture.tcl > $(PART_DIR)/picture.log 2>&1 \
+	  PICTURE_WIDTH=480 openroad -no_splash -no_init -gui -exit flow/picture.tcl > $(PART_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(PART_DIR)/picture.log; exit 1; }
 
 # The whole sign-off of the partition, one at a time on a machine;
@@ -568,3 +568,4 @@ signoff: $(PARTITION) final-$(TOP)
 
 # Hand-off views of both levels
 include flow/views.mk
+include flow/integration.mk

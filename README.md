@@ -9,7 +9,7 @@ with row 0 on lane 0 exactly eight cycles after each request. It is built in
 ASAP7 at 1.0 GHz as a hardened partition (`tle_lane_group`, used four times)
 and an L-shaped top level (`duranta_tle`).
 
-<img src="runs/duranta_tle.png" width="240" alt="routed top level">
+<img src="runs/duranta_tle.png" width="360" alt="routed top level">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the floorplan, budgets and flow
