@@ -171,6 +171,21 @@ port and the landing SRAMs are busy in every cycle, so a stall of R longer than
 about 17 cycles costs the first replay of every later tile until the stream
 pauses. The design does not drop a tile to catch up.
 
+In the full-load stream each pair starts to drain in the cycle after its last
+beat lands, so a stall of R moves every later staging write by its length. A
+tile's last beat lands 54 cycles before its first request, and groups 0 and 2
+write their last half-beat of the tile 17 edges before they start. A group is
+staged only with that write one edge ahead of its start, so a stall of up to 16
+cycles costs nothing. A longer one leaves the fetch behind by its length, the
+lag. A request finds its tile staged while the lag is at most 16 cycles for the
+tile's first replay and at most 144 cycles, one request spacing more, for its
+second. The tile that a stall of 17 to 144 cycles holds back, and every tile
+after it, therefore underruns on its first replay and replays on its second.
+The requests bring the stream back: after the stall, each cycle by which a
+request comes more than 128 cycles after the one before takes a cycle off the
+lag. For example, after a stall of 60 cycles, pauses of 44 cycles in all put
+the next tile's first replay back on time, and every later one with it.
+
 The drain sends each block over the fill link of its group, one half-beat per
 cycle, in any order of its 16 half-beats. Two drain slots read the pair, each
 from one SRAM in even cycles and from the other in odd cycles, so the slots

@@ -812,6 +812,74 @@ module duranta_tle_tb;
         check_registers("after clearing");
         if (u_score.most_outstanding < 2)
             fail("bench: the fetch never had two bursts outstanding");
+
+        r_stalls_at_full_load();
+    endtask
+
+    // R stalls of 16, 17, 60 and 150 cycles in one full-load stream, each started at a request so that
+    // it holds back the tile requested next. The scoreboard predicts every request from the cycles lost
+    // and the pauses; the pauses after 16 and 17 cycles and the last after 60 and 150 leave the lag at
+    // exactly the slack, and the pause of 43 one short of it.
+    task automatic r_stalls_at_full_load();
+        int stall_at [int] = '{5: 16, 9: 17, 17: 60, 27: 150};
+        int pause_before [int] = '{8: 16, 14: 1, 16: 16, 22: 43, 24: 1, 26: 16, 32: 134};
+        int count = 17;
+        descriptor_t tiles [$];
+        longint schedule [$];
+        longint first;
+        int index;
+        int underruns;
+
+        ring_write(0, TOP_FLAGS, 16'h001F);
+        u_score.flags = 5'd0;
+        ring_write(0, TOP_UNDERRUN_COUNT, 16'h0000);
+        u_score.count_underrun = 0;
+        underruns = u_score.underruns_seen;
+
+        for (int k = 0; k < count; k++)
+            tiles.push_back(tile(400 + k, k % `TLE_LAYOUTS, 4'hF, 1'b1, 2));
+        index = u_score.tile_count;
+        foreach (tiles[k])
+            void'(push_descriptor(tiles[k]));
+        wait_landed(index);
+        wait_cycles(400);
+        first = cycle + 2;
+        schedule.push_back(first);
+        for (int k = 1; k < 2 * count; k++)
+            schedule.push_back(schedule[k - 1] + REQUEST_SPACING + (pause_before.exists(k) ? pause_before[k] : 0));
+
+        fork
+            foreach (schedule[k])
+                request_at(schedule[k], HINT_AUTO);
+
+            // The model starts once the fetch runs without gaps
+            begin
+                wait_until_cycle(schedule[3] + 1);
+                u_score.stall_cycles = 0;
+                u_score.pause_cycles = 0;
+                u_score.stall_model = 1;
+                foreach (stall_at[k]) begin
+                    wait_until_cycle(schedule[k]);
+                    u_axi.stall_left = stall_at[k];
+                end
+            end
+
+            // Counter and flag between the phases, while no request is being decided
+            begin
+                wait_until_cycle(schedule[7] + 20);
+                ring_expect(0, TOP_UNDERRUN_COUNT, 16'h0000, "UNDERRUN_COUNT after an R stall of 16 cycles");
+                ring_expect(0, TOP_FLAGS, 16'h0000, "FLAGS after an R stall of 16 cycles");
+                wait_until_cycle(schedule[14] + 20);
+                ring_expect(0, TOP_UNDERRUN_COUNT, 16'(u_score.count_underrun), "UNDERRUN_COUNT after an R stall of 17 cycles");
+                ring_expect(0, TOP_FLAGS, 16'h0001, "FLAGS after an R stall of 17 cycles");
+            end
+        join
+        wait_quiet();
+        u_score.stall_model = 0;
+        $display("INFO R stalls at full load: %0d requests underran", u_score.underruns_seen - underruns);
+        if (u_score.underruns_seen - underruns != 9)
+            fail($sformatf("bench: the R stalls cost %0d requests, expected 9", u_score.underruns_seen - underruns));
+        check_registers("after the R stalls at full load");
     endtask
 
     task automatic write_read(int node, logic [7:0] address, logic [15:0] data, string name);

@@ -25,6 +25,9 @@ module tle_tb_axi_slave (
     longint hold_until = 0;
     int pattern = PATTERN_RANDOM;
 
+    // R stall: the next beats due are held back for this many cycles
+    int stall_left = 0;
+
     // Error beats: block address, beat and response
     logic [39:0] error_address [16];
     int error_beat [16];
@@ -95,6 +98,9 @@ module tle_tb_axi_slave (
             // A beat that is offered stays until it is taken
             if (rvalid && rready !== 1'b1) begin
                 next_rvalid = 1'b1;
+            end else if (stall_left > 0 && burst_address.size() > 0 && burst_due[0] <= cycle && cycle >= hold_until) begin
+                stall_left--;
+                next_rvalid = 1'b0;
             end else if (burst_address.size() > 0 && burst_due[0] <= cycle && cycle >= hold_until &&
                          !(rvalid_gap_pct > 0 && int'($urandom % 100) < rvalid_gap_pct)) begin
                 next_rvalid = 1'b1;

@@ -19,6 +19,10 @@ package tle_tb_pkg;
     localparam int OUTCOME_NO_TILE = 4;
     localparam int OUTCOME_ERROR_OR_UNDERRUN = 5;
 
+    // R cycles that a full-load stream absorbs: groups 0 and 2 write their last
+    // half-beat of a tile 17 edges before they start, and staged needs one
+    localparam int R_STALL_SLACK = 16;
+
     // Cycles an error response may take to mark its tile
     localparam int ERROR_MARK_CYCLES = 16;
 

@@ -66,6 +66,13 @@ module tle_tb_scoreboard (
     int request_count = 0;
     longint last_accept = -1000;
 
+    // Full-load stream after an R stall: the fetch is behind by the R cycles lost before a tile
+    // landed, less the cycles by which the requests paused since the model was started
+    bit stall_model = 0;
+    longint stall_cycles = 0;
+    longint pause_cycles = 0;
+    longint tile_stall [MAX_TILES];
+
     // Expected register contents since the last reset or clear
     int count_replay = 0;
     int count_underrun = 0;
@@ -240,6 +247,7 @@ module tle_tb_scoreboard (
         tile_last_request[index] = -1000000;
         tile_replayed[index] = 0;
         tile_bursts_left[index] = 0;
+        tile_stall[index] = 0;
         tile_count++;
         if (tile_bad[index]) begin
             flags[FLAG_BAD_DESC] = 1'b1;
@@ -255,6 +263,27 @@ module tle_tb_scoreboard (
         if (verbose > 0)
             $display("INFO cycle %0d descriptor %0d base %h layout %0d mask %b transpose %0d replays %0d bad %0d",
                      cycle, index, d.base, d.layout, d.mask, d.transpose, tile_left[index], tile_bad[index]);
+    endtask
+
+    // Replay n of a tile (from 0) is on time while the lag is at most the slack plus n spacings
+    task automatic predict_after_stall(int r, int tile);
+        longint lag;
+        int replay;
+        bit landed;
+        landed = tile_landed[tile] >= 0 && tile_landed[tile] < cycle;
+        lag = (landed ? tile_stall[tile] : stall_cycles) - pause_cycles;
+        replay = int'(tile_descriptor[tile].replays_minus_one) - tile_left[tile];
+        if (lag < 0)
+            fail($sformatf("bench: requests paused %0d cycles more than the R stalls lost", -lag));
+        if (lag <= R_STALL_SLACK + REQUEST_SPACING * replay) begin
+            if (!landed)
+                fail($sformatf("bench: request %0d predicted on time for tile %0d, which has not landed", r, tile));
+            count_outcome(r, OUTCOME_REPLAY);
+        end else begin
+            count_outcome(r, OUTCOME_UNDERRUN);
+        end
+        if (verbose > 0)
+            $display("INFO cycle %0d request %0d replay %0d of tile %0d, lag %0d", cycle, r, replay, tile, lag);
     endtask
 
     task automatic accept_request();
@@ -275,6 +304,8 @@ module tle_tb_scoreboard (
         request_mask[r] = 4'd0;
         request_first_group[r] = 0;
         request_row0[r] = 16'h0000;
+        if (stall_model && cycle - last_accept > REQUEST_SPACING)
+            pause_cycles += cycle - last_accept - REQUEST_SPACING;
         last_accept = cycle;
 
         // Charged to the oldest tile with replays left, seen from the next cycle on
@@ -308,6 +339,10 @@ module tle_tb_scoreboard (
         end
 
         request_row0[r] = edge_element(tile_descriptor[tile], 16 * request_first_group[r], 0, pattern);
+        if (stall_model) begin
+            predict_after_stall(r, tile);
+            return;
+        end
         if (tile_landed[tile] < 0 || tile_landed[tile] >= cycle) begin
             if (hint == HINT_REPLAY)
                 fail($sformatf("request %0d at full rate finds tile %0d not fetched (%0d bursts left)",
@@ -376,6 +411,8 @@ module tle_tb_scoreboard (
 
     task automatic check_read_beat();
         int tile;
+        if (stall_model && rvalid !== 1'b1 && burst_tile_queue.size() > 0)
+            stall_cycles++;
         if (rvalid !== 1'b1 || rready !== 1'b1)
             return;
         if (burst_tile_queue.size() == 0)
@@ -395,6 +432,7 @@ module tle_tb_scoreboard (
             tile_bursts_left[tile]--;
             if (tile_bursts_left[tile] == 0) begin
                 tile_landed[tile] = cycle;
+                tile_stall[tile] = stall_cycles;
                 if (verbose > 0)
                     $display("INFO cycle %0d tile %0d landed", cycle, tile);
                 for (int g = 0; g < GROUPS; g++)
