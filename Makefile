@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
+.NOTINTERMEDIATE:
 
 TOOLS_DIR := tools
 include $(TOOLS_DIR)/tools.mk
@@ -172,6 +173,14 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Equivalence proofs of mutants that no test at the ports can catch
+.PHONY: mutant-proofs
+mutant-proofs:
+	@mkdir -p $(BUILD)/mutant_proofs
+	@MUTANT_PROOF_DIR=$(realpath $(BUILD))/mutant_proofs SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	THREADS=$(THREADS) SYNTH_CELL_LIBS="$(CELL_LIBS_SS)" \
+	SYNTH_MACRO_LIBS="$(call macro_libs,$(TOP)) $(call macro_libs,$(PARTITION))" $(TOOLS_DIR)/mutant_proofs.sh
 
 # ---------------------------------------------------------------------------
 # Top level back end: bumps, floorplan IR, clock tree, routing, GDS, and the

@@ -43,7 +43,10 @@ run                     what it covers
 ``test=layouts``        every supported layout, and an unsupported one flagged
 ``test=errors``         zero mask, bad layout, reserved bits, base 0x1C0 on a
                         transposed tile (R6), SLVERR and DECERR beats, R held off for
-                        300 cycles, a request with no tile, an underrun (R5)
+                        300 cycles, a request with no tile, an underrun (R5); R stalls
+                        of 16, 17, 60 and 150 cycles in one full-load stream, with
+                        pauses that bring it back, every request predicted (R stall
+                        at full load)
 ``test=ring``           every register of every node while all groups are parked after
                         reset, then with one group streaming (R3)
 ``test=reset_main``     ``rst_n`` alone in mid-traffic at its minimum length, with a
@@ -81,6 +84,41 @@ as for a request that may underrun, the scoreboard decides the request from
 its first lane and then checks that every enabled group follows it, the
 charging order, the counters and the data.
 
+R stall at full load
+~~~~~~~~~~~~~~~~~~~~
+
+The AXI slave can hold back the next beats due for a set number of cycles.
+In the errors run one full-load stream (17 tiles, four groups, transposed, two
+replays, requests every 128 cycles) takes four such stalls, each started at a
+request so that it holds back the tile requested next. The scoreboard counts
+the cycles in which R is idle with a burst outstanding, notes that count when
+each tile lands and the cycles by which requests come later than 128 after
+the one before, and decides every request from the difference by the rule of
+the specification (slack of 16 cycles for a first replay, 144 for a second).
+The scoreboard then holds the lanes to that decision, so a request predicted
+on time must replay with its own data and one predicted to underrun must
+leave the edge invalid.
+
+===== ====================== ================================================
+stall pauses after it         requests that must underrun
+===== ====================== ================================================
+16    16                      none; ``UNDERRUN_COUNT`` and ``FLAGS`` read 0
+17    1, then 16              first replays of the next two tiles;
+                              ``UNDERRUN_COUNT`` 2 and ``FLAGS`` 0x01
+60    43, then 1, then 16     first replays of the next three tiles, the third
+                              after the pause of 43 (lag 17)
+150   134                     both replays of the next two tiles
+===== ====================== ================================================
+
+A pause that leaves the lag at 16 brings the next tile back on time, which
+the requests after each last pause check. All registers are read at the end.
+The threshold was found with a sweep in the four-state simulator that is not
+kept in the bench: one stall of 12 to 40 cycles, then stalls of 16 and 17
+cycles at eight points of a tile's fetch and at read latencies of 10, 30, 50
+and 56 cycles. A stall of 16 never cost a replay and one of 17 always did, and
+stalls of 144 and 145 cycles separate the loss of one replay from the loss of
+both. The pauses were swept the same way, one at a time and split in two.
+
 Results
 -------
 
@@ -96,20 +134,65 @@ mutants caught. The search finds the first tile staged 287 cycles after its
 descriptor for mask 1101 at a read latency of 16, and 319 and 353 cycles for
 mask 1111 at latencies of 16 and 50.
 
-Four mutants survived. Each changes a register that no port can see, so no
-test at the ports can catch it. This was reasoned from the design and not
-proved:
+With the R stalls at full load added to the errors run (working tree on
+ab5e94f), ``signoff run signoff/duranta_tle.toml --only
+lock,design,bench,coverage -j 4`` passed in 125 s: all twelve runs, lines at
+99.5% and branches at 98.1%. The errors run now ends at 26 us of simulated
+time instead of 15 us, and the twelve runs took 8.6 s together in Verilator.
+The errors run also passes in the four-state simulator.
 
-* the reset of the partition's ``replay_prep`` input register: the top holds
-  ``replay_prep`` low through every reset, so the register is 0 either way;
-* the post-reset value of a group gate's ``ring_idle`` flop: it only decides
-  how long the group's clock stays on after a ring reset, which shows in
-  power and not at the ports;
-* the reset of the second stage of a partition's ring reset synchronizer: the
-  group's ring side leaves reset one ``ring_clk`` cycle later, and the next
-  node, itself in reset, drops whatever it sends;
-* the reset value of a landing table entry: every entry is written for its
-  burst before the drain reads it.
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+On the same tree ``signoff run signoff/duranta_tle.toml --only mutants -j 4``
+drew the same mutants, caught 26 of 30 and 20 of 20 in control logic (one
+replaced as equivalent) in 313 s, and left the same four survivors. None of
+them changes anything that the specification defines at the ports, and none
+of the equivalence proofs that were tried passed:
+
+====== ====================================== =====================================================
+mutant change                                 why no test catches it, and the proof
+====== ====================================== =====================================================
+10     ``u_group0.prep`` (the ``replay_prep`` The partition would load its head buffer after a
+       input register) not reset              reset if ``replay_prep`` were high in the last cycle
+                                              before release. The top's own ``replay_prep``
+                                              register resets on the same reset, and no prep is
+                                              sent before a tile is written. Undecided at the top
+                                              with group 0 expanded, with budgets of 1,200 and
+                                              2,400 s.
+15     ``u_gate1.ring_idle`` stuck at 0       Group 1 never parks again after a ring reset, which
+                                              shows in power only. At the top with group 1
+                                              expanded the checker finds a difference only at the
+                                              clock pins of group 1's staging SRAMs, which are
+                                              compared as boxes and now get edges while idle
+                                              (exit 1 after 33 s).
+16     stage 2 of ``u_group0``'s ring reset   Group 0's ring side takes one more ``ring_clk`` edge
+       synchronizer not reset                 after ``ring_rst_n`` asserts. At the ports this shows
+                                              only where node 1 took the last byte of a write in
+                                              the cycle before: the mutant then performs the
+                                              write, the design drops it. The specification
+                                              leaves open when the request rises, so both are
+                                              allowed. Not equivalent, so no proof.
+24     ``u_landing.position_block[3]``        A pair drains only after all eight of its bursts
+       reset to 4                             were recorded, which writes every entry. Undecided at
+                                              the top with the partitions as boxes (900 s). The
+                                              landing buffer alone is not equivalent, because
+                                              there a pair may land without records.
+====== ====================================== =====================================================
+
+``tools/mutant_proofs.sh`` (``make mutant-proofs``) runs the proofs. For
+each mutant it copies the RTL twice, gives the mutated instance and, where it
+is a partition, that partition a module of their own in both copies, applies
+the patch from ``tests/mutants/`` to one, synthesizes it and asks the
+equivalence checker two things: that the netlist is the mutated RTL (mode
+replace), and that from a reset of 16 cycles it acts as the original RTL at
+the ports of the top (mode reset, both clocks, ``test_mode`` and ``scan_en``
+at 0, the other partitions compared at their pins). Only exit 0 of both is a
+pass. On mutant 24 with the landing buffer as the unit
+(``tools/mutant_proofs.sh --unit tle_landing 24``) the first passes and the
+second fails with a difference in frame 5 (exit 1), so the script fails, as it
+also does when the checker is missing. Since no proof has finished, the
+target fails today.
 
 Four-state reset check
 ----------------------
@@ -130,9 +213,10 @@ Parking and clock gating cannot be seen at the ports, so a group woken by the
 ring is checked only through later accesses and their values. Test and scan
 inputs are held at 0 in the bench; scan is covered by the scan shift check.
 Counter saturation and wrap, a ring write in the cycle of a counted event and
-hop counts above 4 are not exercised. At full load an R stall longer than
-about 17 cycles costs the first replay of every later tile, and the bench
-does not run that case.
+hop counts above 4 are not exercised. The R stall rule is checked in the
+full-load stream alone and only for pauses that follow a stall. A pause before
+a stall lets the stream absorb more than 16 cycles, which the specification
+leaves open.
 
 Some model cases leave little at the ports. Every ring register takes a
 repeated write without change, so an access performed twice shows only
