@@ -3,7 +3,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
-.NOTINTERMEDIATE:
 
 TOOLS_DIR := tools
 include $(TOOLS_DIR)/tools.mk
@@ -59,6 +58,9 @@ all: ci-flow
 synth: $(addprefix synth-,$(LEVELS))
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/synth/%/synth.v
 
+# make removed the partition's netlist as an intermediate file at the end of a
+# clean run, after which sign-off's size and equiv checks found none
+.PRECIOUS: $(BUILD)/synth/%/synth.v
 $(BUILD)/synth/%/synth.v: $(RTL_FILES) constraints/%.func.sdc $(TOOLS_DIR)/synth.tcl
 	@mkdir -p $(@D)
 	@echo "synthesis $*"

@@ -22,7 +22,7 @@ $(eval $(call model_run,pipeline_live,pipeline.m,LIVE))
 $(eval $(call model_run,pipeline_rate,pipeline.m,RATE))
 
 .PHONY: model model-tools
-.SECONDARY: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.c) $(MODEL_RUNS:%=$(MODEL_BUILD)/%.verifier)
+.PRECIOUS: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.c) $(MODEL_RUNS:%=$(MODEL_BUILD)/%.verifier)
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
 
 model-tools:
