@@ -2,9 +2,19 @@ Integration notes
 =================
 
 Duranta-TLE sits on the west edge of the matrix core's systolic array, between
-the core's sequencer, its global buffer and the array. This page is what the
-core needs to know to drop the block in. Ports and registers are in the
-interface description, and the rules behind them in the specification.
+the core's sequencer, its global buffer and the array. It is a hard macro: an
+L-shaped top level ``duranta_tle`` that holds four copies of the hardened
+lane-group partition ``tle_lane_group`` (``u_group0`` to ``u_group3``) and
+the four landing SRAMs. This page is what the core needs to drop the block
+in. Ports and registers are in the interface description, the rules behind
+them in the specification, and the layout in the implementation notes.
+
+Unless a figure names another run, the physical and timing figures here come
+from the layout of commit a6ab52d, which the release run rebuilt from an
+empty build folder and which passed the whole sign-off of both levels. The tables that are
+read off that layout (pins, clock arrivals, port delays, bumps) are on the
+page Duranta-TLE integration tables, which ``make integration-tables``
+writes from the final DEF, netlist and SPEF and the partition's views.
 
 Connecting the block
 --------------------
@@ -26,50 +36,279 @@ block may hold ``m_axi_rready`` low while the landing pair that a beat goes to
 still drains, and has at most eight bursts outstanding. At full load (four
 groups, two replays a tile) the port is busy in every cycle, so the global
 buffer must answer within 56 cycles, and a stall of R longer than about 17
-cycles costs the first replay of the tiles after it.
+cycles costs the first replay of the tiles after it. ``ARADDR[8:0]``,
+``ARLEN``, ``ARSIZE``, ``ARBURST``, ``ARID`` and ``ARLOCK`` are constant, and
+``RID``, ``RLAST`` and ``RRESP[0]`` are not read, so these ports have no
+timed path.
 
-Clocks, resets and test
------------------------
+Outline and pins
+----------------
 
-============== ========================================================================
-signal         requirement
-============== ========================================================================
-``clk``        1.0 GHz, enters on the north edge above the spine
-``ring_clk``   100 MHz, asynchronous to ``clk``
-``rst_n``      asynchronous assert, at least 16 ``clk`` cycles; also ARESETn of the port
-``ring_rst_n`` asynchronous assert, at least 4 ``ring_clk`` cycles
-``test_mode``  0 in function; 1 in scan test, which bypasses the reset synchronizers
-               and opens every clock gate
-``scan_en``    1 during shift; 61 chains, at most 1,000 flops each, one clock each
-============== ========================================================================
+The die is the L below, in um from the die's origin. Its bounding box is
+312.336 x 520.560 um, and the south-west notch of 156.384 x 261.360 um is
+left for the NoC router. The core is inset by 0.432 um at the west and east
+and 2.16 um at the north and south.
 
-After ``ring_rst_n`` rises the ring master leaves two ``ring_clk`` cycles
-before its first byte, and it sends the next request only after the last
-response has left ``ring_out``.
+============ ====================== ==========================================
+corner       x, y (um)              edge from it, counter-clockwise
+============ ====================== ==========================================
+1            0.000, 261.360         west edge up to corner 2
+2            0.000, 520.560         north edge
+3            312.336, 520.560       east edge, the array
+4            312.336, 0.000         south edge of the east half
+5            156.384, 0.000         east side of the notch
+6            156.384, 261.360       north side of the notch, back to corner 1
+============ ====================== ==========================================
 
-Physical view
--------------
+No pin lies on the notch's two sides. Pins are 24 nm wide and 84 nm deep
+into the die, on M4 on the west and east edges and on M5 on the north and
+south edges. By edge:
 
-The block is an L: its bounding box is about 312 x 521 um and the south-west
-quarter is left to the NoC router. The AXI4 and descriptor ports are on the
-west edge above the notch, the ring, replay, clock, reset and test ports on
-the north edge, except the scan ports of chains 35 to 60 (groups 2 and 3),
-which are on the south edge where the spine strip meets the partitions, and
-the array edge
-on the east edge. Signals use M1 to M7.
-Supply comes from bumps on a 50 um grid over the whole L on M8 and M9, VDD
-and VSS in a checkerboard. The implementation notes give the exact outline,
-pin positions and grid.
+======= ================================================ =====================
+edge    interfaces                                       span (um)
+======= ================================================ =====================
+west    descriptor, AXI4 read address and read data      y = 262.2 to 519.2
+east    array edge, 16 lanes beside each partition       y = 36.6 to 483.9
+north   ``clk``, ``ring_clk``, resets, ``test_mode``,    x = 0.8 to 311.5
+        ``scan_en``, replay, ring, scan of the top and
+        of groups 0 and 1
+south   scan of groups 2 and 3 (chains 35 to 60)         x = 184.2 to 189.1
+======= ================================================ =====================
 
-The hand-off contains the GDS of both levels, the partition's LEF abstract,
-Liberty views at SS, TT and FF, its netlist and SPEF, and the top's netlist,
-SPEF and constraints, all built by ``make`` from the repository.
+The integration tables give each interface's pin count, edge, layer and
+coordinate range. The block uses every layer up to M9: signals route on M2 to
+M7, over the partitions on M7 alone, and M8 and M9 carry the supply mesh
+under the bumps, so no layer is free for the parent's wires over it.
+
+Clocks
+------
+
+``clk`` enters on the north edge at x = 171.516 um, above the middle of the
+spine strip, on M5. The four group gates stand 8 um below it. Budgets count
+from the mean clock arrival at the registers, which the timer gives after the
+clock tree (``make integration-tables``, layout of a6ab52d, functional mode,
+derates included):
+
+============== ============ ================ ================
+clock          period (ps)  mean at SS (ps)  mean at FF (ps)
+============== ============ ================ ================
+``clk``        1000         498.5            283.1
+``ring_clk``   10000        358.6            211.5
+============== ============ ================ ================
+
+The registers that capture the descriptor and AXI4 inputs and launch their
+outputs lie within 491 to 514 ps at SS (278 to 294 ps at FF), close to the
+mean. The array edge and the partitions' scan ports are launched and captured
+inside the partitions, whose ``clk`` pins see the clock at 271 to 289 ps at
+SS (152 to 177 ps at FF); the partition's own tree adds its insertion delay
+behind its pin (224 ps at SS, 122 ps at FF at the partition's sign-off). The
+tables give the mean and range for every interface. The parent should clock
+the registers that talk to the block at the block's mean arrival, since every
+budget below is counted from it.
+
+Port budgets
+------------
+
+Each budget is the share of the period that the parent takes outside the
+block, counted from the block's mean clock arrival. The minimum is 0 on every
+port: the block meets hold for an input that changes at the mean clock arrival
+itself, and holds each output until then. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs load 10 fF (``edge_*`` 5 fF) in the
+constraints.
+
+======================================== ========== ============ ============
+ports                                    clock      func (ps)    shift (ps)
+======================================== ========== ============ ============
+``desc_*``, ``m_axi_*``                  clk        500          4500
+``replay_req``, ``replay_ready``         clk        400          4500
+``edge_valid``, ``edge_data`` (out)      clk        350          4500
+``ring_in_*``, ``ring_out_*``            ring_clk   4500         4500
+scan ports of chains 8, 21, 34, 47, 60   ring_clk   500          4500
+other scan ports, ``rst_n``,             clk        500          4500
+``ring_rst_n``
+======================================== ========== ============ ============
+
+After the tree the timer counts a budget from a reference register whose
+midway arrival is the mean: at SS its late arrival is 538.9 ps and its early
+one 458.1 ps, at FF 305.3 ps and 260.9 ps. An input of the descriptor or AXI4
+port may therefore arrive up to 1038.9 ps after the launching edge at the
+``clk`` port at SS, and an ``edge_*`` output is taken by the parent up to
+1108.1 ps after it. The integration tables list these times for every
+interface, mode and corner, with the worst setup slack at SS and hold slack
+at FF. In the shift mode ``test_mode`` and ``scan_en`` are held at 1 and the
+shift clock is 100 MHz. ``test_mode`` and ``scan_en`` are not timed in either
+mode, since each mode holds them constant.
+
+Resets
+------
+
+============== ======================== ======================================
+reset          minimum assertion        notes
+============== ======================== ======================================
+``rst_n``      16 ``clk`` cycles        asynchronous assert, released through
+                                        the block's synchronizer; also ARESETn
+``ring_rst_n`` 4 ``ring_clk`` cycles    asynchronous assert, released through
+               (40 ``clk`` cycles)      the block's synchronizer
+============== ======================== ======================================
+
+The two resets need no order between them. Each clock must run while its
+reset is asserted, because every flop but the synchronizers resets
+synchronously. While ``rst_n`` is asserted ``desc_ready``, ``replay_ready``,
+``m_axi_arvalid`` and ``m_axi_rready`` are low from the first moment and every
+clock gate is open. After ``ring_rst_n`` rises, the ring nodes take bytes from
+the third ``ring_clk`` edge, so the ring master leaves two ``ring_clk`` cycles
+before its first byte. The first replay request after ``rst_n`` is released
+finds no tile and counts as ``NO_TILE``. Both resets are bounded to 2 ns from
+their ports in the functional mode, with no hold check.
+
+Configuration ring
+------------------
+
+The ring runs on ``ring_clk`` at 100 MHz, asynchronous to ``clk``. It carries
+one byte a cycle through the top's node (node 0), groups 0 to 3 (nodes 1 to
+4) and back through node 0 to ``ring_out``, in four-byte frames. Only one
+frame may be in flight: the master sends the next request after the last
+response has left ``ring_out``. The ring bytes have no handshake and
+``ring_out_valid`` comes straight from a register. The registers and the
+frame format are in the interface description.
+
+Scan test
+---------
+
+In scan test ``test_mode`` is 1, which bypasses the reset synchronizers and
+opens every clock gate, and ``scan_en`` is 1 during shift. Each chain holds
+flops of one clock and ends at its own ports ``scan_in[n]`` and
+``scan_out[n]``, and each chain inverts at every stage. The lengths were
+traced and a pattern shifted through every chain on the final netlists of
+a6ab52d in the clean run (``make scan-shift-duranta_tle``):
+
+=================== ========== ========= ========================= ==========
+chains              clock      count     flops each                ports on
+=================== ========== ========= ========================= ==========
+0 to 7              clk        8         637 or 638                north
+8                   ring_clk   1         57                        north
+9 to 20 (group 0)   clk        12        499 or 500                north
+21 (group 0)        ring_clk   1         40                        north
+22 to 34 (group 1)  as group 0 13        as group 0                north
+35 to 47 (group 2)  as group 0 13        as group 0                south
+48 to 60 (group 3)  as group 0 13        as group 0                south
+=================== ========== ========= ========================= ==========
+
+Group g's chains start at ``9 + 13g``, and its last chain (21, 34, 47, 60) is
+on ``ring_clk``. No chain exceeds 1,000 flops.
+
+Supply
+------
+
+The supply comes from bumps on a 50 um grid centred on the die, columns at
+x = 31.168 to 281.168 um and rows at y = 35.28 to 485.28 um, VDD and VSS in a
+checkerboard, wherever the whole 16 um pad clears the notch: 22 VDD and 23
+VSS bumps. Under each pad lie three M9 straps of its own rail, and each rail
+is fed over its pads by points every 2 um along those straps, 594 points for
+VDD and 621 for VSS, as the ``[power]`` block of the top's sign-off
+configuration lists them (``make bumps-duranta_tle``). The integration
+tables give the bump map. The M8 and M9 mesh has 2.0 um straps in VDD and
+VSS pairs at a 6.25 um pitch, one pair in eight centred under each bump row
+(M8) and column (M9), and M7 straps at 5.4 um over the core and 2.7 um over
+the partitions join it to the partitions' M6 supply pins.
+
+Static IR adds over the levels. The specification allows 3% at 1.25 times full
+load, which is 2.4% at full load, of which the partition takes 0.5% and the
+top 1.9%. Sign-off read the following at its full load of 274.5 mW, each
+partition at the 57.1 mW of its own sign-off run:
+
+================================ ============= ============= ===================
+drop per rail                    VDD           VSS           run
+================================ ============= ============= ===================
+top, bumps to the partition pins 1.55%         1.62%         top sign-off,
+                                 (10.9 mV)     (11.4 mV)     a6ab52d
+partition, inside                0.47%         0.47%         partition sign-off,
+                                                             634dd1a
+both levels at full load         2.02%         2.09%         sum
+both levels at 1.25 times        2.53%         2.61%         scaled
+left of the 3% for the parent    0.47%         0.39%         at 1.25 times
+================================ ============= ============= ===================
+
+So the package and the parent's grid up to the bumps may drop at most 0.39%
+of the supply (2.7 mV) on VSS and 0.47% (3.3 mV) on VDD at 1.25 times full
+load. The worst points lie at the middle of the partitions' M6 supply pins.
+The floorplan IR run reads a different figure, for the reasons in the run
+record Top IR: floorplan run against sign-off.
 
 Power
 -----
 
-Full-load power is about 173 mW at the typical corner, of which 73 mW are the
-SRAM figures. Idle, with both clocks running and no traffic, draws about
-1.4% of that, and one group streaming with three parked about 28%. These are
-estimates: they rest on the SRAM figures and on typical-only SRAM views, and
-the top was measured on its placed netlist.
+At the typical corner the block draws about 179.1 mW at full load, 4.29 mW
+(2.4%) in idle with both clocks running and no traffic, and 50.5 mW (28.2%)
+with one group streaming and three parked (``make power`` on the final
+netlists and SPEF of a6ab52d, in the clean run). These are estimates: they rest on the SRAM
+figures (2.5 mW for a 128x64 and 6 mW for a 64x256 while enabled, 0.1 mW
+disabled) and on typical-only SRAM views. Sign-off's power check counts each
+SRAM's figure on top of its Liberty power and each partition at its own
+run's 57.1 mW, which gives the 274.5 mW that its IR check used.
+
+Hand-off
+--------
+
+``make views`` writes the hand-off views from the final databases, with no
+layout step, into ``build/views/tle_lane_group/`` and
+``build/views/duranta_tle/``, each with a README that lists its files:
+
+=================== ============================================ =============================================
+view                ``tle_lane_group``                           ``duranta_tle``
+=================== ============================================ =============================================
+LEF abstract        signal pins on M4, supply pins on M6,         1,926 signal pins on M4 and M5, supply pins on
+                    obstructions up to M6                         M9, obstructions on M1 to M9 over the L only
+GDS                 the partition's layout                        the merged GDS that sign-off's DRC and LVS
+                                                                  judged, with the partitions' and cells'
+                                                                  layouts
+Liberty             SS, TT and FF, one corner a session           SS, TT and FF, one corner a session, with the
+                                                                  partitions by their own views
+netlist             flat cells                                    the partitions as instances of
+                                                                  ``tle_lane_group``
+SPEF                one file for every corner (the kit has one    one file for every corner
+                    rule set)
+SDC                 ``func`` and ``shift``                        ``func`` and ``shift``
+=================== ============================================ =============================================
+
+The LEF abstract of the top has the bounding box as its SIZE (312.336 x
+520.56 um), and every obstructed layer holds exactly the two rectangles of
+the L, (156.384, 0) to (312.336, 261.36) and (0, 261.36) to (312.336, 520.56).
+The notch, (0, 0) to (156.384, 261.36), holds no pin and no obstruction on
+any layer, so the parent's router may use it on every layer. The die marker
+of the GDS (235/0) is the L's polygon. The technology LEF has no overlap
+layer, so a placer that reads the abstract alone sees the whole box and the
+NoC router must be placed into the notch by hand.
+
+Every SDC is written by the timer after the clock tree, so that it reads
+alone: clocks, case analysis, port budgets as numbers, and each exception
+with its reason as a comment. ``make views-check`` reads every view back with
+the tool that takes it. It routes a small design over each LEF, reads each
+SDC onto the level's netlist and SPEF (the same slack as the source
+constraints at SS, TT and FF in both modes), and holds the top's timing model
+to the top's own timing at every port, 7,552 setup and hold checks at SS and
+FF, within 5 ps. On the layout of a6ab52d the largest difference was 1.68 ps
+(FF hold of ``m_axi_rvalid``).
+
+The timing model of the top has three limits that the parent must know. Its
+clock-to-output arcs carry no derate, so the parent's 5% cell derates must be
+applied to them, as the top applies them to the partition's views. It cannot
+carry the credit for the clock path that launch and capture share, so it
+reads outputs up to 56 ps more pessimistic than the top does (SS hold of
+``desc_ready``). And the bounds that are set with ``-ignore_clock_latency``
+(the resets, the ring crossings, ``scan_en`` into ``ring_clk``) are not in it.
+The model is written with ``scan_en`` free, like the partition's views.
+
+Not checked
+-----------
+
+The port timing comes from the top's own timing with the partitions by their
+Liberty views, not from flat timing, and the clock arrival inside a
+partition is taken from the partition's sign-off, not measured at the top.
+The tables were made on the layout of a6ab52d and are remade by
+``make integration-tables`` after a new layout. No package, bump or parent
+grid resistance was modelled, and current density was not judged. The
+powers were measured on the bench's workloads alone, and the SRAM views are
+typical only. The notch's keep-out toward the
+router, the parent's clock skew to the block's mean arrival and the ring
+master's timing were not checked.

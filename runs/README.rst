@@ -91,10 +91,21 @@ views
 mesh 2.0 um at 6.25 um,   final        +35.5  0       +9.8  0        8   55.5% 1.02%   `Top closure`_
 south scan ports, ECO
 sliver vias removed       final        +6.7   0       +9.8  0        0   55.5% 1.02%   `Top closure`_
+hold: no padding of ends  final        +1.4   0       +9.8  0        --  55.3% --      `Top hold`_
+that meet the margin (A)
+A, tighter top scan_out   final        +24.0  0       +9.8  0        --  55.3% --      `Top hold`_
+budget in the flow (B)
+B, top scan_in minimum    final        +21.2  0       +9.8  0        0   55.3% --      `Top hold`_
+in the flow (C)
 ========================= ============ ====== ======= ===== ======== === ===== ======= ==================
 
-The DRC column counts sign-off's markers in its sampled windows. The last row
-is the layout that passed the whole sign-off (commit 701a6d9).
+The DRC column counts sign-off's markers in its sampled windows. The row
+"sliver vias removed" is the layout that passed the whole sign-off at commit
+701a6d9. Run C is the layout of the clean run at a6ab52d, which rebuilt it
+byte for byte (final netlist and DEF) from an empty build folder. In run B
+flat hold at SS was -0.02 ps, which run C closed.
+
+.. _Top hold: duranta_tle_hold.rst
 
 .. _Top IR: top_floorplan_ir.rst
 .. _Top closure: duranta_tle_closure.rst
