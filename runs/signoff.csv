@@ -4,19 +4,19 @@ duranta_tle,bench_edge_busy_pct,100
 duranta_tle,bench_replay_latency_cycles,8
 duranta_tle,bench_workload_end_ns,3370
 duranta_tle,bench_workload_start_ns,739
-duranta_tle,cell_area_um2,4385.77
+duranta_tle,cell_area_um2,4138.82
 duranta_tle,core_area_um2,160794
 duranta_tle,die_area_um2,162590
 duranta_tle,excepted_endpoints,5212
 duranta_tle,exceptions,18
-duranta_tle,hold_slack_ns,0.01368
+duranta_tle,hold_slack_ns,0.008911
 duranta_tle,max_delays_ns,13
 duranta_tle,period_ns,1
-duranta_tle,power_mw,274.483
-duranta_tle,setup_slack_ns,0.01745
+duranta_tle,power_mw,274.195
+duranta_tle,setup_slack_ns,0.031584
 duranta_tle,synth_cells,16365
 duranta_tle,timed_endpoints,27608
-duranta_tle,wire_length_um,472537
+duranta_tle,wire_length_um,469240
 tle_lane_group,bench_cycles,2631
 tle_lane_group,bench_edge_busy_pct,100
 tle_lane_group,bench_replay_latency_cycles,8
