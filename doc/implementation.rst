@@ -391,28 +391,32 @@ points in all), never over all straps.
 Static IR adds over the levels. The specification allows 3% at 1.25 times
 full load, which is 2.4% at full load, of which the partition takes 0.5% and
 the top 1.9%. ``make ir-duranta_tle`` solves both rails on the placed top at
-1.25 times an estimated full load of 221 mW (each partition 44.0 mW, the
-landing SRAMs 24 mW, the top's cells 21.1 mW), with each partition's power
-spread over its M6 supply pins:
+1.25 times an estimated full load (each partition's cells at its placed
+power, the SRAMs at their Liberty power plus their figures, the top's cells
+at an input activity of 0.5), fed over the bumps' pads. It solves twice, once
+with each partition's power spread over its M6 supply pins and once with it
+drawn at the middle of each pin. On the layout of 701a6d9, at 1.25 times its
+230 mW estimate, the first reads 1.09% (VDD) and 1.06% (VSS) and the second
+1.80% and 1.83%.
 
-=============== ============ ============ ============ ============
-feed            VDD at 1.25  VSS at 1.25  VDD at 1.0   VSS at 1.0
-=============== ============ ============ ============ ============
-point a bump    2.04%        1.98%        1.63%        1.58%
-pad of a bump   1.02%        0.97%        0.82%        0.78%
-=============== ============ ============ ============ ============
+Sign-off's ir check reads more than the first figure, for two reasons given
+in the run record Top IR: floorplan run against sign-off. Its solver takes
+each partition's whole current at one node joined to the middle of each of
+its supply pins, where the layout tool spreads it along the pins. On the same
+layout and powers the two read 1.56% and 1.64% against 0.93% and 0.94%. Its
+load is also higher: 274.5 mW at full load, because it adds each SRAM's
+figure to the SRAM's own Liberty power and takes each partition at the
+57.1 mW of its own sign-off. The second figure of the floorplan run is the one
+to size a grid by: it reads about 1.2 times what sign-off's solver reads at
+the same load, so it errs on the safe side.
 
-Sign-off's own ir check counts more load and reads more drop. It takes each
-partition at the 57.1 mW of the partition's own sign-off run, which gives
-274 mW in all, and its worst points lie at the middle of the partitions' M6
-supply pins. On the mesh above it reads 1.55% (VDD) and 1.61% (VSS). The
-mesh before it, 2.0 um straps at a 10 um pitch with one strap under each pad
-and M7 at 5.4 um over the partitions, read 3.01% and 3.18% there, although
-an earlier version of this floorplan run, which also fed the rails over the
-grid's block pins, had put it at 1.62% with pad feeds. The kit allows no M8
-or M9 wire over 2.0 um, so the pitch had to shrink instead. The first mesh
-(1.6 um at 25 um, M7 at 10.8 um) read 6% with pad feeds. The floorplan IR
-run record has the steps in between.
+On the mesh above sign-off read 1.55% (VDD) and 1.62% (VSS) on 701a6d9, and
+1.55% and 1.62% again on the layout of a6ab52d (the record run). The mesh before it, 2.0 um
+straps at a 10 um pitch with one strap under each pad and M7 at 5.4 um over
+the partitions, read 3.01% and 3.18% there. The kit allows no M8 or M9 wire
+over 2.0 um, so the pitch had to shrink instead. The first mesh (1.6 um at
+25 um, M7 at 10.8 um) read 6% with pad feeds. The floorplan IR run record has
+the steps in between.
 
 Top clock structure
 -------------------
@@ -443,10 +447,20 @@ partition ``clk`` pins              278 to 295  154 to 183
 landing SRAM clock pins             540 to 549  300 to 309
 =================================== =========== ===========
 
-Every input port needs hold delay at the top. Its budget counts from the mean
-clock arrival, and at some 500 ps of insertion delay the 5% derates part the
-early and late clocks by about 50 ps, so hold repair adds delay cells on every
-input path (4,202 hold cells in all).
+Every input port that a top register captures needs hold delay. Its budget
+counts from a register at the mean clock arrival, and at some 300 ps of
+insertion delay at FF the 5% derates part that register's early arrival from
+the capturing register's late one by about 30 ps, while the path is one input
+buffer. Hold repair keeps 10 ps of margin at the clock tree, at global route
+and on the extracted wires of the ECO step, and pads no end that meets it
+(the router's own padding of such ends, for coupling and variation, is
+turned off in the tool hooks). ``make hold-cells-duranta_tle`` lists the hold
+cells by the path they pad. On the layout of a6ab52d it finds 1,241 cells
+(97.6 um2): 855 on inputs into the top's registers, 168 on scan shifts and
+138 on edge outputs. The signed-off layout of 701a6d9, still with that
+padding, had 4,534, of which 2,178 lay on edge outputs that meet hold by a
+median 40.8 ps without them. The run record Top: hold cells and flat setup
+has the classes and runs.
 
 The flow adds constraints of its own to the functional mode, in
 ``flow/duranta_tle.backend.tcl``:
@@ -460,6 +474,13 @@ The flow adds constraints of its own to the functional mode, in
 * The partitions' reset pins are held to 1.7 ns instead of 2 ns, because the
   partition's views read its reset paths 130 ps to 170 ps shorter than flat
   timing does.
+* The scan ports of the top's own chains (``scan_in[0]`` to ``scan_in[7]``
+  and ``scan_out[0]`` to ``scan_out[7]``) keep 65 ps in hand, a functional
+  output budget that much tighter and a minimum input delay of -65 ps. Flat
+  timing counts port budgets from a register at the mean arrival of both
+  levels, which at SS lies some 65 ps before the top's own reference, and read
+  these ports that much worse for setup at the outputs and for hold at the
+  inputs.
 
 Setup repair keeps 100 ps in hand, against 20 ps in the partition, because
 flat timing reads the paths into and out of the partitions up to 80 ps worse
@@ -471,11 +492,10 @@ routing prices the group trunks' long wires well above their extraction
 repair there padded the short scan inputs of group 3 by about 70 ps more than
 they need, and setup at SS then missed by 42 ps. The ECO extracts the routed
 wires, repairs setup in the functional mode as sign-off reads it, then hold,
-and routes the nets that changed again. On the signed-off layout setup repair
-resized 28 cells (11 endpoints had missed) and took out no buffer, and hold
-repair, with no end missing, padded 927 ends that met hold narrowly with
-1,100 hold cells. It left setup at +18.1 ps (SS) and hold at +13.8 ps (FF) in
-the flow's own timing.
+and routes the nets that changed again. On the layout of a6ab52d setup repair
+resized one cell (one endpoint had missed) and hold repair added one cell,
+which left setup at +30.4 ps (SS) and hold at +8.9 ps (FF) in the flow's own
+timing.
 
 Flat timing
 -----------
@@ -492,34 +512,47 @@ the levels in files of their own.
 ======== ====== ============== ============== =========== ===========
 mode     corner setup (ps)     TNS (ps)       hold (ps)   hold TNS
 ======== ====== ============== ============== =========== ===========
-func     SS     +6.7           0              +30.1       0
-func     FF     +230.0         0              +9.8        0
-shift    SS     +66.1          0              +30.1       0
-shift    FF     +448.1         0              +9.8        0
+func     SS     +21.2          0              +5.1        0
+func     FF     +236.0         0              +9.8        0
+shift    SS     +66.1          0              +5.1        0
+shift    FF     +444.8         0              +9.8        0
 ======== ====== ============== ============== =========== ===========
 
-Every path meets, on the layout of commit 701a6d9. The layout before, with all scan ports on the north edge
-and no ECO step, missed by 72.4 ps (TNS -1,904 ps) in the functional mode at
-SS. Forty-seven of those misses were scan ports of groups 1 to 3, whose
-500 ps outside left no time for the 200 um to 460 um between the north edge
-and these partitions. The other 43, by up to 19 ps, were descriptor and AXI4
-inputs into early registers of the queue, fetch and landing logic, whose
-budget flat timing counts from the mean arrival of all registers, the
-partitions' 24,000 included.
+Every path meets, on the layout of commit a6ab52d (the clean run's). The 20
+worst setup paths at SS are functional-mode paths of scan ports and one AXI4
+input: partition chain tails of groups 1 and 2 to their ``scan_out`` ports on
+the north edge (+21 to +49 ps), the south ``scan_in`` ports of group 3 into it
+(+42 to +53 ps), and ``m_axi_arready`` into ``u_fetch/burst_entry`` (+48 ps).
+The worst hold at SS is ``m_axi_rvalid`` into ``u_landing/pair_full``. On the
+signed-off layout of 701a6d9 flat setup was +6.7 ps, on ``u_regs/axi_qos[2]``
+to ``scan_out[5]``, which the top's own timing read at +63 ps; the flow now
+keeps that difference in hand on the top's own scan ports (above). The layout
+before 701a6d9, with all scan ports on the north edge and no ECO step, missed
+by 72.4 ps (TNS -1,904 ps) in the functional mode at SS.
 
 Size and timing of the top
 --------------------------
+
+Figures of the layout of a6ab52d, which the clean runs rebuilt byte for
+byte, from the flow's reports and from sign-off's whole run with
+``--record``:
 
 ========================= =========================================
 figure                    value
 ========================= =========================================
 synthesized cells         16,373 (5,176 flops, 4 SRAMs)
-placed instances          30,625
-instances after routing   44,623 (1,696,008 with fill)
-port buffers              1,570 (``BUFx4``)
-utilization               55.4% of the 119,922 um2 core (cells, taps and macros)
-SLVT share                5.7% of the standard cells
+placed cells              30,180, 1,241 of them hold cells (42,501
+                          instances with taps, 1,697,719 with fill)
+port buffers              1,584 (``BUFx4``)
+utilization               55.3% of the 119,922 um2 core (cells, taps and macros)
+SLVT share                8.0% of the standard cells
 global route overflow     0
 router violations         0 (antenna rules: none in the kit)
-wire length               485,629 um
+wire length               469,240 um
+setup, func SS            +31.6 ps (``m_axi_arready`` to ``u_fetch/burst_entry``)
+output setup, func SS     +101.3 ps (``u_group1/scan_out[10]`` to ``scan_out[32]``)
+hold, func FF             +8.9 ps (a scan shift into ``u_gate1/ring_idle``)
+output setup, shift SS    +44.6 ps (``rst_n`` to ``replay_ready``)
+clock latency, skew       500 ps mean, 25 ps skew; port registers within 15 ps of the mean
+static IR                 1.55% (VDD), 1.62% (VSS) at 274.2 mW
 ========================= =========================================

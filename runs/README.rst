@@ -55,12 +55,18 @@ scan shift       top ``final.v`` cadcda2c     61 chains as above, after the ECO 
 power            top ``final.v`` cadcda2c,    full 179.9 mW, idle 4.28 mW (2.4%),          `Power`_
                  partition ``final.v``, both  partial 50.8 mW (28.2%)
                  with SPEF (701a6d9)
+scan shift       both levels' ``final.v``     61 top and 13 partition chains as above;     `Release`_
+                 of the clean run (a6ab52d)   every pattern out on time
+power            both levels' ``final.v``     full 179.1 mW, idle 4.29 mW (2.4%),          `Release`_
+                 and SPEF of the clean run    partial 50.5 mW (28.2%); hold cells 0.087
+                 (a6ab52d)                    mW at full load
 full-load data   as the first power row       checker pattern best, 199.5 pF per cycle;    `Full-load data`_
                                               the search's best 199.0
 ================ ============================ ============================================ =======================
 
 .. _Power: power_placed.rst
 .. _Full-load data: wsa_search.rst
+.. _Release: release.rst
 
 Top level
 ---------
