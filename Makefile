@@ -7,7 +7,22 @@ SHELL := /bin/bash
 TOOLS_DIR := tools
 include $(TOOLS_DIR)/tools.mk
 
-BUILD ?= build
+# Speed grade: 1000 is the 1.0 GHz grade of release 1.0, 1100 the 1.1 GHz
+# one. A grade other than 1000 builds into a folder of its own, with its own
+# constraints, flow settings (flow/gradeNNNN/) and sign-off configurations
+# (signoff/LEVEL_NNNN.toml); the 1.0 GHz grade keeps release 1.0's.
+GRADES := 1000 1100
+GRADE ?= 1000
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is none of the grades $(GRADES))
+endif
+GRADE_SUFFIX := $(if $(filter 1000,$(GRADE)),,_$(GRADE))
+GRADE_FOLDER := $(if $(GRADE_SUFFIX),grade$(GRADE))
+config = signoff/$(1)$(GRADE_SUFFIX).toml
+GRADE_FLOW := $(if $(GRADE_FOLDER),$(wildcard flow/$(GRADE_FOLDER)/*.tcl))
+
+BUILD ?= build$(if $(GRADE_FOLDER),/$(GRADE_FOLDER))
+CONSTRAINTS ?= constraints$(if $(GRADE_FOLDER),/$(GRADE_FOLDER))
 RTL_DIR ?= rtl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
@@ -61,7 +76,7 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/synth/%/synth.v
 # make removed the partition's netlist as an intermediate file at the end of a
 # clean run, after which sign-off's size and equiv checks found none
 .PRECIOUS: $(BUILD)/synth/%/synth.v
-$(BUILD)/synth/%/synth.v: $(RTL_FILES) constraints/%.func.sdc $(TOOLS_DIR)/synth.tcl
+$(BUILD)/synth/%/synth.v: $(RTL_FILES) $(CONSTRAINTS)/%.func.sdc $(TOOLS_DIR)/synth.tcl
 	@mkdir -p $(@D)
 	@echo "synthesis $*"
 	@SYNTH_TOP=$* SYNTH_OUT=$(@D) THREADS=$(THREADS) \
@@ -69,7 +84,7 @@ $(BUILD)/synth/%/synth.v: $(RTL_FILES) constraints/%.func.sdc $(TOOLS_DIR)/synth
 	TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(call macro_lefs,$*)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_INCLUDES="$(RTL_DIR)" SYNTH_DEFINES="$(DEFINES)" \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_FILES="$(RTL_FILES)" \
-	SYNTH_SDC=constraints/$*.func.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	SYNTH_SDC=$(CONSTRAINTS)/$*.func.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(PYTHON) flow/cell_counts.py $@ --top $* > $(@D)/counts.txt
 	@tail -2 $(@D)/counts.txt
@@ -78,7 +93,7 @@ $(BUILD)/synth/%/synth.v: $(RTL_FILES) constraints/%.func.sdc $(TOOLS_DIR)/synth
 pnr_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/synth/$(1)/synth.v \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$(1)) $(BLOCK_LEFS_$(1))" \
   CELL_LIBS="$(CELL_LIBS_SS)" MACRO_LIBS="$(call macro_libs,$(1))" DONT_USE="$(DONT_USE_PNR)" \
-  PLATFORM_DIR=$(PLATFORM_DIR)
+  PLATFORM_DIR=$(PLATFORM_DIR) CONSTRAINTS_DIR=$(CONSTRAINTS) GRADE=$(GRADE)
 
 floorplan-$(PARTITION): $(BUILD)/$(PARTITION)/floorplan.odb
 place-$(PARTITION): $(BUILD)/$(PARTITION)/placed.odb
@@ -87,14 +102,14 @@ floorplan-$(TOP): $(BUILD)/$(TOP)/floorplan.odb
 place-$(TOP): $(BUILD)/$(TOP)/placed.odb
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/synth/%/synth.v flow/common.tcl flow/%.tcl flow/floorplan.tcl \
-                          flow/power.tcl flow/power_top.tcl flow/scan.tcl constraints/%.func.sdc
+                          flow/power.tcl flow/power_top.tcl flow/scan.tcl $(CONSTRAINTS)/%.func.sdc $(GRADE_FLOW)
 	@mkdir -p $(@D)
 	@echo "floorplan $*"
 	@$(call pnr_env,$*) $(PNR_RUN) -log $(@D)/floorplan.log flow/floorplan.tcl > /dev/null \
 	  || { tail -20 $(@D)/floorplan.log; exit 1; }
 	@grep -h "^floorplan:\|^scan:" $(@D)/floorplan.log
 
-$(BUILD)/%/placed.odb: $(BUILD)/%/floorplan.odb flow/place.tcl flow/scan.tcl
+$(BUILD)/%/placed.odb: $(BUILD)/%/floorplan.odb flow/place.tcl flow/scan.tcl $(GRADE_FLOW)
 	@echo "place $*"
 	@$(call pnr_env,$*) $(PNR_RUN) -log $(@D)/place.log flow/place.tcl > /dev/null \
 	  || { tail -20 $(@D)/place.log; exit 1; }
@@ -134,7 +149,7 @@ early: $(EARLY_partition) $(EARLY_top)
 	@status=0; \
 	for run in "$(PARTITION) $(EARLY_partition)" "$(TOP) $(EARLY_top)"; do \
 	  set -- $$run; \
-	  signoff run signoff/$$1.toml --early $$2 > $(BUILD)/signoff-early/$$1.log 2>&1 || status=1; \
+	  signoff run signoff/$$1$(GRADE_SUFFIX).toml --early $$2 > $(BUILD)/signoff-early/$$1.log 2>&1 || status=1; \
 	  grep -h "^FAIL\|^SIGNOFF" $(BUILD)/signoff-early/$$1.log; \
 	done; exit $$status
 
@@ -152,14 +167,23 @@ $(addprefix ci-checks-,$(LEVELS)): ci-checks-%: $(BUILD)/%/placed.odb flow/ci_ch
 	  grep -h "^FAIL\|^ci checks\|^macros" $(BUILD)/$*/ci_checks.log; exit $$status
 
 # Continuous integration: the README's test command
-CI_STEPS := bench-top bench-partition ci-flow ci-checks-$(PARTITION) equiv-$(PARTITION) early
+CI_STEPS := bench-top bench-partition ci-flow ci-checks-$(PARTITION) equiv-$(PARTITION) early lock-1100 early-1100
 .PHONY: ci bench-top bench-partition $(CI_STEPS)
 bench-top:
-	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(BUILD)/signoff-ci/$(TOP)
+	signoff run $(call config,$(TOP)) --only $(CI_CHECKS) --out $(BUILD)/signoff-ci/$(TOP)
 bench-partition:
-	signoff run signoff/$(PARTITION).toml --only lock,design --out $(BUILD)/signoff-ci/$(PARTITION)
+	signoff run $(call config,$(PARTITION)) --only lock,design --out $(BUILD)/signoff-ci/$(PARTITION)
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+
+# The 1.1 GHz grade: its lock, and the early checks on its placed partition
+# and synthesized top
+lock-1100:
+	@status=0; for level in $(PARTITION) $(TOP); do \
+	  signoff run signoff/$${level}_1100.toml --only lock --out $(BUILD)/signoff-ci/$${level}_1100 || status=1; \
+	done; exit $$status
+early-1100:
+	$(MAKE) --no-print-directory early GRADE=1100
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -212,9 +236,9 @@ bumps-$(TOP): $(TOP_DIR)/floorplan.odb flow/bumps.tcl
 	@$(top_env) BUMPS_DB=$< BUMPS_OUT=$(TOP_DIR)/bumps BUMPS_VOLTS=0.7 $(PNR_RUN) -log $(TOP_DIR)/bumps.log \
 	  flow/bumps.tcl > /dev/null || { tail -20 $(TOP_DIR)/bumps.log; exit 1; }
 	@grep -h "^bumps:" $(TOP_DIR)/bumps.log
-	@sed -n '/^# Bump feeds, generated/q;p' signoff/$(TOP).toml > $(TOP_DIR)/bumps/config.toml
+	@sed -n '/^# Bump feeds, generated/q;p' $(call config,$(TOP)) > $(TOP_DIR)/bumps/config.toml
 	@cat $(TOP_DIR)/bumps/sources.toml >> $(TOP_DIR)/bumps/config.toml
-	@mv $(TOP_DIR)/bumps/config.toml signoff/$(TOP).toml
+	@mv $(TOP_DIR)/bumps/config.toml $(call config,$(TOP))
 
 # Static IR at 1.25 times the estimated full load, fed by points and by pads.
 # The partition's cells count by its placed database, which is read as it
@@ -232,7 +256,7 @@ ir-$(TOP): $(TOP_DIR)/placed.odb flow/ir_top.tcl flow/cell_power.tcl bumps-$(TOP
 	@grep -h "^cell power:\|^ir " $(TOP_DIR)/ir/partition_power.log $(TOP_DIR)/ir/ir.log
 
 TOP_BACKEND := flow/common.tcl flow/backend.tcl flow/$(TOP).tcl flow/$(TOP).backend.tcl $(PNR_TOP_HOOKS) \
-  $(BLOCK_LIB_SLOW) $(BLOCK_LIB_FAST) constraints/$(TOP).func.sdc
+  $(BLOCK_LIB_SLOW) $(BLOCK_LIB_FAST) $(CONSTRAINTS)/$(TOP).func.sdc $(GRADE_FLOW)
 cts-$(TOP): $(TOP_DIR)/cts.odb
 grt-$(TOP): $(TOP_DIR)/grt.odb
 route-$(TOP): $(TOP_DIR)/route.odb
@@ -277,7 +301,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(BLOCK_GDS) flow/gds_merge.py
 	  --allow-empty 'fakeram.*'
 
 picture-$(TOP): $(TOP_DIR)/final.def flow/picture.tcl
-	@$(call pnr_env,$(TOP)) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=runs/$(TOP).png \
+	@$(call pnr_env,$(TOP)) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=runs/$(TOP)$(GRADE_SUFFIX).png \
 	  PICTURE_WIDTH=360 openroad -no_splash -no_init -gui -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
@@ -288,7 +312,7 @@ picture-$(TOP): $(TOP_DIR)/final.def flow/picture.tcl
 # is already built from the same content.
 PART_DIR := $(BUILD)/$(PARTITION)
 PART_FLOW := flow/common.tcl flow/backend.tcl flow/scan.tcl flow/$(PARTITION).tcl \
-  flow/$(PARTITION).backend.tcl $(PNR_HOOKS) constraints/$(PARTITION).func.sdc
+  flow/$(PARTITION).backend.tcl $(PNR_HOOKS) $(CONSTRAINTS)/$(PARTITION).func.sdc $(GRADE_FLOW)
 part_env = $(call pnr_env,$(PARTITION)) FAST_CELL_LIBS="$(call cell_libs,FF)" PNR_HOOKS=$(PNR_HOOKS)
 part_run = $(part_env) $(PNR_RUN) -log $(PART_DIR)/$(1).log $(2) > /dev/null \
   || { tail -20 $(PART_DIR)/$(1).log; exit 1; }; grep -ah "^$(1):\|^cts:\|^scan:\|^grt_first:" $(PART_DIR)/$(1).log
@@ -360,7 +384,7 @@ $(PART_DIR)/views/$(PARTITION).gds: $(PART_DIR)/final.gds
 
 # Picture of the routed partition for the run records
 picture-$(PARTITION): $(PART_DIR)/final.def flow/picture.tcl
-	@$(call pnr_env,$(PARTITION)) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=runs/$(PARTITION).png \
+	@$(call pnr_env,$(PARTITION)) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=runs/$(PARTITION)$(GRADE_SUFFIX).png \
 	  PICTURE_WIDTH=480 openroad -no_splash -no_init -gui -exit flow/picture.tcl > $(PART_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(PART_DIR)/picture.log; exit 1; }
 
@@ -369,7 +393,7 @@ picture-$(PARTITION): $(PART_DIR)/final.def flow/picture.tcl
 SIGNOFF_ARGS ?=
 signoff-$(PARTITION): $(PART_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff-part
-	@signoff run signoff/$(PARTITION).toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD)/signoff-part > $(BUILD)/signoff-part.log 2>&1; \
+	@signoff run $(call config,$(PARTITION)) -j 6 $(SIGNOFF_ARGS) --out $(BUILD)/signoff-part > $(BUILD)/signoff-part.log 2>&1; \
 	  status=$$?; grep -h "^FAIL\|^SIGNOFF" $(BUILD)/signoff-part.log; exit $$status
 
 # Flat timing across both levels: the top's final netlist and wires with the
@@ -380,7 +404,7 @@ FLAT_TOP_NETLIST ?= $(TOP_DIR)/final.v
 FLAT_TOP_SPEF ?= $(TOP_DIR)/final.spef
 FLAT_PARTITION_NETLIST ?= $(BLOCK_VIEWS)/$(PARTITION).v
 FLAT_PARTITION_SPEF ?= $(BLOCK_VIEWS)/$(PARTITION).spef
-flat_run = FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) FLAT_MODE=$(2) FLAT_CORNER=$(1) FLAT_OUT=$(TOP_DIR)/flat/$(1) \
+flat_run = CONSTRAINTS_DIR=$(CONSTRAINTS) FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) FLAT_MODE=$(2) FLAT_CORNER=$(1) FLAT_OUT=$(TOP_DIR)/flat/$(1) \
   FLAT_LIBS="$(call cell_libs,$(1)) $(call macro_libs,$(TOP)) $(call macro_libs,$(PARTITION))" \
   FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)" FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit \
@@ -411,6 +435,12 @@ KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SCAN_STAGE ?= final
 POWER_STAGE ?= final
 POWER_PATTERN ?= 1
+# Clock period of the grade's simulations, and its SRAM figures when enabled (mW)
+PERIOD_NS_1000 := 1.0
+PERIOD_NS_1100 := 0.909
+PERIOD_NS := $(PERIOD_NS_$(GRADE))
+SRAM_MW_1000 := fakeram7_128x64=2.5 fakeram7_64x256=6.0
+SRAM_MW_1100 := fakeram7_128x64=2.75 fakeram7_64x256=6.6
 SCAN_BLOCKS_duranta_tle = $(BUILD)/$(PARTITION)/$(SCAN_STAGE).v
 scan_netlist = $(or $(SCAN_NETLIST),$(BUILD)/$(1)/$(SCAN_STAGE).v)
 check_sources = $(subst {top},$(2),$(subst {files},$(1),$(SIM_SOURCES)))
@@ -478,7 +508,7 @@ define power_load
 	@$(PYTHON) checks/power_activity.py --load $(1) --out $(POWER_DIR)/$(1) --sim "$(SIM_NETLIST)" \
 	  --sources "$(SIM_SOURCES)" --activity "$(SIM_ACTIVITY)" --cells $(CHECKS)/cells.f \
 	  --top-netlist $(POWER_DIR)/inputs/$(TOP).v --partition-netlist $(POWER_DIR)/inputs/$(PARTITION).v \
-	  --plusargs "+pattern=$(POWER_PATTERN)"
+	  --plusargs "+pattern=$(POWER_PATTERN) +period_ns=$(PERIOD_NS)"
 	@$(call power_env,$(TOP)) MACRO_LIBS="$(call macro_libs,$(TOP)) $(POWER_BLOCK_LIB)" \
 	  POWER_RUNS="top $(POWER_DIR)/$(1)/top.saif" POWER_OUT=$(POWER_DIR)/$(1)/cells_top.txt \
 	  $(PNR_RUN) -log $(POWER_DIR)/$(1)/power_top.log checks/power.tcl > /dev/null \
@@ -494,20 +524,20 @@ power-idle: $(CHECKS)/cells.f
 	$(power_inputs)
 	$(call power_load,full)
 	$(call power_load,idle)
-	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) idle
+	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) --sram-mw $(SRAM_MW_$(GRADE)) idle
 
 power-partial: $(CHECKS)/cells.f
 	$(power_inputs)
 	$(call power_load,full)
 	$(call power_load,partial)
-	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) partial
+	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) --sram-mw $(SRAM_MW_$(GRADE)) partial
 
 power: $(CHECKS)/cells.f
 	$(power_inputs)
 	$(call power_load,full)
 	$(call power_load,idle)
 	$(call power_load,partial)
-	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) idle partial
+	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) --sram-mw $(SRAM_MW_$(GRADE)) idle partial
 
 # Four-state reset check: after both resets at their minimum lengths no
 # control output is unknown, from an unknown start and from random ones. The
@@ -565,7 +595,7 @@ SIGNOFF_OWN_CHECKS := flat-timing check-levels scan-shift-$(PARTITION) scan-shif
 .PHONY: signoff signoff-$(TOP)
 signoff-$(TOP): $(TOP_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff-top
-	@signoff run signoff/$(TOP).toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD)/signoff-top > $(BUILD)/signoff-top.log 2>&1; \
+	@signoff run $(call config,$(TOP)) -j 6 $(SIGNOFF_ARGS) --out $(BUILD)/signoff-top > $(BUILD)/signoff-top.log 2>&1; \
 	  status=$$?; grep -h "^FAIL\|^ERROR\|^SIGNOFF" $(BUILD)/signoff-top.log; exit $$status
 
 signoff: $(PARTITION) final-$(TOP)
@@ -580,3 +610,96 @@ signoff: $(PARTITION) final-$(TOP)
 # Hand-off views of both levels
 include flow/views.mk
 include flow/integration.mk
+
+# ---------------------------------------------------------------------------
+# Failing endpoints by class: the partition alone, the top with the
+# partition's views and the flat top, at both corners and in both modes.
+# CLASSES_TOP_DIR, CLASSES_PARTITION_DIR and CLASSES_VIEWS may name another
+# layout, such as release 1.0's, to time it with this grade's constraints.
+CLASSES_TOP_DIR ?= $(TOP_DIR)
+CLASSES_PARTITION_DIR ?= $(PART_DIR)
+CLASSES_VIEWS ?= $(BLOCK_VIEWS)
+CLASSES_DIR ?= $(BUILD)/classes
+CLASSES_TITLE ?= Failing endpoints, grade $(GRADE)
+CLASSES_OUT ?= $(CLASSES_DIR)/classes.rst
+CLASSES_SCOPES := partition top flat
+classes_partition = ENDS_TOP=$(PARTITION) ENDS_NETLISTS=$(CLASSES_PARTITION_DIR)/final.v \
+  ENDS_SPEF=$(CLASSES_PARTITION_DIR)/final.spef ENDS_LIBS="$(call cell_libs,$(1)) $(call macro_libs,$(PARTITION))"
+classes_top = ENDS_TOP=$(TOP) ENDS_NETLISTS=$(CLASSES_TOP_DIR)/final.v ENDS_SPEF=$(CLASSES_TOP_DIR)/final.spef \
+  ENDS_LIBS="$(call cell_libs,$(1)) $(call macro_libs,$(TOP)) $(CLASSES_VIEWS)/$(PARTITION)_$(1).lib"
+classes_flat = ENDS_TOP=$(TOP) ENDS_NETLISTS="$(CLASSES_TOP_DIR)/final.v $(CLASSES_VIEWS)/$(PARTITION).v" \
+  ENDS_SPEF=$(CLASSES_TOP_DIR)/final.spef ENDS_PARTITION=$(PARTITION) ENDS_PARTITION_SPEF=$(CLASSES_VIEWS)/$(PARTITION).spef \
+  ENDS_LIBS="$(call cell_libs,$(1)) $(call macro_libs,$(TOP)) $(call macro_libs,$(PARTITION))"
+classes_run = $(call classes_$(1),$(2)) CONSTRAINTS_DIR=$(CONSTRAINTS) ENDS_MODE=$(3) \
+  ENDS_OUT=$(CLASSES_DIR)/$(1)_$(3)_$(2).tsv $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit \
+  -log $(CLASSES_DIR)/$(1)_$(3)_$(2).log flow/timing_ends.tcl > /dev/null \
+  || { tail -5 $(CLASSES_DIR)/$(1)_$(3)_$(2).log; status=1; }; grep -h "^ends:" $(CLASSES_DIR)/$(1)_$(3)_$(2).log
+.PHONY: timing-classes
+timing-classes: flow/timing_ends.tcl flow/timing_classes.py
+	@mkdir -p $(CLASSES_DIR)
+	@rm -f $(CLASSES_DIR)/*.tsv $(CLASSES_DIR)/*.worst
+	@status=0; \
+	$(foreach scope,$(CLASSES_SCOPES),$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+	  $(call classes_run,$(scope),$(corner),$(mode));))) \
+	$(PYTHON) flow/timing_classes.py --title "$(CLASSES_TITLE)" --out $(CLASSES_OUT) \
+	  $(foreach scope,$(CLASSES_SCOPES),$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+	    $(CLASSES_DIR)/$(scope)_$(mode)_$(corner).tsv))) || status=1; \
+	exit $$status
+
+# The partition's port budgets as the routed top sees them, by interface
+BUDGETS_DIR ?= $(BUILD)/budgets
+budget_run = CONSTRAINTS_DIR=$(CONSTRAINTS) BUDGET_CORNER=$(1) BUDGET_DESIGN=$(2) BUDGET_TOP=$(TOP) \
+  BUDGET_PARTITION=$(PARTITION) BUDGET_OUT=$(BUDGETS_DIR)/$(2)_$(1).tsv $(3) \
+  $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit -log $(BUDGETS_DIR)/$(2)_$(1).log flow/partition_budgets.tcl \
+  > /dev/null || { tail -5 $(BUDGETS_DIR)/$(2)_$(1).log; exit 1; }; grep -h "^budgets:" $(BUDGETS_DIR)/$(2)_$(1).log
+.PHONY: partition-budgets
+partition-budgets: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef flow/partition_budgets.tcl flow/partition_budgets.py
+	@mkdir -p $(BUDGETS_DIR)
+	@$(foreach corner,SS FF,\
+	  $(call budget_run,$(corner),$(PARTITION),BUDGET_NETLISTS=$(BLOCK_VIEWS)/$(PARTITION).v \
+	    BUDGET_SPEF=$(BLOCK_VIEWS)/$(PARTITION).spef \
+	    BUDGET_LIBS="$(call cell_libs,$(corner)) $(call macro_libs,$(PARTITION))"); \
+	  $(call budget_run,$(corner),$(TOP),BUDGET_NETLISTS=$(TOP_DIR)/final.v BUDGET_SPEF=$(TOP_DIR)/final.spef \
+	    BUDGET_PARTITION_MEAN=$$(cat $(BUDGETS_DIR)/$(PARTITION)_$(corner).tsv) \
+	    BUDGET_LIBS="$(call cell_libs,$(corner)) $(call macro_libs,$(TOP)) $(BLOCK_VIEWS)/$(PARTITION)_$(corner).lib");)
+	@$(PYTHON) flow/partition_budgets.py --slow $(BUDGETS_DIR)/$(TOP)_SS.tsv --fast $(BUDGETS_DIR)/$(TOP)_FF.tsv \
+	  --out $(BUDGETS_DIR)/budgets.tsv
+
+# Mean clk arrival at the top's registers against release 1.0's, at SS and
+# FF. The parent clocks its side of the ports from it, so every grade keeps
+# it within ARRIVAL_TOLERANCE of the 1.0 GHz grade's.
+ARRIVAL_RELEASE_SS := 498.5
+ARRIVAL_RELEASE_FF := 283.1
+ARRIVAL_TOLERANCE := 10
+ARRIVAL_DIR ?= $(BUILD)/arrival
+ARRIVAL_TOP_DIR ?= $(TOP_DIR)
+arrival_run = CONSTRAINTS_DIR=$(CONSTRAINTS) ARRIVAL_TOP=$(TOP) ARRIVAL_CORNER=$(1) \
+  ARRIVAL_NETLIST=$(ARRIVAL_TOP_DIR)/final.v ARRIVAL_SPEF=$(ARRIVAL_TOP_DIR)/final.spef ARRIVAL_OUT=$(ARRIVAL_DIR)/$(1).txt \
+  ARRIVAL_LIBS="$(call cell_libs,$(1)) $(call macro_libs,$(TOP)) $(BLOCK_VIEWS)/$(PARTITION)_$(1).lib" \
+  $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit -log $(ARRIVAL_DIR)/$(1).log checks/clock_arrival.tcl \
+  > /dev/null || { tail -5 $(ARRIVAL_DIR)/$(1).log; exit 1; }; grep -h "^arrival:" $(ARRIVAL_DIR)/$(1).log
+.PHONY: clock-arrival
+clock-arrival: checks/clock_arrival.tcl
+	@mkdir -p $(ARRIVAL_DIR)
+	@rm -f $(ARRIVAL_DIR)/*.txt
+	@$(call arrival_run,SS)
+	@$(call arrival_run,FF)
+	@failed=0; for corner in SS FF; do \
+	  release=$$(case $$corner in SS) echo $(ARRIVAL_RELEASE_SS);; FF) echo $(ARRIVAL_RELEASE_FF);; esac); \
+	  value=$$(cat $(ARRIVAL_DIR)/$$corner.txt 2>/dev/null); \
+	  if test -z "$$value"; then echo "arrival: FAIL, no $$corner figure"; failed=1; continue; fi; \
+	  if awk -v a=$$value -v b=$$release -v t=$(ARRIVAL_TOLERANCE) 'BEGIN { d = a - b; exit !(d <= t && d >= -t) }'; then \
+	    echo "arrival $$corner: pass, $$value ps against release 1.0's $$release ps (within $(ARRIVAL_TOLERANCE) ps)"; \
+	  else echo "arrival $$corner: FAIL, $$value ps against release 1.0's $$release ps (over $(ARRIVAL_TOLERANCE) ps apart)"; failed=1; fi; \
+	done; exit $$failed
+
+# The 1.0 GHz grade's final netlists and DEFs against release 1.0's, byte for
+# byte (runs/release_1.0.sha256 holds the release run's checksums)
+.PHONY: release-compare
+ifeq ($(GRADE),1000)
+release-compare: $(PART_DIR)/final.v $(PART_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.def
+	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/runs/release_1.0.sha256
+else
+release-compare:
+	@echo "release compare: only the 1.0 GHz grade is release 1.0"; exit 1
+endif

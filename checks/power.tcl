@@ -3,7 +3,7 @@ source flow/common.tcl
 
 read_libraries
 read_db $::env(POWER_DB)
-read_sdc constraints/$level.func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/$level.func.sdc
 source $platform/setRC.tcl
 if {$::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)

@@ -47,8 +47,16 @@ def load_figures(folder, load):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True, help="folder holding one folder per load")
+    parser.add_argument("--sram-mw", nargs="*", default=[], metavar="CELL=MW",
+                        help="enabled SRAM figures of the speed grade, in place of the 1.0 GHz grade's")
     parser.add_argument("loads", nargs="+")
     arguments = parser.parse_args()
+    for item in arguments.sram_mw:
+        cell, value = item.split("=")
+        if cell not in SRAM_ENABLED_MW:
+            parser.error(f"no SRAM named {cell}")
+        SRAM_ENABLED_MW[cell] = float(value)
+    print("SRAM figures enabled: " + ", ".join(f"{cell} {mw} mW" for cell, mw in SRAM_ENABLED_MW.items()))
 
     figures = {load: load_figures(os.path.join(arguments.folder, load), load)
                for load in arguments.loads + ["full"]}

@@ -305,7 +305,7 @@ def check_constraints(args, views):
         for mode in MODES:
             results = {}
             for role, sdc in (("view", views[level] / f"{level}.{mode}.sdc"),
-                              ("source", Path("constraints") / f"{level}.{mode}.sdc")):
+                              ("source", args.constraints / f"{level}.{mode}.sdc")):
                 name = f"{level}.{mode}.{role}"
                 env = {f"VIEWS_LIBS_{corner}": " ".join(libraries(args, level, corner, views)) for corner in CORNERS}
                 env.update({"VIEWS_LEFS": lefs(args, level, views), "VIEWS_DESIGN": level, "VIEWS_OUT": str(args.work / name), "VIEWS_ROLE": role,
@@ -354,7 +354,7 @@ def check_model(args, views):
                    "VIEWS_LIBS": " ".join(libraries(args, TOP, corner, views)),
                    "VIEWS_NETLISTS": str(views[TOP] / f"{TOP}.v"), "VIEWS_DESIGN": TOP,
                    "VIEWS_SPEF": str(views[TOP] / f"{TOP}.spef"),
-                   "VIEWS_SDC": str(Path("constraints") / f"{TOP}.func.sdc")}
+                   "VIEWS_SDC": str(args.constraints / f"{TOP}.func.sdc")}
             run(args, name, args.checks / "views_ports.tcl", env)
             top_slacks[corner] = read_slacks(args.work / f"{name}.slacks")
             wrapper_sdc = args.work / f"{name}.wrapper.sdc"
@@ -432,6 +432,7 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the timer")
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--constraints", type=Path, required=True, help="folder of the grade's constraints")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lefs", nargs="+", required=True)
     for corner in CORNERS:

@@ -15,7 +15,7 @@ proc read_libraries {} {
 # The flow times shift paths together with the functional ones
 proc read_constraints {} {
     set ::scan_free 1
-    read_sdc constraints/$::level.func.sdc
+    read_sdc $::env(CONSTRAINTS_DIR)/$::level.func.sdc
     source $::platform/setRC.tcl
     set_dont_use $::env(DONT_USE)
 }
@@ -41,4 +41,15 @@ proc report_stage {name} {
     puts [format "%s: instances %d utilization %.1f%% wns %.1f tns %.1f" $name \
         [llength [$block getInsts]] [expr {100.0 * $used / $core_area}] \
         [sta::worst_slack -max] [sta::total_negative_slack -max]]
+}
+
+# A speed grade other than the 1.0 GHz one changes settings in
+# flow/gradeNNNN/NAME.tcl, read after the level's own file NAME.tcl
+proc grade_settings {name} {
+    if {![info exists ::env(GRADE)] || $::env(GRADE) eq "1000"} return
+    set file flow/grade$::env(GRADE)/$name.tcl
+    if {[file exists $file]} {
+        uplevel #0 [list source $file]
+        puts "grade: $::env(GRADE) settings from $file"
+    }
 }

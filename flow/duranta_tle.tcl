@@ -38,6 +38,10 @@ set pin_layer M4
 set pin_layers {M4 M5}
 set place_density 0.55
 
+# SRAM figures of the specification when enabled (mW), for the floorplan IR
+set staging_sram_mw 2.5
+set landing_sram_mw 6.0
+
 # Pins: the array edge leaves east, descriptors and AXI4 enter from the west
 # above the notch, the scan ports of groups 2 and 3 from the south below
 # their partitions, everything else from the north. From the north edge the
@@ -256,3 +260,6 @@ proc check_block_macros {macros} {
     list [expr {$column_ok && $srams_ok && $count == 4}] \
         "[dict size $partitions] partitions [expr {$column_ok ? "stacked" : "out of place"}], widest channel [microns $widest] um, $count landing SRAMs [expr {$srams_ok ? "R0 or MY" : "turned"}]"
 }
+
+# The speed grade's own settings, if any
+grade_settings duranta_tle

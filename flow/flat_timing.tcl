@@ -24,7 +24,7 @@ if {[llength $copies] == 0} {
 # Sign-off's view of the mode: the tree is built and scan is held by the
 # mode's own case analysis
 set ::clock_tree_built 1
-read_sdc constraints/$top.$mode.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/$top.$mode.sdc
 
 # Every driver with a load must carry parasitics
 sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }

@@ -5,7 +5,7 @@ INTEGRATION_TOP_DIR ?= $(TOP_DIR)
 INTEGRATION_VIEWS ?= $(BLOCK_VIEWS)
 INTEGRATION_BUMPS ?= $(TOP_DIR)/bumps/bumps.csv
 INTEGRATION_DIR ?= $(BUILD)/integration
-INTEGRATION_TABLES ?= doc/integration_tables.rst
+INTEGRATION_TABLES ?= doc/integration_tables$(GRADE_SUFFIX).rst
 INTEGRATION_THREADS ?= 2
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 INTEGRATION_CORNERS := SS FF
@@ -14,7 +14,7 @@ INTEGRATION_MODES := func shift
 .PHONY: integration-tables pictures-$(TOP)
 
 # Port timing: one session for each corner and mode
-integration_run = INTEGRATION_TOP=$(TOP) INTEGRATION_PARTITION=$(PARTITION) INTEGRATION_MODE=$(2) \
+integration_run = CONSTRAINTS_DIR=$(CONSTRAINTS) INTEGRATION_TOP=$(TOP) INTEGRATION_PARTITION=$(PARTITION) INTEGRATION_MODE=$(2) \
   INTEGRATION_CORNER=$(1) INTEGRATION_NETLIST=$(INTEGRATION_TOP_DIR)/final.v \
   INTEGRATION_SPEF=$(INTEGRATION_TOP_DIR)/final.spef INTEGRATION_OUT=$(INTEGRATION_DIR)/$(2)_$(1).tsv \
   INTEGRATION_LIBS="$(call cell_libs,$(1)) $(call macro_libs,$(TOP)) $(INTEGRATION_VIEWS)/$(PARTITION)_$(1).lib" \
@@ -27,7 +27,7 @@ integration-tables: $(INTEGRATION_TOP_DIR)/final.def $(INTEGRATION_TOP_DIR)/fina
 	@mkdir -p $(INTEGRATION_DIR)
 	@$(foreach corner,$(INTEGRATION_CORNERS),$(foreach mode,$(INTEGRATION_MODES),$(call integration_run,$(corner),$(mode));))
 	@$(PYTHON) checks/integration_tables.py --def $(INTEGRATION_TOP_DIR)/final.def --bumps $(INTEGRATION_BUMPS) \
-	  --config signoff/$(TOP).toml --commit $(LAYOUT_COMMIT) --run "make integration-tables" --out $(INTEGRATION_TABLES) \
+	  --config $(call config,$(TOP)) --commit $(LAYOUT_COMMIT) --run "make integration-tables" --out $(INTEGRATION_TABLES) \
 	  --timing $(foreach corner,$(INTEGRATION_CORNERS),$(foreach mode,$(INTEGRATION_MODES),\
 	    $(mode):$(corner):$(INTEGRATION_DIR)/$(mode)_$(corner).tsv))
 
@@ -46,5 +46,5 @@ picture_run = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(PICTUR
 pictures-$(TOP): $(INTEGRATION_TOP_DIR)/final.def flow/picture.tcl
 	@mkdir -p $(INTEGRATION_DIR)
 	@rm -f $(INTEGRATION_DIR)/picture_*.png
-	@$(call picture_run,360,runs/$(TOP).png)
-	@$(call picture_run,1200,runs/$(TOP)_large.png)
+	@$(call picture_run,360,runs/$(TOP)$(GRADE_SUFFIX).png)
+	@$(call picture_run,1200,runs/$(TOP)$(GRADE_SUFFIX)_large.png)

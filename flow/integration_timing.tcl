@@ -11,7 +11,7 @@ read_spef $::env(INTEGRATION_SPEF)
 
 # Sign-off's view of the mode, behind the tree
 set ::clock_tree_built 1
-read_sdc constraints/$top.$mode.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/$top.$mode.sdc
 
 # Midway between early and late rising arrival, as the budgets count it
 proc arrival {pin} {

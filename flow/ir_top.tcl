@@ -4,7 +4,7 @@ source flow/$level.tcl
 
 read_libraries
 read_db $::env(IR_DB)
-read_sdc constraints/$level.func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/$level.func.sdc
 source $platform/setRC.tcl
 
 # The platform gives M8 and M9 no resistance; these are sign-off's values
@@ -26,10 +26,10 @@ set totals {cells 0.0 srams 0.0 partitions 0.0}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq $partition_master} {
-        set power [expr {$partition_cells + 8 * 2.5e-3}]
+        set power [expr {$partition_cells + 8 * $staging_sram_mw * 1e-3}]
         set kind partitions
     } elseif {$master eq $macro_master} {
-        set power [expr {[lindex [sta::instance_power [sta::find_instance [$inst getName]] $corner] 3] + 6.0e-3}]
+        set power [expr {[lindex [sta::instance_power [sta::find_instance [$inst getName]] $corner] 3] + $landing_sram_mw * 1e-3}]
         set kind srams
     } else {
         set power [lindex [sta::instance_power [sta::find_instance [$inst getName]] $corner] 3]

@@ -34,3 +34,6 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # ECO margins in ps, on extracted wires
 set eco_setup_margin 10
 set eco_hold_margin 5
+
+# The speed grade's own settings, if any
+grade_settings tle_lane_group.backend

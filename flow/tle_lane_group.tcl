@@ -156,3 +156,6 @@ proc check_block_macros {macros} {
     list [expr {[llength $macros] == 8 && $orient_ok && $rows_ok && $columns_ok}] \
         "[llength $macros] banks, orientation [expr {$orient_ok ? "ok" : "wrong"}], rows [expr {$rows_ok ? "flush" : "off the edge"}], columns [expr {$columns_ok ? "shared" : "apart"}]"
 }
+
+# The speed grade's own settings, if any
+grade_settings tle_lane_group

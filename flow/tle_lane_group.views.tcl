@@ -15,7 +15,7 @@ read_spef $build/final.spef
 
 # The port drivers would add the slow library's buffer to every arc of the
 # view, so its constraints leave set_driving_cell out
-set source [open constraints/$level.func.sdc]
+set source [open $::env(CONSTRAINTS_DIR)/$level.func.sdc]
 set sdc [open $views/$level.$corner.sdc w]
 foreach line [split [read $source] "\n"] {
     if {![string match "set_driving_cell *" $line]} { puts $sdc $line }

@@ -38,7 +38,7 @@ $(filter-out %.sdc,$(VIEWS_PART_FILES)): $(VIEWS_PART_OUT)/$(PARTITION)%: $(call
 	@cp $< $@
 
 # Top: a session for each corner, the abstract with the slow one
-$(VIEWS_TOP_OUT)/$(TOP)_%.lib: $(VIEWS_TOP_DB) $(call views_block,_%.lib) flow/views_top.tcl constraints/$(TOP).func.sdc
+$(VIEWS_TOP_OUT)/$(TOP)_%.lib: $(VIEWS_TOP_DB) $(call views_block,_%.lib) flow/views_top.tcl $(CONSTRAINTS)/$(TOP).func.sdc
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	@$(call pnr_env,$(TOP)) VIEW_CORNER=$* VIEW_CELL_LIBS="$(call cell_libs,$*)" VIEW_BLOCK_LIB=$(call views_block,_$*.lib) \
 	  VIEWS_DB=$(word 1,$(VIEWS_TOP_DB)) VIEWS_SPEF=$(word 2,$(VIEWS_TOP_DB)) VIEWS_OUT=$(@D) VIEWS_WORK=$(VIEWS_WORK) \
@@ -55,12 +55,12 @@ views_sdc_env = VIEW_MODE=$(2) VIEWS_DB=$(word 1,$(3)) VIEWS_SPEF=$(word 2,$(3))
     VIEW_BLOCK_LIBS_$(corner)="$(if $(filter $(TOP),$(1)),$(call views_block,_$(corner).lib))") \
   VIEWS_OUT=$(VIEWS_DIR)/$(1) VIEWS_WORK=$(VIEWS_WORK)
 $(filter %.sdc,$(VIEWS_PART_FILES)): $(VIEWS_PART_OUT)/$(PARTITION).%.sdc: $(VIEWS_PART_DB) flow/views_sdc.tcl \
-  constraints/$(PARTITION).%.sdc
+  $(CONSTRAINTS)/$(PARTITION).%.sdc
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	@$(call pnr_env,$(PARTITION)) $(call views_sdc_env,$(PARTITION),$*,$(VIEWS_PART_DB)) \
 	  $(call views_run,$(PARTITION).$*,flow/views_sdc.tcl)
 $(filter %.sdc,$(VIEWS_TOP_FILES)): $(VIEWS_TOP_OUT)/$(TOP).%.sdc: $(VIEWS_TOP_DB) $(VIEWS_BLOCK_LIBS) flow/views_sdc.tcl \
-  constraints/$(TOP).%.sdc
+  $(CONSTRAINTS)/$(TOP).%.sdc
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	@$(call pnr_env,$(TOP)) $(call views_sdc_env,$(TOP),$*,$(VIEWS_TOP_DB)) $(call views_run,$(TOP).$*,flow/views_sdc.tcl)
 
@@ -77,7 +77,7 @@ $(VIEWS_TOP_OUT)/README.md: $(VIEWS_TOP_FILES) flow/views_readme.tcl
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/check
 views-check: views checks/views_check.py checks/views_lef.tcl checks/views_readback.tcl checks/views_ports.tcl
 	@$(PYTHON) checks/views_check.py --views $(VIEWS_DIR) --work $(VIEWS_CHECK_DIR) --timer "$(PNR_RUN)" \
-	  --platform $(PLATFORM_DIR) --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) \
+	  --platform $(PLATFORM_DIR) --constraints $(CONSTRAINTS) --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) \
 	  $(foreach corner,$(VIEW_CORNERS),--cell-libs-$(corner) $(call cell_libs,$(corner))) \
 	  $(foreach level,$(LEVELS),--macro-libs-$(level) $(call macro_libs,$(level)) --macro-lefs-$(level) $(call macro_lefs,$(level))) \
 	  --def-$(TOP) $(call views_input,$(VIEWS_TOP_DIR)/final.def) \

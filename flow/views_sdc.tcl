@@ -18,7 +18,7 @@ foreach corner $corners {
 read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
 
-set source_sdc constraints/$level.$mode.sdc
+set source_sdc $::env(CONSTRAINTS_DIR)/$level.$mode.sdc
 set ::clock_tree_built 1
 read_sdc $source_sdc
 write_sdc $work/$level.$mode.written.sdc

@@ -14,7 +14,7 @@ read_spef $::env(VIEWS_SPEF)
 # The port drivers would add the slow library's buffer to every arc of the
 # view, so its constraints leave set_driving_cell out. Scan stays free, as in
 # the partition's views, so that the parent times the shift paths too.
-set source [open constraints/$level.func.sdc]
+set source [open $::env(CONSTRAINTS_DIR)/$level.func.sdc]
 set sdc [open $work/$level.$corner.sdc w]
 foreach line [split [read $source] "\n"] {
     if {![string match "set_driving_cell *" $line]} { puts $sdc $line }

@@ -1,0 +1,89 @@
+# tle_lane_group, functional mode (ps, fF), 1.1 GHz grade
+
+# Clocks
+create_clock -name clk -period 909 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The staging SRAMs have a typical view only, so their arcs get twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+
+# Test is off in this mode
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan is off too; the flow sets scan_free so that shift paths are timed and
+# repaired together with the functional ones
+if {![info exists ::scan_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_load 5 [get_ports edge_*]
+
+source /opt/signoff/sdc.tcl
+set main [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Fill link and replay control from the top
+set link_inputs [get_ports {fill_* replay_*}]
+set_input_delay {*}$main -max 500 $link_inputs
+set_input_delay {*}$main -min 0 $link_inputs
+
+# Status to the scheduler
+set_output_delay {*}$main -max 500 [get_ports stat_*]
+set_output_delay {*}$main -min 0 [get_ports stat_*]
+
+# Array edge, through the top's port buffers
+set_output_delay {*}$main -max 450 [get_ports edge_*]
+set_output_delay {*}$main -min 0 [get_ports edge_*]
+
+# Configuration ring
+set_input_delay {*}$ring -max 4500 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring -max 4500 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# Test ports: chains 0 to 11 on clk, chain 12 on ring_clk
+set main_test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set main_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_input_delay {*}$main -max 500 $main_test_inputs
+set_input_delay {*}$main -min 0 $main_test_inputs
+set_output_delay {*}$main -max 500 $main_test_outputs
+set_output_delay {*}$main -min 0 $main_test_outputs
+set_input_delay {*}$ring -max 500 [get_ports {scan_in[12]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[12]}]
+set_output_delay {*}$ring -max 500 [get_ports {scan_out[12]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[12]}]
+
+# Resets
+set resets [get_ports {rst_n ring_rst_n}]
+set_input_delay {*}$main -max 500 $resets
+set_input_delay {*}$main -min 0 $resets
+
+# Both resets assert asynchronously and are released by the reset
+# synchronizers, so their paths keep a bound and no hold check. 2 ns (2.2
+# cycles at 909 ps) leave the assertion well inside the shortest reset (16
+# cycles) and cover the path that the timer also follows through the
+# synchronizers' test bypass, which test_mode shuts but whose gate it cannot
+# cut.
+set_max_delay 2000 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# Ring handshake between ring_clk and clk: request and acknowledge pass
+# two-flop synchronizers and address and data are held while they cross, so
+# each direction is bounded to 1 ns (1.1 clk periods at 909 ps) and has no
+# hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
