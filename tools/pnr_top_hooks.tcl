@@ -5,7 +5,13 @@ proc tool_top_step_options {step} {
         repair {
             # Long late wires between the ports and the far partitions get
             # wider wires on the upper layers where that gains time
-            list -wide_late_nets 4
+            set options [list -wide_late_nets 4]
+
+            # A grade that asks for more effort gets the repair's longer rounds
+            if {[info exists ::repair_effort] && $::repair_effort eq "high"} {
+                lappend options -effort high
+            }
+            return $options
         }
         hold {
             # Hold repair otherwise also pads ends that meet the margin, for
