@@ -19,7 +19,7 @@ endif
 GRADE_SUFFIX := $(if $(filter 1000,$(GRADE)),,_$(GRADE))
 GRADE_FOLDER := $(if $(GRADE_SUFFIX),grade$(GRADE))
 config = signoff/$(1)$(GRADE_SUFFIX).toml
-GRADE_FLOW := $(if $(GRADE_FOLDER),$(wildcard flow/$(GRADE_FOLDER)/*.tcl))
+grade_flow = $(if $(GRADE_FOLDER),$(wildcard flow/$(GRADE_FOLDER)/$(1).tcl flow/$(GRADE_FOLDER)/$(1).*.tcl))
 
 BUILD ?= build$(if $(GRADE_FOLDER),/$(GRADE_FOLDER))
 CONSTRAINTS ?= constraints$(if $(GRADE_FOLDER),/$(GRADE_FOLDER))
@@ -102,14 +102,14 @@ floorplan-$(TOP): $(BUILD)/$(TOP)/floorplan.odb
 place-$(TOP): $(BUILD)/$(TOP)/placed.odb
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/synth/%/synth.v flow/common.tcl flow/%.tcl flow/floorplan.tcl \
-                          flow/power.tcl flow/power_top.tcl flow/scan.tcl $(CONSTRAINTS)/%.func.sdc $(GRADE_FLOW)
+                          flow/power.tcl flow/power_top.tcl flow/scan.tcl $(CONSTRAINTS)/%.func.sdc
 	@mkdir -p $(@D)
 	@echo "floorplan $*"
 	@$(call pnr_env,$*) $(PNR_RUN) -log $(@D)/floorplan.log flow/floorplan.tcl > /dev/null \
 	  || { tail -20 $(@D)/floorplan.log; exit 1; }
 	@grep -h "^floorplan:\|^scan:" $(@D)/floorplan.log
 
-$(BUILD)/%/placed.odb: $(BUILD)/%/floorplan.odb flow/place.tcl flow/scan.tcl $(GRADE_FLOW)
+$(BUILD)/%/placed.odb: $(BUILD)/%/floorplan.odb flow/place.tcl flow/scan.tcl
 	@echo "place $*"
 	@$(call pnr_env,$*) $(PNR_RUN) -log $(@D)/place.log flow/place.tcl > /dev/null \
 	  || { tail -20 $(@D)/place.log; exit 1; }
@@ -121,6 +121,19 @@ $(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/placed.odb flow/ab
 	  || { tail -20 $(@D)/abstract.log; exit 1; }
 
 $(BUILD)/$(TOP)/floorplan.odb: $(BLOCK_LEFS_$(TOP))
+
+# A grade's own settings of each level. Its pins stand where release 1.0's
+# floorplan has them, which the 1.0 GHz grade's build gives.
+RELEASE_BUILD ?= build
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/floorplan.odb $(BUILD)/$(level)/placed.odb: $(call grade_flow,$(level))))
+ifneq ($(GRADE),1000)
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/floorplan.odb: $(BUILD)/$(level)/release_pins.tcl))
+$(BUILD)/%/release_pins.tcl: FORCE flow/release_pins.py
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory GRADE=1000 BUILD=$(RELEASE_BUILD) $(RELEASE_BUILD)/$*/floorplan.odb
+	@$(PYTHON) flow/release_pins.py $(RELEASE_BUILD)/$*/floorplan.def --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endif
 
 # The floorplan check; CHECK_DB=FILE holds another database to the same targets
 $(addprefix check-,$(LEVELS)): check-%: $(BUILD)/%/placed.odb flow/check_floorplan.tcl
@@ -256,7 +269,7 @@ ir-$(TOP): $(TOP_DIR)/placed.odb flow/ir_top.tcl flow/cell_power.tcl bumps-$(TOP
 	@grep -h "^cell power:\|^ir " $(TOP_DIR)/ir/partition_power.log $(TOP_DIR)/ir/ir.log
 
 TOP_BACKEND := flow/common.tcl flow/backend.tcl flow/$(TOP).tcl flow/$(TOP).backend.tcl $(PNR_TOP_HOOKS) \
-  $(BLOCK_LIB_SLOW) $(BLOCK_LIB_FAST) $(CONSTRAINTS)/$(TOP).func.sdc $(GRADE_FLOW)
+  $(BLOCK_LIB_SLOW) $(BLOCK_LIB_FAST) $(CONSTRAINTS)/$(TOP).func.sdc $(call grade_flow,$(TOP))
 cts-$(TOP): $(TOP_DIR)/cts.odb
 grt-$(TOP): $(TOP_DIR)/grt.odb
 route-$(TOP): $(TOP_DIR)/route.odb
@@ -312,7 +325,7 @@ picture-$(TOP): $(TOP_DIR)/final.def flow/picture.tcl
 # is already built from the same content.
 PART_DIR := $(BUILD)/$(PARTITION)
 PART_FLOW := flow/common.tcl flow/backend.tcl flow/scan.tcl flow/$(PARTITION).tcl \
-  flow/$(PARTITION).backend.tcl $(PNR_HOOKS) $(CONSTRAINTS)/$(PARTITION).func.sdc $(GRADE_FLOW)
+  flow/$(PARTITION).backend.tcl $(PNR_HOOKS) $(CONSTRAINTS)/$(PARTITION).func.sdc $(call grade_flow,$(PARTITION))
 part_env = $(call pnr_env,$(PARTITION)) FAST_CELL_LIBS="$(call cell_libs,FF)" PNR_HOOKS=$(PNR_HOOKS)
 part_run = $(part_env) $(PNR_RUN) -log $(PART_DIR)/$(1).log $(2) > /dev/null \
   || { tail -20 $(PART_DIR)/$(1).log; exit 1; }; grep -ah "^$(1):\|^cts:\|^scan:\|^grt_first:" $(PART_DIR)/$(1).log
@@ -591,7 +604,7 @@ wsa-search: $(CHECKS)/cells.f
 # command on each level, one at a time, and the project's own checks. Every
 # step runs; the target fails if any of them failed.
 SIGNOFF_OWN_CHECKS := flat-timing check-levels scan-shift-$(PARTITION) scan-shift-$(TOP) power \
-  reset-xcheck check-$(PARTITION) check-$(TOP)
+  reset-xcheck check-$(PARTITION) check-$(TOP) clock-arrival $(if $(GRADE_SUFFIX),lef-compare,release-compare)
 .PHONY: signoff signoff-$(TOP)
 signoff-$(TOP): $(TOP_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff-top
@@ -703,3 +716,13 @@ else
 release-compare:
 	@echo "release compare: only the 1.0 GHz grade is release 1.0"; exit 1
 endif
+
+# Both levels' abstracts against release 1.0's, pin for pin and shape for
+# shape, from the views of each grade
+.PHONY: lef-compare
+lef-compare: views checks/lef_compare.py
+	@test "$(GRADE)" != 1000 || { echo "lef compare: the 1.0 GHz grade is release 1.0 itself"; exit 1; }
+	@$(MAKE) --no-print-directory GRADE=1000 BUILD=$(RELEASE_BUILD) views > $(BUILD)/lef_compare_release_views.log 2>&1 \
+	  || { tail -5 $(BUILD)/lef_compare_release_views.log; exit 1; }
+	@$(PYTHON) checks/lef_compare.py \
+	  $(foreach level,$(LEVELS),--pair $(level) $(RELEASE_BUILD)/views/$(level)/$(level).lef $(VIEWS_DIR)/$(level)/$(level).lef)

@@ -122,6 +122,11 @@ proc flow_constraints {} {
     set outputs [get_ports [lmap chain $::top_scan_chains { string cat "scan_out\[" $chain "\]" }]]
     set_input_delay {*}$main -min [expr {-$::flat_reference_offset}] $inputs
     set_output_delay {*}$main -max [expr {500 + $::flat_reference_offset}] $outputs
+
+    # A grade may keep an offset in hand on the hold of more inputs
+    if {[info exists ::flat_hold_inputs]} {
+        set_input_delay {*}$main -min [expr {-$::flat_hold_offset}] [get_ports $::flat_hold_inputs]
+    }
 }
 set partition_reset_bound 1700
 set top_scan_chains {0 1 2 3 4 5 6 7}
@@ -136,4 +141,57 @@ proc require_clean_route {report} {
     if {![file exists $report]} { error "route: no violation report $report" }
     if {[file size $report] > 0} { error "route: the router left violations, listed in $report" }
     puts "route: no violations left in $report"
+}
+
+# The speed grade's own settings, if any
+grade_settings duranta_tle.backend
+
+# Delay at the clock root that brings the mean register arrival back to the
+# targets at both corners, since the parent clocks its side of the ports
+# from it. A delay there moves every register, partition and SRAM alike, so
+# no path inside the block changes. Each cell is timed once in place, and
+# the set of up to three that comes nearest both targets is kept. Cells of
+# different threshold voltage slow SS and FF in different ratios.
+proc root_delay_error {now steps targets cells} {
+    tcl::mathfunc::max {*}[lmap scene {slow fast} {
+        set time [dict get $now $scene]
+        foreach cell $cells { set time [expr {$time + [dict get $steps $cell $scene]}] }
+        expr {abs($time - [dict get $targets $scene])}
+    }]
+}
+
+proc insert_root_delay {cell} {
+    insert_buffer -net [get_name [get_nets -of_objects [get_ports clk]]] -buffer_cell $cell \
+        -location [list $::clock_root_x [expr {$::die_height - 4.0}]] -buffer_name clock_delay -net_name clock_delay
+}
+
+proc hold_clock_arrival {targets cells} {
+    set now {}
+    foreach scene {slow fast} { dict set now $scene [mean_clock_arrival clk $scene] }
+    set steps {}
+    foreach cell $cells {
+        set inst [insert_root_delay $cell]
+        foreach scene {slow fast} { dict set steps $cell $scene [expr {[mean_clock_arrival clk $scene] - [dict get $now $scene]}] }
+        remove_buffers [list $inst]
+        puts [format "arrival: %s adds %.1f ps at SS and %.1f ps at FF" $cell [dict get $steps $cell slow] \
+            [dict get $steps $cell fast]]
+    }
+    set best {}
+    set best_error [root_delay_error $now $steps $targets {}]
+    foreach first $cells {
+        foreach second [concat {{}} $cells] {
+            foreach third [concat {{}} $cells] {
+                set choice [concat $first $second $third]
+                set error [root_delay_error $now $steps $targets $choice]
+                if {$error < $best_error - 1e-6} {
+                    set best_error $error
+                    set best $choice
+                }
+            }
+        }
+    }
+    foreach cell $best { insert_root_delay $cell }
+    puts [format "arrival: mean register arrival %.1f ps at SS and %.1f ps at FF before, %.1f and %.1f with %s at the root (targets %s)" \
+        [dict get $now slow] [dict get $now fast] [mean_clock_arrival clk slow] [mean_clock_arrival clk fast] \
+        [expr {[llength $best] ? [join $best ", "] : "nothing"}] $targets]
 }

@@ -29,6 +29,9 @@ unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin {*}[top_step_options hold]
 set_dont_use [get_lib_cells $hold_cells]
+if {[info exists clock_arrival_targets]} {
+    hold_clock_arrival $clock_arrival_targets $clock_delay_cells
+}
 detailed_placement
 global_route -end_incremental
 

@@ -33,6 +33,11 @@ set bump_rows 10
 set mesh_width 2.0
 set mesh_spacing 1.0
 set mesh_pitch 6.25
+
+# M7 straps over the partitions at half the core's pitch, and no bands of
+# extra core straps
+set partition_m7_pitch 2.7
+set m7_bands {}
 set signal_layers M2-M7
 set pin_layer M4
 set pin_layers {M4 M5}
@@ -162,6 +167,11 @@ proc pin_side {name} {
 }
 
 proc place_block_pins {} {
+    if {[info exists ::release_pins]} {
+        source $::release_pins
+        place_group_gates
+        return
+    }
     set sides {east {} west {} north {} south {}}
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue

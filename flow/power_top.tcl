@@ -10,6 +10,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
+set core [[ord::get_db_block] getCoreArea]
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
@@ -17,8 +18,18 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 set core_m7_offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset $core_m7_offset
 
+# Extra M7 straps halfway between the core's over a band of columns, such as
+# the spine strip, each band {left right} in um from the die's left edge
+foreach band $::m7_bands {
+    lassign $band left right
+    set first [expr {ceil(($left - [microns [$core xMin]] - $core_m7_offset - 2.7) / 5.4)}]
+    set offset [expr {$core_m7_offset + 2.7 + 5.4 * $first}]
+    set count [expr {int(floor(($right - [microns [$core xMin]] - $offset) / 5.4)) + 1}]
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset $offset \
+        -number_of_straps $count
+}
+
 # Mesh pairs centred on the bump columns (M9) and rows (M8)
-set core [[ord::get_db_block] getCoreArea]
 set pair_centre [expr {($::mesh_width + $::mesh_spacing) / 2}]
 lassign $::bump_origin bump_x bump_y
 set mesh_x [expr {fmod($bump_x - $pair_centre - [microns [$core xMin]], $::mesh_pitch)}]
@@ -34,10 +45,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Over the partitions M7 carries no signals, and straps at half the core's
-# pitch halve the run of M6 pin between a partition's load and the top's grid.
-# Every second one lies on a core strap, so that none ends 0.1 um beside one.
-set partition_m7_pitch 2.7
+# Over the partitions M7 carries no signals, and straps at a fraction of the
+# core's pitch shorten the run of M6 pin between a partition's load and the
+# top's grid. Every few lie on a core strap, so that none ends 0.1 um beside
+# one.
 set partition_x [microns [[[lindex [masters_named $::partition_master] 0] getBBox] xMin]]
 set partition_m7_offset [expr {fmod([microns [$core xMin]] + $core_m7_offset - $partition_x \
     + 1000 * $partition_m7_pitch, $partition_m7_pitch)}]

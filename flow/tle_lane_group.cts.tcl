@@ -111,7 +111,7 @@ report_backend_stage tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[step_options hold]
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement

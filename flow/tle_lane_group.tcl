@@ -123,6 +123,10 @@ proc pin_side {name} {
 }
 
 proc place_block_pins {} {
+    if {[info exists ::release_pins]} {
+        source $::release_pins
+        return
+    }
     set sides {east {} west {}}
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue

@@ -21,7 +21,7 @@ name = "shift"
 sdc = ["constraints/grade1100/tle_lane_group.shift.sdc"]
 
 # Port budgets against the mean clock arrival, derived in the implementation
-# notes from the top's timing
+# notes from the grade's top timing (make partition-budgets)
 [[timing.port]]
 name = "fill_*"
 modes = ["func"]
@@ -43,8 +43,16 @@ load_ff = 10
 [[timing.port]]
 name = "edge_*"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.54]
 load_ff = 5
+
+# Chain inputs get at least 40 ps from the top, which pads its short routes
+# to the south groups for it
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.04, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "ring_in_*"
@@ -65,6 +73,12 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.04, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "*"
