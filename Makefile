@@ -659,24 +659,28 @@ timing-classes: flow/timing_ends.tcl flow/timing_classes.py
 	    $(CLASSES_DIR)/$(scope)_$(mode)_$(corner).tsv))) || status=1; \
 	exit $$status
 
-# The partition's port budgets as the routed top sees them, by interface
+# The partition's port budgets as the routed top sees them, by interface,
+# against the partition's constraints: each copy's mean register arrival from
+# a flat session, then the arrival and required times at its pins from the
+# top with the partition's views
 BUDGETS_DIR ?= $(BUILD)/budgets
-budget_run = CONSTRAINTS_DIR=$(CONSTRAINTS) BUDGET_CORNER=$(1) BUDGET_DESIGN=$(2) BUDGET_TOP=$(TOP) \
+budget_run = CONSTRAINTS_DIR=$(CONSTRAINTS) BUDGET_CORNER=$(1) BUDGET_ROLE=$(2) BUDGET_TOP=$(TOP) \
   BUDGET_PARTITION=$(PARTITION) BUDGET_OUT=$(BUDGETS_DIR)/$(2)_$(1).tsv $(3) \
   $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit -log $(BUDGETS_DIR)/$(2)_$(1).log flow/partition_budgets.tcl \
   > /dev/null || { tail -5 $(BUDGETS_DIR)/$(2)_$(1).log; exit 1; }; grep -h "^budgets:" $(BUDGETS_DIR)/$(2)_$(1).log
 .PHONY: partition-budgets
 partition-budgets: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef flow/partition_budgets.tcl flow/partition_budgets.py
 	@mkdir -p $(BUDGETS_DIR)
+	@rm -f $(BUDGETS_DIR)/*.tsv
 	@$(foreach corner,SS FF,\
-	  $(call budget_run,$(corner),$(PARTITION),BUDGET_NETLISTS=$(BLOCK_VIEWS)/$(PARTITION).v \
-	    BUDGET_SPEF=$(BLOCK_VIEWS)/$(PARTITION).spef \
-	    BUDGET_LIBS="$(call cell_libs,$(corner)) $(call macro_libs,$(PARTITION))"); \
-	  $(call budget_run,$(corner),$(TOP),BUDGET_NETLISTS=$(TOP_DIR)/final.v BUDGET_SPEF=$(TOP_DIR)/final.spef \
-	    BUDGET_PARTITION_MEAN=$$(cat $(BUDGETS_DIR)/$(PARTITION)_$(corner).tsv) \
+	  $(call budget_run,$(corner),flat,BUDGET_NETLISTS="$(TOP_DIR)/final.v $(BLOCK_VIEWS)/$(PARTITION).v" \
+	    BUDGET_SPEF=$(TOP_DIR)/final.spef BUDGET_PARTITION_SPEF=$(BLOCK_VIEWS)/$(PARTITION).spef \
+	    BUDGET_LIBS="$(call cell_libs,$(corner)) $(call macro_libs,$(TOP)) $(call macro_libs,$(PARTITION))"); \
+	  $(call budget_run,$(corner),top,BUDGET_NETLISTS=$(TOP_DIR)/final.v BUDGET_SPEF=$(TOP_DIR)/final.spef \
+	    BUDGET_MEANS=$(BUDGETS_DIR)/flat_$(corner).tsv \
 	    BUDGET_LIBS="$(call cell_libs,$(corner)) $(call macro_libs,$(TOP)) $(BLOCK_VIEWS)/$(PARTITION)_$(corner).lib");)
-	@$(PYTHON) flow/partition_budgets.py --slow $(BUDGETS_DIR)/$(TOP)_SS.tsv --fast $(BUDGETS_DIR)/$(TOP)_FF.tsv \
-	  --out $(BUDGETS_DIR)/budgets.tsv
+	@$(PYTHON) flow/partition_budgets.py --slow $(BUDGETS_DIR)/top_SS.tsv --fast $(BUDGETS_DIR)/top_FF.tsv \
+	  --constraints $(CONSTRAINTS)/$(PARTITION).func.sdc --out $(BUDGETS_DIR)/budgets.tsv
 
 # Mean clk arrival at the top's registers against release 1.0's, at SS and
 # FF. The parent clocks its side of the ports from it, so every grade keeps

@@ -110,3 +110,72 @@ signal wires, 43% of tracks free), pins per edge (52 on the south edge in
 +35.1 ps flat), shift setup (+56 ps at SS) and scan shift through all 61
 chains. Not checked: DRC inside the partitions, and where the chip's test
 access reaches the block, which the requirements leave open.
+
+1.1 GHz grade
+-------------
+
+The plan's section on the 1.1 GHz grade was reviewed by one reader with the
+requirements, the plan, the grade's draft limits and the 1.0 GHz release
+figures. These are the faults that the reader could show, and where the grade
+now covers them.
+
+==== ======== ========================================= ========================================== =====================================
+id   severity failing case                              fix                                        covered by
+==== ======== ========================================= ========================================== =====================================
+G1   high     Port budgets drafted as shares of the     The grade keeps every outside budget in    sign-off's timing of both grades with
+              period gave the parent 454.5 ps for an    ns, as for 1.0, and the block absorbs the   the locked budgets; the worst path of
+              AXI4 input whose own estimate is about    91 ps; the scan ports keep their 500 ps    every port in the generated
+              460 ps, and the scan ports 5 ns.          in the functional mode.                     integration tables of each grade
+G2   high     A clock tree 20 ps faster makes the       The mean clk arrival at the top's           ``make clock-arrival`` (fails beyond
+              array miss hold on ``edge_*`` by 20 ps,   registers stays within 10 ps of 498.5 ps    10 ps, seen failing at 469.9 ps); the
+              since the parent clocks its side from     at SS and 283.1 ps at FF: the last ECO      integration tables of both grades
+              the block's mean arrival.                 adds root delay to meet it.
+G3   high     A grade-only RTL change applied to both   Every change for the grade is selected by   ``make release-compare`` in the 1.0
+              grades would rebuild release 1.0 as       ``GRADE`` and builds in a folder of its     GHz grade's ``make signoff``: final
+              something else.                           own; an RTL change would be a patch on a    netlists and DEFs against release
+                                                        copy of ``rtl/``. None was needed.          1.0's checksums (seen failing on a
+                                                                                                    changed DEF)
+G4   medium   About 10% more power takes the drop at    The drop-in claim covers the bump map, not  both levels' ir check; the grade's
+              1.25 times full load from 2.61% to about  the headroom; the integration notes give   figures in the integration notes
+              2.87%, and the 0.39% of headroom that     each grade's drop and what is left of 3%.
+              the 1.0 notes publish to about 0.13%.
+G5   low      The locked testbench looked fixed at      Not a fault: the bench takes                every sign-off bench, gates and power
+              1.0 GHz, so the power check's period      ``+period_ns``. The grade's design          run of the grade (sign-off adds the
+              could not match.                          descriptions set ``clk`` at 0.909 ns, so    first clock's period to each run)
+                                                        every run gets ``+period_ns=0.909``.
+==== ======== ========================================= ========================================== =====================================
+
+1.1 GHz grade, implementation
+-----------------------------
+
+The grade's implementation changed the floorplan and the budgets: pins taken
+from release 1.0's floorplan, the partition's port budgets derived again from
+the grade's top, root delay on the clock, M7 straps over the partitions at
+1.8 um and extra M7 straps over the spine and the landing SRAMs' east side,
+and hold padding only where hold misses. One reader worked these changes
+against the layout of run 8 (runs/grade1100_closure.rst).
+
+==== ======== ========================================= ========================================== =====================================
+id   severity failing case                              fix                                        covered by
+==== ======== ========================================= ========================================== =====================================
+R1   medium   The partition's budgets were not derived  The budgets were derived again from the     ``make partition-budgets``: every pin
+              again from the final top: chain inputs    final top (runs 9 to 16), and a check       of every copy against the
+              reached group 0 only 15 ps after the mean holds every pin to them. Open: on the       partition's constraints (seen failing
+              arrival against a budget of 40 ps, and    signed-off layout 22 pins stay outside,     on run 8, 27 pins); the top's
+              ``fill_data[139]`` of group 3 560 ps      by up to 15.5 ps, on paths that the top's   sign-off and flat timing for the
+              against 540 ps.                           sign-off and flat timing pass in place.     paths in place
+R2   medium   The budgets counted from the partition's  Each copy's mean comes from a flat session  ``make partition-budgets``
+              mean register arrival alone, 28 to 30 ps  of both levels.
+              after the copies' mean in place at SS
+              (11 ps at FF), because the partition's
+              constraints drive ``clk`` through a BUFx4
+              where the top has its trunk.
+==== ======== ========================================= ========================================== =====================================
+
+Checked without a finding: every signal pin of both levels at release 1.0's
+position (1,926 and 602), the root delay ahead of the group gates, so that
+every register, gate and partition moves alike, the new M7 straps clear of
+each other and of the partition edge by more than 0.1 um, and flat hold at
+SS and FF with the 10 ps and 12 ps offsets. Not checked by the reader: DRC of
+the new straps, IR and sign-off, which the grade's sign-off runs judged
+afterwards.

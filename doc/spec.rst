@@ -336,7 +336,7 @@ All other flops reset synchronously.
 reset                minimum assertion
 ==================== ============================================================
 ``rst_n``            16 ``clk`` cycles
-``ring_rst_n``       4 ``ring_clk`` cycles (40 ``clk`` cycles)
+``ring_rst_n``       4 ``ring_clk`` cycles (40 ``clk`` cycles, 44 in the 1.1 GHz grade)
 ==================== ============================================================
 
 While ``rst_n`` is asserted, ``desc_ready``, ``replay_ready``,

@@ -1,15 +1,21 @@
 #!/usr/bin/env python3
-"""The partition's port budgets by interface, from the top's timing at SS and FF."""
+"""The partition's port budgets by interface, from the top's timing at SS and FF, against its constraints."""
 import argparse
 import csv
 import re
 import sys
 from pathlib import Path
 
-# Interfaces of the partition's functional constraints, in their order
+# Budget lines of the partition's constraints on the main clock, and the port
+# lists that they name
+DELAY = re.compile(r"^set_(input|output)_delay \{\*\}\$main -(max|min) (-?[0-9.]+) (.+)$")
+PORTS = re.compile(r"^set (\w+) \[get_ports (\{[^}]*\}|\S+)\]$")
+
+# Interfaces of the partition's functional constraints, in their order. The
+# resets keep a bound of their own and the ring its own clock.
 GROUPS = [("fill and replay inputs", r"^(fill|replay)_"), ("status outputs", r"^stat_"),
           ("array edge outputs", r"^edge_"), ("test inputs", r"^(test_mode|scan_en|scan_in\[([0-9]|1[01])\])$"),
-          ("test outputs", r"^scan_out\[([0-9]|1[01])\]$"), ("resets", r"^(rst_n|ring_rst_n)$")]
+          ("test outputs", r"^scan_out\[([0-9]|1[01])\]$")]
 
 
 def group_of(pin):
@@ -17,6 +23,48 @@ def group_of(pin):
         if re.match(pattern, pin):
             return name
     return None
+
+
+def patterns(text):
+    return [re.compile("^" + ".*".join(re.escape(part) for part in word.split("*")) + "$")
+            for word in text.strip("{}").split()]
+
+
+def read_budgets(path):
+    """[(direction, side, value, patterns)] in the order of the file; a later line wins."""
+    lists, budgets, depth = {}, [], 0
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        depth += line.count("{") - line.count("}") if line.startswith(("if ", "}")) else 0
+        found = PORTS.match(line)
+        if found:
+            lists[found.group(1)] = patterns(found.group(2))
+            continue
+        found = DELAY.match(line)
+        if not found:
+            continue
+        if depth:
+            raise ValueError(f"{path}: a budget under a condition is not understood: {line}")
+        direction, side, value, target = found.groups()
+        if target.startswith("$"):
+            if target[1:] not in lists:
+                raise ValueError(f"{path}: {target} is no port list")
+            ports = lists[target[1:]]
+        else:
+            inner = re.match(r"^\[get_ports (\{[^}]*\}|\S+)\]$", target)
+            if not inner:
+                raise ValueError(f"{path}: budget line not understood: {line}")
+            ports = patterns(inner.group(1))
+        budgets.append((direction, side, float(value), ports))
+    return budgets
+
+
+def budget_of(budgets, direction, side, pin):
+    value = None
+    for entry_direction, entry_side, entry_value, ports in budgets:
+        if entry_direction == direction and entry_side == side and any(port.match(pin) for port in ports):
+            value = entry_value
+    return value
 
 
 def read(path):
@@ -29,10 +77,17 @@ def main():
     parser.add_argument("--slow", type=Path, required=True)
     parser.add_argument("--fast", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--constraints", type=Path, required=True, help="the partition's functional constraints")
     arguments = parser.parse_args()
+    try:
+        budgets = read_budgets(arguments.constraints)
+    except (OSError, ValueError) as error:
+        print(f"budgets: FAIL, {error}")
+        return 1
+    misses = []
 
     worst = {}
-    for corner, path, columns in (("SS", arguments.slow, ("input_max", "output_max")),
+    for corner, path, columns in (("SS", arguments.slow, ("input_max", "output_max", "input_min", "output_min")),
                                   ("FF", arguments.fast, ("input_min", "output_min"))):
         rows = read(path)
         if not rows:
@@ -46,23 +101,38 @@ def main():
                 if row[column] == "-":
                     continue
                 value = float(row[column])
-                key = (group, column)
+                direction, side = column.split("_")
+                budget = budget_of(budgets, direction, side, row["pin"])
+                if budget is None:
+                    misses.append(f"{row['instance']}/{row['pin']} has no {side} {direction} budget")
+                elif (value > budget) if side == "max" else (value < budget):
+                    misses.append(f"{row['instance']}/{row['pin']} {column} {value:.1f} ps at {corner}, "
+                                  f"budget {budget:.0f} ps")
+                key = (group, column, corner)
                 larger = column.endswith("max")
                 if key not in worst or (value > worst[key][0] if larger else value < worst[key][0]):
                     worst[key] = (value, f"{row['instance']}/{row['pin']}")
 
-    lines = ["interface\tinput_max\tinput_min\toutput_max\toutput_min\tworst pins"]
+    columns = [("input_max", "SS"), ("input_min", "SS"), ("input_min", "FF"), ("output_max", "SS"),
+               ("output_min", "SS"), ("output_min", "FF")]
+    lines = ["\t".join(["interface"] + [f"{column} {corner}" for column, corner in columns] + ["worst pins"])]
     for group, _ in GROUPS:
         values, pins = [], []
-        for column in ("input_max", "input_min", "output_max", "output_min"):
-            entry = worst.get((group, column))
+        for column, corner in columns:
+            entry = worst.get((group, column, corner))
             values.append(f"{entry[0]:.1f}" if entry else "-")
             if entry:
-                pins.append(f"{column} {entry[1]}")
+                pins.append(f"{column} {corner} {entry[1]}")
         lines.append("\t".join([group] + values + ["; ".join(pins)]))
     arguments.out.write_text("\n".join(lines) + "\n")
     print("\n".join(line.replace("\t", "  ") for line in lines))
-    return 0
+    for miss in misses[:20]:
+        print(f"budgets: FAIL, {miss}")
+    if len(misses) > 20:
+        print(f"budgets: {len(misses) - 20} more pins outside their budgets")
+    if not misses:
+        print(f"budgets: pass, every pin of every copy within the budgets of {arguments.constraints}")
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":

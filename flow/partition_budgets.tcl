@@ -1,32 +1,50 @@
 # Port budgets of the partition as the routed top sees them at one corner.
-# A budget counts from the partition's mean register arrival, which at the
-# top lies at the clk pin's arrival plus the partition's own mean (given by
-# BUDGET_PARTITION_MEAN, from a session of the partition alone).
+# A budget counts from the mean clk arrival at the partition's registers. In
+# place, that mean lies some 29 ps (SS) before the partition-alone figure,
+# whose constraints drive clk through a BUFx4 where the top has its trunk,
+# so each copy's mean comes from a flat session.
 set corner $::env(BUDGET_CORNER)
 foreach lib $::env(BUDGET_LIBS) { read_liberty $lib }
 foreach netlist $::env(BUDGET_NETLISTS) { read_verilog $netlist }
-link_design $::env(BUDGET_DESIGN)
+link_design $::env(BUDGET_TOP)
 read_spef $::env(BUDGET_SPEF)
+set copies [get_cells -filter "ref_name == $::env(BUDGET_PARTITION)"]
+if {$::env(BUDGET_ROLE) eq "flat"} {
+    foreach inst [get_cells -filter "ref_name == $::env(BUDGET_PARTITION)"] {
+        read_spef -path [get_full_name $inst] $::env(BUDGET_PARTITION_SPEF)
+    }
+}
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_DIR)/$::env(BUDGET_DESIGN).func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/$::env(BUDGET_TOP).func.sdc
 
-# The partition alone: its mean register arrival from its clk pin
-if {$::env(BUDGET_DESIGN) ne $::env(BUDGET_TOP)} {
+# Flat: each copy's mean register arrival, midway between early and late
+if {$::env(BUDGET_ROLE) eq "flat"} {
+    set sums {}
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        if {![regexp {^(u_group\d)/} [get_full_name $pin] -> copy]} continue
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$late eq "" || $early eq ""} continue
+        dict incr counts $copy
+        dict set sums $copy [expr {[expr {[dict exists $sums $copy] ? [dict get $sums $copy] : 0.0}] + ($late + $early) / 2}]
+    }
     set channel [open $::env(BUDGET_OUT) w]
-    puts $channel [format %.2f [mean_clock_arrival clk]]
+    dict for {copy sum} $sums {
+        set mean [expr {$sum / [dict get $counts $copy]}]
+        puts $channel "$copy [format %.2f $mean]"
+        puts [format "budgets: %s mean register arrival %.1f ps at %s (%d registers)" $copy $mean $corner \
+            [dict get $counts $copy]]
+    }
     close $channel
-    puts [format "budgets: %s mean register arrival %.1f ps at %s" $::env(BUDGET_DESIGN) [mean_clock_arrival clk] $corner]
     exit 0
 }
 
+set means [dict create {*}[read [open $::env(BUDGET_MEANS)]]]
 set period [get_property [get_clocks clk] period]
-set partition_mean $::env(BUDGET_PARTITION_MEAN)
 set channel [open $::env(BUDGET_OUT) w]
 puts $channel [join {instance pin direction reference input_max input_min output_max output_min} "\t"]
-foreach inst [get_cells -filter "ref_name == $::env(BUDGET_PARTITION)"] {
-    set clock_pin [get_pins [get_full_name $inst]/clk]
-    set reference [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2 \
-        + $partition_mean}]
+foreach inst $copies {
+    set reference [dict get $means [get_full_name $inst]]
     foreach pin [get_pins -of_objects $inst] {
         set name [get_property $pin lib_pin_name]
         if {$name eq "clk" || $name eq "ring_clk"} continue

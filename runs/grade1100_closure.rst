@@ -1,9 +1,11 @@
 1.1 GHz grade: closing timing
 =============================
 
-Eight layout runs of both levels (``make GRADE=1100 tle_lane_group
+Sixteen layout runs of both levels (``make GRADE=1100 tle_lane_group
 final-duranta_tle``, about five minutes each) took the grade from the
-baseline of runs/grade1100_baseline.rst to no failing endpoint. Each run was
+baseline of runs/grade1100_baseline.rst to no failing endpoint. Runs 1 to 8
+closed timing; runs 9 to 16 set the partition's budgets from the top again
+after the review of the grade's changes (doc/design_review.rst). Each run was
 judged with ``make timing-classes GRADE=1100`` (partition alone, top with the
 partition's views, flat top; SS and FF; both modes) and ``make
 clock-arrival GRADE=1100``. Slack in ps, worst of the functional mode; hold
@@ -20,6 +22,13 @@ base  release 1.0 layouts timed at 909 ps          +27.4      -64.3 (142)   -69.
 6     chain inputs 760 / +40 ps                    +1.2       +14.1         +18.5         +10.3          499.2 / 281.9
 7     release 1.0 pins, grid                       +6.6       +19.0         +31.1         +4.3           500.7 / 284.3
 8     12 ps hold offset on functional inputs       +6.6       +21.2         +23.7         +10.1          500.3 / 283.2
+9     budgets from each copy's mean in place       -22.4      --            --            --             --
+10    chain inputs 760 / +25 ps                    hold -6.6  --            --            --             --
+11    770 / +35 ps, top pads groups 0 and 1        hold -8.3  +8.5          --            +9.1           504.3 / 279.6
+13    760 / +40 ps, top pads every group, SLVT     +9.0       +7.2          +10.6         +10.1          504.7 / 287.1
+14    hold cells kept from later swaps             +9.0       -16.6 (10)    (8)           --             502.6 / 286.1
+15    765 / +40 ps, top pads groups 0 to 2         +3.0       +5.2          +12.4         +9.6           491.3 / 276.2
+16    the top pads to the views' need alone        +3.0       +10.0         +20.1         +10.1          491.4 / 276.4
 ====  ===========================================  =========  ============  ============  =============  ==============
 
 Figures in brackets count failing endpoints. Run 2 set the chain inputs'
@@ -74,5 +83,42 @@ and ``make lef-compare`` found 586 of the partition's 602 signal pins moved
 against release 1.0. From run 7 both levels take release 1.0's positions
 from its floorplan DEF, and the partition's abstract equals release 1.0's.
 
-What was not run here: sign-off, which judged the run 8 layout afterwards
-(runs/grade1100_signoff.rst), and DRC, LVS and IR of these runs.
+Budgets of the partition in place
+---------------------------------
+
+The review of run 8 found that the partition's budgets had been read off an
+early top and counted from the partition's mean register arrival alone,
+which lies some 29 ps after the copies' mean in place at SS (the
+partition's constraints drive clk through a BUFx4, the top through its
+trunk). ``make partition-budgets`` now takes each copy's mean from a flat
+session and holds every pin of every copy to the partition's constraints.
+On run 8 it failed at 27 pins; release 1.0's layout, for comparison, has
+1,123 pins outside its budgets.
+
+Runs 9 to 16 tried to make the budgets hold in place. The partition timed
+alone sees a chain input's minimum and maximum at the same corner, and with
+the derates on its reference and capture registers a chain input can span
+about 725 ps there without hold cells (runs 9 to 11 missed hold or setup at
+SS by 6 to 22 ps with wider windows). In place the four copies span more:
+group 3's late clock and short padded routes bring its chain inputs up to
+771 ps late at SS, group 0's long routes as little as 20 to 31 ps after its
+mean at FF. A minimum per corner (run 12) cannot be given to the flow, which
+repairs both corners in one session, and the top's kit delay cells are as
+slow at SS against FF in SLVT as in RVT (2.3 times), so padding the early
+groups only moved the miss to the late ones (runs 13 to 15). Run 16 keeps
+the partition at 765 / +40 ps on chain inputs, 755 ps on chain outputs,
+600 ps on fill and replay inputs and -15 ps on status outputs, and lets
+the top pad only what the partition's views need. It is the layout that
+was signed off.
+
+On run 16, ``make partition-budgets`` still finds 22 pins outside the
+budgets: chain inputs of group 0 at 30.7 to 34.3 ps after its mean at FF
+(budget 40), one chain output needing 758.4 ps (budget 755), and the hold
+of status and edge outputs at SS, which the top needs up to 30.5 ps and
+12.5 ps after the mean (budgets 15 and 10). Each of these paths is timed in
+place by the top's sign-off with the partition's views and by flat timing,
+which pass (top +10.0 ps setup at SS and +10.1 ps hold at FF, flat +20.1 ps
+and +7.5 ps). This stays open.
+
+What was not run here: sign-off, which judged the run 16 layout afterwards
+(runs/grade1100_signoff.rst), and DRC, LVS and IR of the other runs.

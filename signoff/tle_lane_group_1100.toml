@@ -46,8 +46,7 @@ modes = ["func"]
 output_ns = [0.0, 0.54]
 load_ff = 5
 
-# Chain inputs get at least 40 ps from the top, which pads its short routes
-# to the south groups for it
+# Chain inputs come at least 40 ps after the mean arrival from the top
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]

@@ -34,17 +34,18 @@ source /opt/signoff/sdc.tcl
 set main [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Fill link and replay control from the top, which brings them up to 532 ps
+# Fill link and replay control from the top, which brings them up to 588 ps
 # after the mean arrival
 set link_inputs [get_ports {fill_* replay_*}]
-set_input_delay {*}$main -max 540 $link_inputs
+set_input_delay {*}$main -max 600 $link_inputs
 set_input_delay {*}$main -min 0 $link_inputs
 
-# Status to the scheduler
+# Status to the scheduler, held until 12 ps after the mean arrival for the
+# top's hold
 set_output_delay {*}$main -max 500 [get_ports stat_*]
-set_output_delay {*}$main -min 0 [get_ports stat_*]
+set_output_delay {*}$main -min -15 [get_ports stat_*]
 
-# Array edge, through the top's port buffers, which take up to 521 ps
+# Array edge, through the top's port buffers, which take up to 497 ps
 set_output_delay {*}$main -max 540 [get_ports edge_*]
 set_output_delay {*}$main -min -10 [get_ports edge_*]
 
@@ -55,17 +56,17 @@ set_output_delay {*}$ring -max 4500 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # Test ports: chains 0 to 11 on clk, chain 12 on ring_clk. The chain ends
-# on clk take their budgets from the grade's top. Its long routes to groups
-# 0 and 1 bring scan_in up to 688 ps late and 84 ps early, so a minimum of
-# 40 ps spares the partition its own hold cells there, and the top pads the
-# short routes to groups 2 and 3 to meet it (up to 760 ps late then).
-# scan_out must leave 742 ps ahead of the next edge.
+# on clk take their budgets from the grade's top. A window of about 725 ps
+# is what a chain input can take here at SS without hold cells, so the top
+# pads every copy's chain inputs to at least 40 ps after the copy's mean
+# register arrival and keeps them within 765 ps (group 3's short padded
+# routes reached 761 ps). scan_out must leave 738 ps ahead of the next edge.
 set test_controls [get_ports {test_mode scan_en}]
 set_input_delay {*}$main -max 500 $test_controls
 set_input_delay {*}$main -min 0 $test_controls
 set main_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set main_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_input_delay {*}$main -max 760 $main_scan_inputs
+set_input_delay {*}$main -max 765 $main_scan_inputs
 set_input_delay {*}$main -min 40 $main_scan_inputs
 set_output_delay {*}$main -max 755 $main_scan_outputs
 set_output_delay {*}$main -min 0 $main_scan_outputs
