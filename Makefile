@@ -537,20 +537,20 @@ power-idle: $(CHECKS)/cells.f
 	$(power_inputs)
 	$(call power_load,full)
 	$(call power_load,idle)
-	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) --sram-mw $(SRAM_MW_$(GRADE)) idle
+	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) $(addprefix --sram-mw ,$(SRAM_MW_$(GRADE))) idle
 
 power-partial: $(CHECKS)/cells.f
 	$(power_inputs)
 	$(call power_load,full)
 	$(call power_load,partial)
-	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) --sram-mw $(SRAM_MW_$(GRADE)) partial
+	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) $(addprefix --sram-mw ,$(SRAM_MW_$(GRADE))) partial
 
 power: $(CHECKS)/cells.f
 	$(power_inputs)
 	$(call power_load,full)
 	$(call power_load,idle)
 	$(call power_load,partial)
-	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) --sram-mw $(SRAM_MW_$(GRADE)) idle partial
+	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) $(addprefix --sram-mw ,$(SRAM_MW_$(GRADE))) idle partial
 
 # Four-state reset check: after both resets at their minimum lengths no
 # control output is unknown, from an unknown start and from random ones. The

@@ -84,11 +84,16 @@ def main():
         return 1
     start_ns, end_ns = window[start_name], window[end_name]
 
-    # Activity over the window; the workload ends by its watchdog a cycle after the window
+    # Activity over the window; the workload ends by its watchdog, counted in
+    # cycles, a cycle after the window
     saif = os.path.join(arguments.out, "activity.saif")
     if os.path.exists(saif):
         os.remove(saif)
-    stop = [f"+watchdog={math.ceil(end_ns) + 1}"] if bench == "duranta_tle_tb" else []
+    period_ns = 1.0
+    for plusarg in plusargs:
+        if plusarg.startswith("+period_ns="):
+            period_ns = float(plusarg.split("=", 1)[1])
+    stop = [f"+watchdog={math.ceil(end_ns / period_ns) + 1}"] if bench == "duranta_tle_tb" else []
     activity = arguments.activity.format(saif=saif, scope=f"{bench}.dut", start_ps=start_ns * 1000)
     activity = shlex.split(activity)
     status, text = simulate(sim + sources(netlist_list, bench) + activity + plusargs + stop,

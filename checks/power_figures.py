@@ -47,7 +47,7 @@ def load_figures(folder, load):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True, help="folder holding one folder per load")
-    parser.add_argument("--sram-mw", nargs="*", default=[], metavar="CELL=MW",
+    parser.add_argument("--sram-mw", action="append", default=[], metavar="CELL=MW",
                         help="enabled SRAM figures of the speed grade, in place of the 1.0 GHz grade's")
     parser.add_argument("loads", nargs="+")
     arguments = parser.parse_args()
