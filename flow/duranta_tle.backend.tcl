@@ -37,6 +37,17 @@ set sram_clock_cell BUFx12f_ASAP7_75t_R
 set setup_margin 100
 set hold_margin 10
 set hold_cells */HB*xp67_ASAP7_75t_R
+
+# Cells that a grade keeps out of hold repair, and lets back in after it
+proc keep_from_hold_repair {} {
+    if {[info exists ::hold_avoid_cells]} { set_dont_use [get_lib_cells $::hold_avoid_cells] }
+}
+proc release_after_hold_repair {} {
+    if {[info exists ::hold_avoid_cells]} {
+        unset_dont_use [get_lib_cells $::hold_avoid_cells]
+        set_dont_use $::env(DONT_USE)
+    }
+}
 set hold_buffer_percent 40
 set eco_setup_margin 20
 set eco_hold_margin 10
@@ -123,9 +134,13 @@ proc flow_constraints {} {
     set_input_delay {*}$main -min [expr {-$::flat_reference_offset}] $inputs
     set_output_delay {*}$main -max [expr {500 + $::flat_reference_offset}] $outputs
 
-    # A grade may keep an offset in hand on the hold of more inputs
+    # A grade may keep an offset in hand on the hold of more inputs, and bound
+    # the paths from rst_n to the outputs as the shift mode does
     if {[info exists ::flat_hold_inputs]} {
         set_input_delay {*}$main -min [expr {-$::flat_hold_offset}] [get_ports $::flat_hold_inputs]
+    }
+    if {[info exists ::shift_reset_bound]} {
+        set_max_delay $::shift_reset_bound -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs]
     }
 }
 set partition_reset_bound 1700

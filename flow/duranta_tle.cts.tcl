@@ -106,7 +106,9 @@ report_backend_stage tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
+keep_from_hold_repair
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}[top_step_options hold]
+release_after_hold_repair
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement

@@ -27,7 +27,9 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells $hold_cells]
+keep_from_hold_repair
 repair_timing -hold -hold_margin $eco_hold_margin {*}[top_step_options hold]
+release_after_hold_repair
 set_dont_use [get_lib_cells $hold_cells]
 if {[info exists clock_arrival_targets]} {
     hold_clock_arrival $clock_arrival_targets $clock_delay_cells

@@ -26,7 +26,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
+keep_from_hold_repair
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}[top_step_options hold]
+release_after_hold_repair
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion.rpt

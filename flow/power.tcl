@@ -12,6 +12,18 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Extra M5 straps halfway between the core's over a band of columns, each
+# band {left right} in um from the partition's left edge
+set core [[ord::get_db_block] getCoreArea]
+foreach band $::m5_bands {
+    lassign $band left right
+    set first [expr {ceil(($left - [microns [$core xMin]] - 3.0) / 5.4)}]
+    set offset [expr {3.0 + 5.4 * $first}]
+    set count [expr {int(floor(($right - [microns [$core xMin]] - $offset) / 5.4)) + 1}]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset \
+        -number_of_straps $count
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

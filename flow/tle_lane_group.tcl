@@ -11,6 +11,7 @@ set pin_channel 16.0
 
 # Grid, routing and placement
 set power_grid flow/power.tcl
+set m5_bands {}
 set supply_top_layer M6
 set signal_layers M2-M6
 set pin_layer M4

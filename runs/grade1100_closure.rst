@@ -1,11 +1,13 @@
 1.1 GHz grade: closing timing
 =============================
 
-Sixteen layout runs of both levels (``make GRADE=1100 tle_lane_group
-final-duranta_tle``, about five minutes each) took the grade from the
-baseline of runs/grade1100_baseline.rst to no failing endpoint. Runs 1 to 8
-closed timing; runs 9 to 16 set the partition's budgets from the top again
-after the review of the grade's changes (doc/design_review.rst). Each run was
+Twenty-two layout runs of both levels (``make GRADE=1100 tle_lane_group
+final-duranta_tle``, five to seven minutes each) took the grade from the
+baseline of runs/grade1100_baseline.rst to the layout that was signed off.
+Runs 1 to 8 closed timing; runs 9 to 16 set the partition's budgets from the
+top again after the review of the grade's changes (doc/design_review.rst);
+runs 17 to 22 closed what the first sign-off of the partition and the runs
+in between found. Each run was
 judged with ``make timing-classes GRADE=1100`` (partition alone, top with the
 partition's views, flat top; SS and FF; both modes) and ``make
 clock-arrival GRADE=1100``. Slack in ps, worst of the functional mode; hold
@@ -29,6 +31,12 @@ base  release 1.0 layouts timed at 909 ps          +27.4      -64.3 (142)   -69.
 14    hold cells kept from later swaps             +9.0       -16.6 (10)    (8)           --             502.6 / 286.1
 15    765 / +40 ps, top pads groups 0 to 2         +3.0       +5.2          +12.4         +9.6           491.3 / 276.2
 16    the top pads to the views' need alone        +3.0       +10.0         +20.1         +10.1          491.4 / 276.4
+17    partition M5 straps over the east columns    +1.7       shift -3.8    shift -13.1   +10.1          498.8 / 281.7
+18    rst_n to the outputs held to 1850 ps         +1.7       -1.2 (1)      -10.3 (3)     +10.1          498.4 / 281.5
+19    8 ps input hold offset, 30 ps ECO margin     +1.7       +6.3          -2.3 (2)      +10.2          499.0 / 281.9
+20    hold repair in SLVT buffers                  +1.7       +26.2         +16.8         +10.1          499.0 / 281.8
+21    chain inputs 760 / +45 ps                    +5.2       router left 161 violations
+22    top M7 band over the spine alone             +5.2       +27.6         +15.9         +8.9           499.9 / 282.8
 ====  ===========================================  =========  ============  ============  =============  ==============
 
 Figures in brackets count failing endpoints. Run 2 set the chain inputs'
@@ -120,5 +128,38 @@ place by the top's sign-off with the partition's views and by flat timing,
 which pass (top +10.0 ps setup at SS and +10.1 ps hold at FF, flat +20.1 ps
 and +7.5 ps). This stays open.
 
-What was not run here: sign-off, which judged the run 16 layout afterwards
-(runs/grade1100_signoff.rst), and DRC, LVS and IR of the other runs.
+First sign-off and after
+------------------------
+
+The partition's first sign-off (run 16) failed its IR check: 0.614% on VDD
+at ``output2352`` (118.5, 27.3) um, over the grade's 0.6%. The drop rose
+from about 2 mV in the west to 4.3 mV at the east edge, where the array
+edge's output buffers and skew registers switch every cycle at full load
+and the last M5 strap pair stands 4 um inside the edge. Seven extra M5
+strap pairs halfway between the core's over x = 84 to 118.5 um (run 17)
+took it to 0.336%.
+
+Run 17's top then missed the shift mode by 3.8 ps on ``rst_n`` to
+``replay_ready``, a path through the reset synchronizers' bypass that only
+the shift mode has and that the functional 2 ns reset bound did not hold.
+The flow now bounds ``rst_n`` to every output to 1850 ps (run 18). The
+functional inputs then missed by a few ps on ``m_axi_rvalid``, behind one
+RVT hold buffer of 39.6 ps at SS. Hold repair at the top now pads with SLVT
+buffers alone (run 20), whose SS delay is about 1.6 times their FF delay,
+against 2.1 for BUFx2_ASAP7_75t_R and 2.3 for the kit's delay cells in any
+threshold voltage: the top's setup at SS rose from +6.3 to +26.2 ps for
+about 1,500 more cells.
+
+Run 20's partition missed hold at SS by 0.78 ps in sign-off on a chain
+input (``scan_in[0]``), with 1.3 ps of setup on the same path: its window
+of 765 / +40 ps was about 5 ps wider than it can take. Run 21 sets 760 /
++45 ps, which the partition's sign-off passed. The top of run 21 did not
+route: the extra M7 straps over the landing SRAMs' east side crowded their
+pin channel (161 violations, all at x = 90 to 120, y = 390 to 410 um).
+Run 22 keeps the extra straps over the spine strip alone, as the plan has
+them, which routed clean with the same IR at the floorplan (1.77% and
+1.76%, runs/grade1100_grid.rst).
+
+What was not run here: sign-off of the other runs, whose records are
+runs/grade1100_signoff.rst for runs 16, 20 and 22, and DRC, LVS and IR of
+the runs in between.

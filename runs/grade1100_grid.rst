@@ -20,7 +20,8 @@ release 1.0                                         1.0 GHz      1.87/1.90  1.47
   and M7 straps added over x = 90 to 186 um         1.0 GHz      1.70/1.69  1.42/1.49
   and M7 straps added over x = 0.5 to 186 um        1.0 GHz      1.70/1.69  1.40/1.49
 release 1.0                                         grade        1.95/1.99  1.50/1.57
-grade: M7 over partitions 1.8 um, band 90 to 186    grade        1.78/1.76  1.44/1.51
+M7 over partitions 1.8 um, band 90 to 186 um        grade        1.78/1.76  1.44/1.51
+grade: M7 over partitions 1.8 um, band 156 to 186   grade        1.77/1.76  1.15/1.24
 ==================================================  ===========  =========  =========
 
 The worst nodes were the four partitions' lumped loads (13.3 mV on group 3
@@ -34,8 +35,12 @@ nothing; over the landing SRAMs' east side they took 0.06% off the pads'
 figure there. The M8 and M9 mesh is at its width and spacing limits under
 the same bumps and stays.
 
-On the grade's final placement (run 16 of runs/grade1100_closure.rst) the
-committed grid reads 1.77% (VDD) and 1.76% (VSS) lumped at 1.25 times
-318.6 mW, which puts sign-off's drop at full load near 1.5%, against the
-grade's 1.8% at the top. Sign-off's own
+The band over the landing SRAMs' east side also covered their pin channel,
+where the router left 161 violations on run 21 of
+runs/grade1100_closure.rst, so the committed grid keeps the extra straps
+over the spine strip alone, as the plan has them. The last row is on the
+grade's final placement, whose pad figures are lower than the others',
+which were solved on an earlier placement. It reads 1.77% (VDD) and 1.76%
+(VSS) lumped at 1.25 times 315.4 mW, which puts sign-off's drop at full
+load near 1.5%, against the grade's 1.8% at the top. Sign-off's own
 figure is in runs/grade1100_signoff.rst. The partition's grid is unchanged.

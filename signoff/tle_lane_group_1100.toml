@@ -46,11 +46,11 @@ modes = ["func"]
 output_ns = [0.0, 0.54]
 load_ff = 5
 
-# Chain inputs come at least 40 ps after the mean arrival from the top
+# Chain inputs come at least 45 ps after the mean arrival from the top
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.04, 0.5]
+input_ns = [0.045, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -76,7 +76,7 @@ load_ff = 10
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.04, 4.5]
+input_ns = [0.045, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

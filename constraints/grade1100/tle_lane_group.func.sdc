@@ -56,18 +56,20 @@ set_output_delay {*}$ring -max 4500 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # Test ports: chains 0 to 11 on clk, chain 12 on ring_clk. The chain ends
-# on clk take their budgets from the grade's top. A window of about 725 ps
-# is what a chain input can take here at SS without hold cells, so the top
-# pads every copy's chain inputs to at least 40 ps after the copy's mean
-# register arrival and keeps them within 765 ps (group 3's short padded
-# routes reached 761 ps). scan_out must leave 738 ps ahead of the next edge.
+# on clk take their budgets from the grade's top, whose routes bring scan_in
+# 26 to 775 ps after a copy's mean register arrival. Timed alone, the
+# partition sees both ends at SS, where with the derates on its reference
+# and capture registers a chain input can span only about 720 ps, so the
+# budget keeps 760 and 45 ps, the partition has no hold cells of its own
+# there, and the top's timing with the partition's views holds these paths
+# in place. scan_out must leave 723 ps ahead of the next edge.
 set test_controls [get_ports {test_mode scan_en}]
 set_input_delay {*}$main -max 500 $test_controls
 set_input_delay {*}$main -min 0 $test_controls
 set main_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set main_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_input_delay {*}$main -max 765 $main_scan_inputs
-set_input_delay {*}$main -min 40 $main_scan_inputs
+set_input_delay {*}$main -max 760 $main_scan_inputs
+set_input_delay {*}$main -min 45 $main_scan_inputs
 set_output_delay {*}$main -max 755 $main_scan_outputs
 set_output_delay {*}$main -min 0 $main_scan_outputs
 set_input_delay {*}$ring -max 500 [get_ports {scan_in[12]}]

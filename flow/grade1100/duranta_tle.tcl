@@ -5,12 +5,13 @@ set staging_sram_mw 2.75
 set landing_sram_mw 6.6
 
 # Grid: M7 straps over the partitions at a third of the core's pitch, and
-# extra core straps over the spine strip and the landing SRAMs' east side.
-# The floorplan IR at 1.25 times the grade's full load read 1.90% with the
-# release 1.0 grid, 1.69% with the partition straps and 1.49% (pads) at the
-# landing logic with the band.
+# extra core straps over the spine strip. The floorplan IR at 1.25 times the
+# grade's full load read 1.99% with the release 1.0 grid and 1.76% with
+# these (runs/grade1100_grid.rst). A band reaching over the landing SRAMs'
+# east side as well left the router 161 violations in their pin channel on
+# one run.
 set partition_m7_pitch 1.8
-set m7_bands {{90.0 186.0}}
+set m7_bands {{156.4 186.0}}
 
 # Pins where release 1.0 has them
 set release_pins $build/release_pins.tcl
