@@ -19,6 +19,7 @@ endif
 GRADE_SUFFIX := $(if $(filter 1000,$(GRADE)),,_$(GRADE))
 GRADE_FOLDER := $(if $(GRADE_SUFFIX),grade$(GRADE))
 config = signoff/$(1)$(GRADE_SUFFIX).toml
+GRADE_TITLE_1100 := 1.1 GHz grade
 grade_flow = $(if $(GRADE_FOLDER),$(wildcard flow/$(GRADE_FOLDER)/$(1).tcl flow/$(GRADE_FOLDER)/$(1).*.tcl))
 
 BUILD ?= build$(if $(GRADE_FOLDER),/$(GRADE_FOLDER))

@@ -9,6 +9,8 @@ INTEGRATION_TABLES ?= doc/integration_tables$(GRADE_SUFFIX).rst
 INTEGRATION_THREADS ?= 2
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 INTEGRATION_CORNERS := SS FF
+comma := ,
+INTEGRATION_TITLE ?= Duranta-TLE integration tables$(if $(GRADE_SUFFIX),$(comma) $(GRADE_TITLE_$(GRADE)))
 INTEGRATION_MODES := func shift
 
 .PHONY: integration-tables pictures-$(TOP)
@@ -27,7 +29,7 @@ integration-tables: $(INTEGRATION_TOP_DIR)/final.def $(INTEGRATION_TOP_DIR)/fina
 	@mkdir -p $(INTEGRATION_DIR)
 	@$(foreach corner,$(INTEGRATION_CORNERS),$(foreach mode,$(INTEGRATION_MODES),$(call integration_run,$(corner),$(mode));))
 	@$(PYTHON) checks/integration_tables.py --def $(INTEGRATION_TOP_DIR)/final.def --bumps $(INTEGRATION_BUMPS) \
-	  --config $(call config,$(TOP)) --commit $(LAYOUT_COMMIT) --run "make integration-tables" --out $(INTEGRATION_TABLES) \
+	  --config $(call config,$(TOP)) --commit $(LAYOUT_COMMIT) --title "$(INTEGRATION_TITLE)" --run "make integration-tables" --out $(INTEGRATION_TABLES) \
 	  --timing $(foreach corner,$(INTEGRATION_CORNERS),$(foreach mode,$(INTEGRATION_MODES),\
 	    $(mode):$(corner):$(INTEGRATION_DIR)/$(mode)_$(corner).tsv))
 
