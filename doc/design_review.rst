@@ -153,7 +153,7 @@ from release 1.0's floorplan, the partition's port budgets derived again from
 the grade's top, root delay on the clock, M7 straps over the partitions at
 1.8 um and extra M7 straps over the spine and the landing SRAMs' east side,
 and hold padding only where hold misses. One reader worked these changes
-against the layout of run 8 (runs/grade1100_closure.rst).
+against the layout of run 8 of the run record 1.1 GHz grade: closing timing.
 
 ==== ======== ========================================= ========================================== =====================================
 id   severity failing case                              fix                                        covered by

@@ -556,3 +556,66 @@ output setup, shift SS    +44.6 ps (``rst_n`` to ``replay_ready``)
 clock latency, skew       500 ps mean, 25 ps skew; port registers within 15 ps of the mean
 static IR                 1.55% (VDD), 1.62% (VSS) at 274.2 mW
 ========================= =========================================
+
+1.1 GHz grade
+-------------
+
+The 1.1 GHz grade is the same block with ``clk`` at 909 ps at SS. Outline,
+notch, pins, scan ports and chains, bumps, the outside port budgets in ns
+and the mean clock arrival at the top's registers stay as in release 1.0,
+so that the parent can take either grade. ``make GRADE=1100`` builds it
+into ``build/grade1100/`` with the constraints of ``constraints/grade1100/``
+and the settings of ``flow/grade1100/``, which each level's settings file
+reads last; the sign-off configurations are ``signoff/tle_lane_group_1100``
+and ``signoff/duranta_tle_1100``. Without ``GRADE`` the flow builds release
+1.0 as before, and ``make release-compare`` holds its final netlists and
+DEFs to release 1.0's checksums. The RTL is the same for both grades.
+
+At 909 ps the port budgets in ns leave 91 ps less inside the block. The
+grade closes them with these changes, each in the grade's files only:
+
+============================ ==============================================================
+item                         1.1 GHz grade
+============================ ==============================================================
+pins                         placed where release 1.0's floorplan has them
+                             (``flow/release_pins.py``), both levels
+partition budgets            from the grade's top (``make partition-budgets``), table below
+partition hold repair        pads only ends that miss its margin
+partition grid               seven extra M5 strap pairs over x = 84 to 118.5 um, where the
+                             edge outputs switch every cycle
+top grid                     M7 over the partitions at 1.8 um (1.0: 2.7 um), extra M7
+                             straps over the spine strip
+top hold repair              SLVT buffers alone, whose SS delay is about 1.6 times their
+                             FF delay (2.1 to 2.3 for RVT buffers and the kit's delay cells)
+top repair                   longer rounds; 30 ps of setup margin on extracted wires
+flat timing offsets          10 ps on the top's scan ports (1.0: 65 ps), 8 ps on the hold
+                             of the functional inputs
+shift reset paths            ``rst_n`` to every output held to 1850 ps in the flow
+mean clock arrival           the last ECO may add root delay towards 498.5 ps (SS) and
+                             283.1 ps (FF); the signed-off layout needed none
+============================ ==============================================================
+
+The partition's budgets of the grade, against the mean clock arrival at its
+registers, and what the signed-off top brings to the four copies (``make
+partition-budgets GRADE=1100``, each copy's mean from flat timing):
+
+========================= ============== ============= ======================================
+ports                     1.0 GHz (ps)   1.1 GHz (ps)  in place, 1.1 GHz (ps)
+========================= ============== ============= ======================================
+``fill_*``, ``replay_*``  500            600           up to 568
+``stat_*``                500, min 0     500, min -15  up to 476, hold needs -13
+``edge_*``                450, min 0     540, min -10  up to 495, hold needs -12 (FF)
+``scan_in[0..11]``        500, min 0     760, min 45   25 (FF) to 767
+``scan_out[0..11]``       500            755           up to 761
+========================= ============== ============= ======================================
+
+Timed alone, the partition sees both ends of a chain input at SS, where with
+the derates on its reference and capture registers a chain input can span
+only about 720 ps without hold cells of its own; the four copies together
+span more, so the partition keeps 760 and 45 ps and the top's timing with
+the partition's views judges these paths in place. The 191 pins outside the
+budgets are listed as open in the README.
+
+The grade's runs and their causes are in the run records 1.1 GHz grade:
+release 1.0 layouts timed at 909 ps, 1.1 GHz grade: closing timing, and
+1.1 GHz grade: the top's grid.

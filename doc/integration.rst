@@ -299,6 +299,44 @@ reads outputs up to 56 ps more pessimistic than the top does (SS hold of
 (the resets, the ring crossings, ``scan_en`` into ``ring_clk``) are not in it.
 The model is written with ``scan_en`` free, like the partition's views.
 
+1.1 GHz grade
+-------------
+
+The 1.1 GHz grade (``make GRADE=1100``) is a drop-in for the 1.0 GHz one:
+the same outline and notch, the same pins on the same layers and
+positions, the same scan ports and chains, the same bumps and the same port
+budgets in ps. Its abstracts equal release 1.0's shape for shape (``make
+lef-compare GRADE=1100``), and its clock arrives at the top's registers
+within 2 ps of release 1.0's mean. What differs is the period, the power
+and the drop. Its tables are on the page Duranta-TLE integration tables,
+1.1 GHz grade, read off the grade's signed-off layout of commit 296b4d5.
+
+================================ ===================== =====================
+figure                           1.0 GHz grade         1.1 GHz grade
+================================ ===================== =====================
+``clk`` period at SS             1000 ps               909 ps
+mean clk arrival, SS / FF        498.5 / 283.1 ps      499.9 / 282.8 ps
+SRAM figures enabled             2.5 and 6 mW          2.75 and 6.6 mW
+full load (estimate, TT)         179.1 mW              198.3 mW
+idle / partial load              4.29 / 50.5 mW        5.05 / 55.9 mW
+IR share, partition / top        0.5% / 1.9%           0.6% / 1.8%
+partition drop (sign-off)        0.47%                 0.33% / 0.32%
+top drop, VDD / VSS (sign-off)   1.55% / 1.62%         1.53% / 1.47%
+both levels at 1.25 times        2.53% / 2.61%         2.32% / 2.23%
+left of the 3% for the parent    0.47% / 0.39%         0.68% / 0.77%
+views                            ``build/views/``      ``build/grade1100/views/``
+================================ ===================== =====================
+
+The drop rows are per rail, VDD then VSS, at each grade's own full load
+(274.5 mW and 302.1 mW in sign-off), scaled by 1.25 as above; the 1.1 GHz
+grade's come from its sign-off runs on the layout of 296b4d5, its powers
+from ``make power GRADE=1100`` on the same layout. Its drop is lower than
+release 1.0's although it draws 10% more: the top's M7 straps over the
+partitions stand at 1.8 um and the partition has extra M5 straps at its
+east edge, so the grade leaves the parent more of the 3% than release 1.0
+does. The parent should clock the registers that talk to either grade at
+the block's mean arrival, as for release 1.0.
+
 Not checked
 -----------
 

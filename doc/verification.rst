@@ -227,3 +227,20 @@ its prep, so that case checks only that the outcome is allowed. The
 specification does not tie the edge at which a write is performed to that of
 a read, so where a read across ``rst_n`` was performed before the reset, the
 write at the same offset may still land after it.
+
+1.1 GHz grade
+-------------
+
+The testbench is locked for the grade: ``tb/`` equals the locked copy
+(``signoff lock``), and its pending list is empty. The grade's design
+descriptions give ``clk`` as 0.909 ns, so sign-off adds ``+period_ns=0.909``
+to every run of the bench, its gate-level runs and its power workload. In
+the grade's top sign-off on the layout of 296b4d5 all twelve runs passed on
+the RTL and on the netlists, with the edge busy 100% of the workload window
+and a replay latency of 8 cycles in every run; lines were covered to 99.5%
+and branches to 98.1%, and the mutation check caught 26 of 30 mutants and
+20 of 20 of the control set, as for release 1.0, with the same four
+survivors (the RTL is the same). The scan shift check passed on the grade's
+final netlists (13 and 61 chains, at 100 MHz as for release 1.0). The
+four-state reset check runs on the RTL, which the grades share, with the
+locked bench's own 1 ns clock, so it does not depend on the grade.

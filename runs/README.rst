@@ -117,6 +117,30 @@ flat hold at SS was -0.02 ps, which run C closed.
 .. _Top closure: duranta_tle_closure.rst
 .. _Top layout: duranta_tle_layout.rst
 
+1.1 GHz grade
+-------------
+
+Runs of both levels of the 1.1 GHz grade (``make GRADE=1100``), judged with
+``make timing-classes``: slack in ps of the functional mode, setup at SS
+and hold at FF, for the partition alone, the top with the partition's views
+and flat. Every run routed without overflow, and clean except run 21. Area
+is the top's utilization. The records are 1.1 GHz grade: release 1.0
+layouts timed at 909 ps (base), 1.1 GHz grade: closing timing (runs 1 to
+22), 1.1 GHz grade: the top's grid and 1.1 GHz grade: sign-off (run 22).
+
+==== ======================================= ============ ===== ===== ====== ===== ===== ============
+run  change                                  stage        part. top   top    flat  flat  area
+                                                          setup setup hold   setup hold
+==== ======================================= ============ ===== ===== ====== ===== ===== ============
+base release 1.0 layouts at 909 ps           final        +27.4 -64.3 +10.4  -69.8 +9.8  55.3%
+1    flow at 909 ps                          final        +80.5 -65.1 +6.4   -68.7 --    55.3%
+8    pins, budgets, root delay, grid         final        +6.6  +21.2 +10.1  +23.7 +9.1  55.4%
+16   budgets from each copy in place         final        +3.0  +10.0 +10.1  +20.1 +7.5  55.4%
+20   hold repair in SLVT buffers             final        +1.7  +26.2 +10.1  +16.8 +6.6  55.6%
+21   chain inputs 760 / +45 ps               route        +5.2  router left 161 violations
+22   M7 band over the spine alone            sign-off     +5.2  +27.6 +8.9   +15.9 +8.3  55.7%
+==== ======================================= ============ ===== ===== ====== ===== ===== ============
+
 RTL freeze
 ----------
 

@@ -3,7 +3,8 @@
 
 Twenty-two layout runs of both levels (``make GRADE=1100 tle_lane_group
 final-duranta_tle``, five to seven minutes each) took the grade from the
-baseline of runs/grade1100_baseline.rst to the layout that was signed off.
+baseline of the record 1.1 GHz grade: release 1.0 layouts timed at 909 ps
+to the layout that was signed off.
 Runs 1 to 8 closed timing; runs 9 to 16 set the partition's budgets from the
 top again after the review of the grade's changes (doc/design_review.rst);
 runs 17 to 22 closed what the first sign-off of the partition and the runs
@@ -113,20 +114,18 @@ group 3's late clock and short padded routes bring its chain inputs up to
 mean at FF. A minimum per corner (run 12) cannot be given to the flow, which
 repairs both corners in one session, and the top's kit delay cells are as
 slow at SS against FF in SLVT as in RVT (2.3 times), so padding the early
-groups only moved the miss to the late ones (runs 13 to 15). Run 16 keeps
-the partition at 765 / +40 ps on chain inputs, 755 ps on chain outputs,
-600 ps on fill and replay inputs and -15 ps on status outputs, and lets
-the top pad only what the partition's views need. It is the layout that
-was signed off.
+groups only moved the miss to the late ones (runs 13 to 15). From run 16
+on the top pads only what the partition's views need.
 
-On run 16, ``make partition-budgets`` still finds 22 pins outside the
-budgets: chain inputs of group 0 at 30.7 to 34.3 ps after its mean at FF
-(budget 40), one chain output needing 758.4 ps (budget 755), and the hold
-of status and edge outputs at SS, which the top needs up to 30.5 ps and
-12.5 ps after the mean (budgets 15 and 10). Each of these paths is timed in
-place by the top's sign-off with the partition's views and by flat timing,
-which pass (top +10.0 ps setup at SS and +10.1 ps hold at FF, flat +20.1 ps
-and +7.5 ps). This stays open.
+On the signed-off layout (run 22, chain inputs at 760 / +45 ps), ``make
+partition-budgets`` finds 191 pins of the four copies outside the budgets:
+chain inputs from 24.6 ps after group 0's mean at FF to 766.5 ps at SS
+(budget 45 to 760), chain outputs needed 761.1 ps ahead (budget 755), and
+the hold of the edge outputs, which the top needs up to 11.7 ps after the
+mean at FF (budget 10), which accounts for most of the count. Each of
+these paths is timed in place by the top's sign-off with the partition's
+views and by flat timing, which pass (record 1.1 GHz grade: sign-off).
+This stays open.
 
 First sign-off and after
 ------------------------
@@ -158,8 +157,8 @@ route: the extra M7 straps over the landing SRAMs' east side crowded their
 pin channel (161 violations, all at x = 90 to 120, y = 390 to 410 um).
 Run 22 keeps the extra straps over the spine strip alone, as the plan has
 them, which routed clean with the same IR at the floorplan (1.77% and
-1.76%, runs/grade1100_grid.rst).
+1.76%, record 1.1 GHz grade: the top's grid).
 
 What was not run here: sign-off of the other runs, whose records are
-runs/grade1100_signoff.rst for runs 16, 20 and 22, and DRC, LVS and IR of
+in the record 1.1 GHz grade: sign-off for runs 16, 20 and 22, and DRC, LVS and IR of
 the runs in between.

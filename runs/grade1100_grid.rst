@@ -37,10 +37,12 @@ the same bumps and stays.
 
 The band over the landing SRAMs' east side also covered their pin channel,
 where the router left 161 violations on run 21 of
-runs/grade1100_closure.rst, so the committed grid keeps the extra straps
+the record 1.1 GHz grade: closing timing, so the committed grid keeps the extra straps
 over the spine strip alone, as the plan has them. The last row is on the
 grade's final placement, whose pad figures are lower than the others',
 which were solved on an earlier placement. It reads 1.77% (VDD) and 1.76%
 (VSS) lumped at 1.25 times 315.4 mW, which puts sign-off's drop at full
 load near 1.5%, against the grade's 1.8% at the top. Sign-off's own
-figure is in runs/grade1100_signoff.rst. The partition's grid is unchanged.
+figure is in the record 1.1 GHz grade: sign-off. The partition's grid
+took extra M5 straps at its east edge (record 1.1 GHz grade: closing
+timing).

@@ -17,6 +17,24 @@ duranta_tle,setup_slack_ns,0.031584
 duranta_tle,synth_cells,16365
 duranta_tle,timed_endpoints,27608
 duranta_tle,wire_length_um,469240
+duranta_tle_1100,bench_cycles,2631
+duranta_tle_1100,bench_edge_busy_pct,100
+duranta_tle_1100,bench_replay_latency_cycles,8
+duranta_tle_1100,bench_workload_end_ns,3067
+duranta_tle_1100,bench_workload_start_ns,675
+duranta_tle_1100,cell_area_um2,4558.19
+duranta_tle_1100,core_area_um2,160794
+duranta_tle_1100,die_area_um2,162590
+duranta_tle_1100,excepted_endpoints,5212
+duranta_tle_1100,exceptions,18
+duranta_tle_1100,hold_slack_ns,0.00083
+duranta_tle_1100,max_delays_ns,13
+duranta_tle_1100,period_ns,0.909
+duranta_tle_1100,power_mw,302.101
+duranta_tle_1100,setup_slack_ns,0.026134
+duranta_tle_1100,synth_cells,16337
+duranta_tle_1100,timed_endpoints,27608
+duranta_tle_1100,wire_length_um,489009
 tle_lane_group,bench_cycles,2631
 tle_lane_group,bench_edge_busy_pct,100
 tle_lane_group,bench_replay_latency_cycles,8
@@ -35,3 +53,21 @@ tle_lane_group,setup_slack_ns,0.150119
 tle_lane_group,synth_cells,20899
 tle_lane_group,timed_endpoints,25948
 tle_lane_group,wire_length_um,200153
+tle_lane_group_1100,bench_cycles,2631
+tle_lane_group_1100,bench_edge_busy_pct,100
+tle_lane_group_1100,bench_replay_latency_cycles,8
+tle_lane_group_1100,bench_workload_end_ns,3067
+tle_lane_group_1100,bench_workload_start_ns,675
+tle_lane_group_1100,cell_area_um2,3961.6
+tle_lane_group_1100,core_area_um2,13295.1
+tle_lane_group_1100,die_area_um2,13907.2
+tle_lane_group_1100,excepted_endpoints,7658
+tle_lane_group_1100,exceptions,16
+tle_lane_group_1100,hold_slack_ns,0.00481
+tle_lane_group_1100,max_delays_ns,13
+tle_lane_group_1100,period_ns,0.909
+tle_lane_group_1100,power_mw,62.8768
+tle_lane_group_1100,setup_slack_ns,0.005467
+tle_lane_group_1100,synth_cells,20388
+tle_lane_group_1100,timed_endpoints,25948
+tle_lane_group_1100,wire_length_um,201132
