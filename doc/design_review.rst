@@ -13,7 +13,7 @@ First review
 id   severity failing case                              fix                                        covered by
 ==== ======== ========================================= ========================================== =====================================
 R1   high     Four-group tiles at two replays: a set    The scheduler releases sets from its own    bench ``test=workload`` (edge busy
-              released only after its whole last       replay timing, each landing pair drains     100%, no underrun), ``test=mixed``;
+              released only after its whole last        replay timing, each landing pair drains     100%, no underrun), ``test=mixed``;
               replay leaves group 0's last block 20 to  groups 0 and 1 first, staging is judged    the pipeline model
               25 cycles late, and 4 to 20% of edge      against the scheduled fill end, and the
               slots are empty.                          margin is a budget in the specification.

@@ -244,3 +244,19 @@ survivors (the RTL is the same). The scan shift check passed on the grade's
 final netlists (13 and 61 chains, at 100 MHz as for release 1.0). The
 four-state reset check runs on the RTL, which the grades share, with the
 locked bench's own 1 ns clock, so it does not depend on the grade.
+
+The grade brought four checks of the project's own, each seen to fail on a
+bad input before it passed:
+
+========================== ===================================================== ==========================================
+check                      what it holds                                         seen to fail on
+========================== ===================================================== ==========================================
+``make clock-arrival``     mean clk arrival at the top's registers within 10 ps  the grade's first layout, 469.9 / 266.2 ps
+                           of release 1.0's 498.5 ps (SS) and 283.1 ps (FF)
+``make lef-compare``       both levels' abstracts against release 1.0's, pin     the layouts before release 1.0's pins
+                           for pin and shape for shape                           (586 of 602 partition pins moved), and a
+                                                                                 copy with one pin moved by 0.1 um
+``make release-compare``   release 1.0's final netlists and DEFs, byte for byte  a copy of the top's DEF with one line added
+``make partition-budgets`` every pin of every partition copy against the         run 8 (27 pins); it still fails on the
+                           partition's constraints                               signed-off layout, listed in ``tb/pending``
+========================== ===================================================== ==========================================

@@ -137,7 +137,8 @@ base release 1.0 layouts at 909 ps           final        +27.4 -64.3 +10.4  -69
 8    pins, budgets, root delay, grid         final        +6.6  +21.2 +10.1  +23.7 +9.1  55.4%
 16   budgets from each copy in place         final        +3.0  +10.0 +10.1  +20.1 +7.5  55.4%
 20   hold repair in SLVT buffers             final        +1.7  +26.2 +10.1  +16.8 +6.6  55.6%
-21   chain inputs 760 / +45 ps               route        +5.2  router left 161 violations
+21   chain inputs 760 / +45 ps; router left  route        +5.2  --    --     --    --    --
+     161 violations
 22   M7 band over the spine alone            sign-off     +5.2  +27.6 +8.9   +15.9 +8.3  55.7%
 ==== ======================================= ============ ===== ===== ====== ===== ===== ============
 

@@ -1,5 +1,5 @@
 1.1 GHz grade: release 1.0 layouts timed at 909 ps
-=================================================
+==================================================
 
 Both levels' release 1.0 layouts (rebuilt from a clean tree, final netlists
 and DEFs equal to release 1.0's by ``make release-compare``) were timed with

@@ -36,11 +36,12 @@ base  release 1.0 layouts timed at 909 ps          +27.4      -64.3 (142)   -69.
 18    rst_n to the outputs held to 1850 ps         +1.7       -1.2 (1)      -10.3 (3)     +10.1          498.4 / 281.5
 19    8 ps input hold offset, 30 ps ECO margin     +1.7       +6.3          -2.3 (2)      +10.2          499.0 / 281.9
 20    hold repair in SLVT buffers                  +1.7       +26.2         +16.8         +10.1          499.0 / 281.8
-21    chain inputs 760 / +45 ps                    +5.2       router left 161 violations
+21    chain inputs 760 / +45 ps                    +5.2       not routed    --            --             --
 22    top M7 band over the spine alone             +5.2       +27.6         +15.9         +8.9           499.9 / 282.8
 ====  ===========================================  =========  ============  ============  =============  ==============
 
-Figures in brackets count failing endpoints. Run 2 set the chain inputs'
+Figures in brackets count failing endpoints. Run 21's top did not route
+(161 violations left). Run 2 set the chain inputs'
 budget on ``test_mode`` and ``scan_en`` too, which the flow leaves free, and
 was discarded (partition -140 ps).
 

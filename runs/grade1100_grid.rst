@@ -10,19 +10,19 @@ GRADE=1100``: 1.25 times the estimated full load, fed at every bump's pad,
 with each partition's load lumped at its supply pins' middles, which reads
 about 1.2 times sign-off's drop, runs/top_ir_factor.rst).
 
-==================================================  ===========  =========  =========
-grid                                                SRAM figures lumped     pads
-                                                                 VDD / VSS  VDD / VSS
-==================================================  ===========  =========  =========
-release 1.0                                         1.0 GHz      1.87/1.90  1.47/1.55
-  with M7 straps added over the spine strip         1.0 GHz      1.87/1.90  1.47/1.55
-  with M7 over the partitions at 1.8 um             1.0 GHz      1.70/1.69  1.47/1.55
-  and M7 straps added over x = 90 to 186 um         1.0 GHz      1.70/1.69  1.42/1.49
-  and M7 straps added over x = 0.5 to 186 um        1.0 GHz      1.70/1.69  1.40/1.49
-release 1.0                                         grade        1.95/1.99  1.50/1.57
-M7 over partitions 1.8 um, band 90 to 186 um        grade        1.78/1.76  1.44/1.51
-grade: M7 over partitions 1.8 um, band 156 to 186   grade        1.77/1.76  1.15/1.24
-==================================================  ===========  =========  =========
+==================================================  ============  =========  =========
+grid                                                SRAM figures  lumped     pads
+                                                                  VDD / VSS  VDD / VSS
+==================================================  ============  =========  =========
+release 1.0                                         1.0 GHz       1.87/1.90  1.47/1.55
+  with M7 straps added over the spine strip         1.0 GHz       1.87/1.90  1.47/1.55
+  with M7 over the partitions at 1.8 um             1.0 GHz       1.70/1.69  1.47/1.55
+  and M7 straps added over x = 90 to 186 um         1.0 GHz       1.70/1.69  1.42/1.49
+  and M7 straps added over x = 0.5 to 186 um        1.0 GHz       1.70/1.69  1.40/1.49
+release 1.0                                         grade         1.95/1.99  1.50/1.57
+M7 over partitions 1.8 um, band 90 to 186 um        grade         1.78/1.76  1.44/1.51
+grade: M7 over partitions 1.8 um, band 156 to 186   grade         1.77/1.76  1.15/1.24
+==================================================  ============  =========  =========
 
 The worst nodes were the four partitions' lumped loads (13.3 mV on group 3
 at the bottom of the column), then the landing buffer's logic at

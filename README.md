@@ -52,8 +52,9 @@ estimates: they rest on the SRAM figures and on typical-only SRAM views.
 
 Release 1.0 is commit b45eb03. Both levels passed `signoff run --release`
 (SIGNOFF PASS, nothing open) in the release run, with an empty pending list.
-Since then the pending list is the locked testbench's `tb/pending`, which is
-empty, and `signoff/pending` is gone. A fresh clone of a8250a6 rebuilds
+Since then the pending list is the locked testbench's `tb/pending`, which
+holds one row of the project's own (the 1.1 GHz grade's budget mismatches,
+below) and no sign-off item, and `signoff/pending` is gone. A fresh clone of a8250a6 rebuilds
 release 1.0's final netlists and DEFs byte for byte (`make release-compare`,
 against runs/release_1.0.sha256). `make views` writes the hand-off views into `build/views/tle_lane_group/`
 and `build/views/duranta_tle/`: LEF abstracts (the top's with the notch free
