@@ -56,7 +56,11 @@ Since then the pending list is the locked testbench's `tb/pending`, which
 holds one row of the project's own (the 1.1 GHz grade's budget mismatches,
 below) and no sign-off item, and `signoff/pending` is gone. A fresh clone of a8250a6 rebuilds
 release 1.0's final netlists and DEFs byte for byte (`make release-compare`,
-against runs/release_1.0.sha256). `make views` writes the hand-off views into `build/views/tle_lane_group/`
+against runs/release_1.0.sha256), and its `make signoff` gave SIGNOFF PASS
+for tle_lane_group (29 passed); the top's run of that `make signoff` had
+passed every check up to macros (slack 42 of 42) when these notes were
+written, and its verdict is not recorded here. CI (`.ci/run`) passed on a
+fresh clone of a8250a6 with no `HOME` set: 8 passed, 0 failed, 8 min 6 s. `make views` writes the hand-off views into `build/views/tle_lane_group/`
 and `build/views/duranta_tle/`: LEF abstracts (the top's with the notch free
 on every layer), GDS (the top's is the merged GDS that DRC and LVS judged),
 Liberty at SS, TT and FF, netlists, SPEF and an SDC for each mode, each folder
