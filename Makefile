@@ -605,7 +605,7 @@ wsa-search: $(CHECKS)/cells.f
 # command on each level, one at a time, and the project's own checks. Every
 # step runs; the target fails if any of them failed.
 SIGNOFF_OWN_CHECKS := flat-timing check-levels scan-shift-$(PARTITION) scan-shift-$(TOP) power \
-  reset-xcheck check-$(PARTITION) check-$(TOP) clock-arrival $(if $(GRADE_SUFFIX),lef-compare,release-compare)
+  reset-xcheck check-$(PARTITION) check-$(TOP) clock-arrival $(if $(GRADE_SUFFIX),lef-compare scan-setup-proof,release-compare)
 .PHONY: signoff signoff-$(TOP)
 signoff-$(TOP): $(TOP_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff-top
@@ -681,7 +681,8 @@ partition-budgets: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef flow/partition_budge
 	    BUDGET_MEANS=$(BUDGETS_DIR)/flat_$(corner).tsv \
 	    BUDGET_LIBS="$(call cell_libs,$(corner)) $(call macro_libs,$(TOP)) $(BLOCK_VIEWS)/$(PARTITION)_$(corner).lib");)
 	@$(PYTHON) flow/partition_budgets.py --slow $(BUDGETS_DIR)/top_SS.tsv --fast $(BUDGETS_DIR)/top_FF.tsv \
-	  --constraints $(CONSTRAINTS)/$(PARTITION).func.sdc --out $(BUDGETS_DIR)/budgets.tsv
+	  --constraints $(CONSTRAINTS)/$(PARTITION).func.sdc \
+	  --out $(BUDGETS_DIR)/budgets.tsv
 
 # Mean clk arrival at the top's registers against release 1.0's, at SS and
 # FF. The parent clocks its side of the ports from it, so every grade keeps
@@ -731,3 +732,63 @@ lef-compare: views checks/lef_compare.py
 	  || { tail -5 $(BUILD)/lef_compare_release_views.log; exit 1; }
 	@$(PYTHON) checks/lef_compare.py \
 	  $(foreach level,$(LEVELS),--pair $(level) $(RELEASE_BUILD)/views/$(level)/$(level).lef $(VIEWS_DIR)/$(level)/$(level).lef)
+
+# Proof behind the functional mode's setup exception on the chain inputs:
+# with scan_en held at 0, each level's final netlist equals a copy whose chain
+# inputs on clk drive nothing, register by register, at every register and
+# output. The same proof with scan_en free must find a difference.
+PROOF_DIR = $(realpath $(BUILD))/scan_setup_proof
+PROOF_WALL_S ?= 1800
+SCAN_PROOF_BITS_$(PARTITION) := 0-11
+SCAN_PROOF_BITS_$(TOP) := 9-20,22-33,35-46,48-59
+SCAN_PROOF_SHARED_$(PARTITION) :=
+SCAN_PROOF_SHARED_$(TOP) = $(realpath $(BLOCK_VIEWS)/$(PARTITION).v)
+scan_proof_netlist = $(realpath $(BUILD))/$(1)/final.v
+scan_proof_run = PROOF_DIR=$(PROOF_DIR)/$(1)_$(2) PROOF_TOP=$(1) PROOF_GOLDEN_FILES=$(PROOF_DIR)/$(1)_cut.v \
+  PROOF_CANDIDATE=$(call scan_proof_netlist,$(1)) PROOF_SHARED_FILES="$(SCAN_PROOF_SHARED_$(1))" \
+  PROOF_LIBS="$(CELL_LIBS_SS) $(call macro_libs,$(TOP)) $(call macro_libs,$(PARTITION))" \
+  PROOF_CONSTANTS="$(if $(filter held,$(2)),scan_en: 0)" PROOF_WALL_S=$(PROOF_WALL_S) EQUIV=$(EQUIV) THREADS=$(THREADS) \
+  $(TOOLS_DIR)/scan_setup_proof.sh > $(PROOF_DIR)/$(1)_$(2).log 2>&1
+.PHONY: scan-setup-proof
+scan-setup-proof: $(PART_DIR)/final.v $(TOP_DIR)/final.v $(BLOCK_VIEWS)/$(PARTITION).v checks/scan_cut.py
+	@mkdir -p $(PROOF_DIR)
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  case $$level in $(PARTITION)) bits="$(SCAN_PROOF_BITS_$(PARTITION))";; *) bits="$(SCAN_PROOF_BITS_$(TOP))";; esac; \
+	  $(PYTHON) checks/scan_cut.py $(realpath $(BUILD))/$$level/final.v --module $$level --bits $$bits \
+	    --out $(PROOF_DIR)/$${level}_cut.v || { failed=1; continue; }; \
+	done; \
+	test $$failed -eq 0 || exit 1; \
+	status=0; $(call scan_proof_run,$(PARTITION),held) || status=$$?; \
+	if test $$status -eq 0; then echo "scan setup proof $(PARTITION): pass, chain inputs 0-11 change nothing with scan_en at 0"; \
+	else echo "scan setup proof $(PARTITION): FAIL, exit $$status (log $(PROOF_DIR)/$(PARTITION)_held.log)"; failed=1; fi; \
+	status=0; $(call scan_proof_run,$(PARTITION),free) || status=$$?; \
+	if test $$status -eq 1; then echo "scan setup proof $(PARTITION) with scan_en free: finds a difference, as it must"; \
+	else echo "scan setup proof $(PARTITION) with scan_en free: FAIL, exit $$status where a difference must be found"; failed=1; fi; \
+	status=0; $(call scan_proof_run,$(TOP),held) || status=$$?; \
+	if test $$status -eq 0; then echo "scan setup proof $(TOP): pass, the partitions' chain inputs change nothing with scan_en at 0"; \
+	else echo "scan setup proof $(TOP): FAIL, exit $$status (log $(PROOF_DIR)/$(TOP)_held.log)"; failed=1; fi; \
+	status=0; $(call scan_proof_run,$(TOP),free) || status=$$?; \
+	if test $$status -eq 1; then echo "scan setup proof $(TOP) with scan_en free: finds a difference, as it must"; \
+	else echo "scan setup proof $(TOP) with scan_en free: FAIL, exit $$status where a difference must be found"; failed=1; fi; \
+	exit $$failed
+
+# The top's worst setup and hold ends as the flow's last timing and a sign-off
+# run (CORR_SIGNOFF, its output folder) read them. CORR_DB and CORR_SPEF may
+# name another layout; CORR_EXTRACT=1 extracts it again in the session.
+CORR_SIGNOFF ?= $(BUILD)/signoff-top
+CORR_DB ?= $(TOP_DIR)/final.odb
+CORR_SPEF ?= $(TOP_DIR)/final.spef
+CORR_DIR ?= $(BUILD)/correlation
+CORR_NAME ?= final
+.PHONY: timing-correlation
+timing-correlation: flow/correlation_ends.tcl flow/correlation.py
+	@mkdir -p $(CORR_DIR)
+	@$(top_env) CORR_DB=$(CORR_DB) CORR_SPEF=$(CORR_SPEF) CORR_OUT=$(CORR_DIR)/$(CORR_NAME).tsv \
+	  CORR_EXTRACT=$(CORR_EXTRACT) CORR_VIA_RESISTANCE=$(CORR_VIA_RESISTANCE) \
+	  $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit -log $(CORR_DIR)/$(CORR_NAME).log \
+	  flow/correlation_ends.tcl > /dev/null || { tail -5 $(CORR_DIR)/$(CORR_NAME).log; exit 1; }
+	@grep -h "^correlation:" $(CORR_DIR)/$(CORR_NAME).log
+	@$(PYTHON) flow/correlation.py --signoff $(CORR_SIGNOFF) --flow $(CORR_DIR)/$(CORR_NAME).tsv \
+	  --title "$(CORR_TITLE)" --out $(CORR_DIR)/$(CORR_NAME).txt > /dev/null
+	@tail -1 $(CORR_DIR)/$(CORR_NAME).txt
