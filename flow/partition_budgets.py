@@ -10,12 +10,19 @@ from pathlib import Path
 # lists that they name
 DELAY = re.compile(r"^set_(input|output)_delay \{\*\}\$main -(max|min) (-?[0-9.]+) (.+)$")
 PORTS = re.compile(r"^set (\w+) \[get_ports (\{[^}]*\}|\S+)\]$")
+# Setup exceptions from a port list: the functional mode leaves those inputs'
+# setup untimed, and the shift mode's budget holds their latest arrival
+SETUP_FALSE = re.compile(r"^set_false_path -setup -from \$(\w+)$")
 
 # Interfaces of the partition's functional constraints, in their order. The
 # resets keep a bound of their own and the ring its own clock.
 GROUPS = [("fill and replay inputs", r"^(fill|replay)_"), ("status outputs", r"^stat_"),
           ("array edge outputs", r"^edge_"), ("test inputs", r"^(test_mode|scan_en|scan_in\[([0-9]|1[01])\])$"),
           ("test outputs", r"^scan_out\[([0-9]|1[01])\]$")]
+
+
+# Test controls, which the functional mode holds by case analysis
+CONSTANT_IN_FUNCTION = {"scan_en", "test_mode"}
 
 
 def group_of(pin):
@@ -30,16 +37,27 @@ def patterns(text):
             for word in text.strip("{}").split()]
 
 
-def read_budgets(path):
-    """[(direction, side, value, patterns)] in the order of the file; a later line wins."""
+def read_budgets(path, setup_false=None, opaque=False):
+    """[(direction, side, value, patterns)] in the order of the file; a later line wins. The port
+    patterns of setup exceptions are added to setup_false where it is given."""
     lists, budgets, depth = {}, [], 0
     for line in path.read_text().splitlines():
         line = line.strip()
-        depth += line.count("{") - line.count("}") if line.startswith(("if ", "}")) else 0
+        depth += line.count("{") - line.count("}") if line.startswith(("if ", "foreach ", "for ", "while ", "}")) else 0
         found = PORTS.match(line)
         if found:
             lists[found.group(1)] = patterns(found.group(2))
             continue
+        found = SETUP_FALSE.match(line)
+        if found:
+            if setup_false is None:
+                raise ValueError(f"{path}: a setup exception where none is expected: {line}")
+            if found.group(1) not in lists:
+                raise ValueError(f"{path}: ${found.group(1)} is no port list")
+            setup_false.extend(lists[found.group(1)])
+            continue
+        if line.startswith("set_false_path") and "-setup" in line:
+            raise ValueError(f"{path}: setup exception not understood: {line}")
         found = DELAY.match(line)
         if not found:
             continue
@@ -47,9 +65,11 @@ def read_budgets(path):
             raise ValueError(f"{path}: a budget under a condition is not understood: {line}")
         direction, side, value, target = found.groups()
         if target.startswith("$"):
-            if target[1:] not in lists:
+            if target[1:] not in lists and not opaque:
                 raise ValueError(f"{path}: {target} is no port list")
-            ports = lists[target[1:]]
+            # A list built some other way may hold any port: a pin that it
+            # covers last has no budget that this reader knows
+            ports = lists.get(target[1:])
         else:
             inner = re.match(r"^\[get_ports (\{[^}]*\}|\S+)\]$", target)
             if not inner:
@@ -62,8 +82,14 @@ def read_budgets(path):
 def budget_of(budgets, direction, side, pin):
     value = None
     for entry_direction, entry_side, entry_value, ports in budgets:
-        if entry_direction == direction and entry_side == side and any(port.match(pin) for port in ports):
+        if entry_direction != direction or entry_side != side:
+            continue
+        if ports is None:
+            value = "unknown"
+        elif any(port.match(pin) for port in ports):
             value = entry_value
+    if value == "unknown":
+        raise ValueError(f"the {side} {direction} budget of {pin} comes from a port list that is not understood")
     return value
 
 
@@ -79,12 +105,15 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--constraints", type=Path, required=True, help="the partition's functional constraints")
     arguments = parser.parse_args()
+    setup_false = []
     try:
-        budgets = read_budgets(arguments.constraints)
+        budgets = read_budgets(arguments.constraints, setup_false)
     except (OSError, ValueError) as error:
         print(f"budgets: FAIL, {error}")
         return 1
     misses = []
+    untimed = set()
+    constant = set()
 
     worst = {}
     for corner, path, columns in (("SS", arguments.slow, ("input_max", "output_max", "input_min", "output_min")),
@@ -98,11 +127,23 @@ def main():
             if group is None:
                 continue
             for column in columns:
+                direction, side = column.split("_")
+                if column == "input_max" and any(port.match(row["pin"]) for port in setup_false):
+                    untimed.add(f"{row['instance']}/{row['pin']}")
+                    continue
                 if row[column] == "-":
+                    if row["pin"] in CONSTANT_IN_FUNCTION:
+                        constant.add(f"{row['instance']}/{row['pin']}")
+                        continue
+                    if direction == row["direction"]:
+                        misses.append(f"{row['instance']}/{row['pin']} has no {side} {direction} reading at {corner}")
                     continue
                 value = float(row[column])
-                direction, side = column.split("_")
-                budget = budget_of(budgets, direction, side, row["pin"])
+                try:
+                    budget = budget_of(budgets, direction, side, row["pin"])
+                except ValueError as error:
+                    print(f"budgets: FAIL, {error}")
+                    return 1
                 if budget is None:
                     misses.append(f"{row['instance']}/{row['pin']} has no {side} {direction} budget")
                 elif (value > budget) if side == "max" else (value < budget):
@@ -130,6 +171,12 @@ def main():
         print(f"budgets: FAIL, {miss}")
     if len(misses) > 20:
         print(f"budgets: {len(misses) - 20} more pins outside their budgets")
+    if constant:
+        print(f"budgets: {len(constant)} pins have no reading, because the functional mode holds them constant "
+              f"({', '.join(sorted(CONSTANT_IN_FUNCTION))})")
+    if untimed:
+        print(f"budgets: {len(untimed)} chain-input pins are not held to a late budget, because the functional "
+              f"mode's setup on them is false (make scan-setup-proof); their hold is held to the budget")
     if not misses:
         print(f"budgets: pass, every pin of every copy within the budgets of {arguments.constraints}")
     return 1 if misses else 0

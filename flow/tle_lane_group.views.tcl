@@ -24,6 +24,9 @@ close $source
 close $sdc
 set ::clock_tree_built 1
 set ::scan_free 1
+# The views keep the setup arcs of the chain inputs, which the functional
+# mode of a grade may leave untimed, so that a parent's shift mode times them
+set ::chain_setup_timed 1
 read_sdc $views/$level.$corner.sdc
 
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib

@@ -23,6 +23,9 @@ close $source
 close $sdc
 set ::clock_tree_built 1
 set ::scan_free 1
+# The views keep the setup arcs of the partitions' chain inputs, which the
+# functional mode of a grade leaves untimed
+set ::chain_setup_timed 1
 read_sdc $work/$level.$corner.sdc
 
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib

@@ -82,6 +82,23 @@ set_input_delay {*}$ring -min 0 $ring_scan_inputs
 set_output_delay {*}$ring -max 500 $ring_scan_outputs
 set_output_delay {*}$ring -min 0 $ring_scan_outputs
 
+# The chain inputs of the partitions on clk (12 of each group, 9 to 59 but
+# for the ring's), which run from these ports straight into the chain heads
+set partition_chain_inputs {}
+foreach first {9 22 35 48} {
+    for {set chain $first} {$chain < $first + 12} {incr chain} {
+        lappend partition_chain_inputs "scan_in\[$chain\]"
+    }
+}
+# scan_en is held at 0 in this mode, so no chain head captures what these
+# inputs bring: their setup paths are false here (make scan-setup-proof
+# proves, with scan_en at 0, that no register and no output depends on the
+# scan inputs), and the shift mode times them at its own clock. Their hold
+# check stays in both modes. The top's timing views keep these setup arcs.
+if {![info exists ::chain_setup_timed]} {
+    set_false_path -setup -from [get_ports $partition_chain_inputs]
+}
+
 # Resets
 set resets [get_ports {rst_n ring_rst_n}]
 set_input_delay {*}$main -max 500 $resets

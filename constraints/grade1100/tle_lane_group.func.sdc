@@ -34,20 +34,21 @@ source /opt/signoff/sdc.tcl
 set main [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Fill link and replay control from the top, which brings them up to 588 ps
+# Fill link and replay control from the top, which brings them up to 604 ps
 # after the mean arrival
 set link_inputs [get_ports {fill_* replay_*}]
-set_input_delay {*}$main -max 600 $link_inputs
+set_input_delay {*}$main -max 620 $link_inputs
 set_input_delay {*}$main -min 0 $link_inputs
 
-# Status to the scheduler, held until 12 ps after the mean arrival for the
-# top's hold
-set_output_delay {*}$main -max 500 [get_ports stat_*]
-set_output_delay {*}$main -min -15 [get_ports stat_*]
+# Status to the scheduler, which the top needs up to 517 ps ahead of the
+# next edge, held until 20 ps after the mean arrival for the top's hold
+set_output_delay {*}$main -max 540 [get_ports stat_*]
+set_output_delay {*}$main -min -20 [get_ports stat_*]
 
-# Array edge, through the top's port buffers, which take up to 497 ps
+# Array edge, through the top's port buffers, which take up to 497 ps; held
+# until 25 ps after the mean arrival, where the top needs up to 14 ps
 set_output_delay {*}$main -max 540 [get_ports edge_*]
-set_output_delay {*}$main -min -10 [get_ports edge_*]
+set_output_delay {*}$main -min -25 [get_ports edge_*]
 
 # Configuration ring
 set_input_delay {*}$ring -max 4500 [get_ports ring_in_*]
@@ -55,23 +56,31 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 4500 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
-# Test ports: chains 0 to 11 on clk, chain 12 on ring_clk. The chain ends
-# on clk take their budgets from the grade's top, whose routes bring scan_in
-# 26 to 775 ps after a copy's mean register arrival. Timed alone, the
-# partition sees both ends at SS, where with the derates on its reference
-# and capture registers a chain input can span only about 720 ps, so the
-# budget keeps 760 and 45 ps, the partition has no hold cells of its own
-# there, and the top's timing with the partition's views holds these paths
-# in place. scan_out must leave 723 ps ahead of the next edge.
+# Test ports: chains 0 to 11 on clk, chain 12 on ring_clk. In place the
+# top's routes bring scan_in as early as 25 ps after a copy's mean register
+# arrival; the budget lets them come 60 ps before it, and the partition pads
+# its chain heads for that. scan_out must leave 755 ps ahead of the next
+# edge; the top's flow keeps its routes from these pins to its ports within
+# that.
 set test_controls [get_ports {test_mode scan_en}]
 set_input_delay {*}$main -max 500 $test_controls
 set_input_delay {*}$main -min 0 $test_controls
 set main_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set main_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_input_delay {*}$main -max 760 $main_scan_inputs
-set_input_delay {*}$main -min 45 $main_scan_inputs
+set_input_delay {*}$main -max 500 $main_scan_inputs
+set_input_delay {*}$main -min -60 $main_scan_inputs
 set_output_delay {*}$main -max 755 $main_scan_outputs
 set_output_delay {*}$main -min 0 $main_scan_outputs
+
+# scan_en is held at 0 in this mode, so every scan flop takes D and no chain
+# head captures what the chain inputs bring: their setup paths are false
+# here (make scan-setup-proof proves, with scan_en at 0, that no register and
+# no output depends on them), and the shift mode times them at its own clock.
+# Their hold check stays in both modes. The partition's timing views keep the
+# setup arcs, so that the top's shift mode times them too.
+if {![info exists ::chain_setup_timed]} {
+    set_false_path -setup -from $main_scan_inputs
+}
 set_input_delay {*}$ring -max 500 [get_ports {scan_in[12]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[12]}]
 set_output_delay {*}$ring -max 500 [get_ports {scan_out[12]}]

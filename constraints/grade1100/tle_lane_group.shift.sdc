@@ -48,10 +48,11 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4500 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
-# The chain inputs on clk come at least 45 ps after the mean arrival, as in
-# the functional mode
+# The chain inputs on clk may come 60 ps before the mean arrival, as in the
+# functional mode
 set main_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
-set_input_delay {*}$main -min 45 $main_scan_inputs
+set_input_delay {*}$main -max 4500 $main_scan_inputs
+set_input_delay {*}$main -min -60 $main_scan_inputs
 
 # Resets
 set resets [get_ports {rst_n ring_rst_n}]
