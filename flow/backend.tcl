@@ -16,6 +16,28 @@ proc read_corner_libraries {} {
     foreach lib [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)] { read_liberty -corner fast $lib }
 }
 
+# Extraction with the kit's rules. A grade that sets extraction_via_resistance
+# first gives each cut layer the via resistance of the platform's RC settings,
+# which the database's cut layers lack: without it the top's extraction read
+# the clock at u_group3 10 ps early at FF against sign-off's, and hold on
+# scan_in[59] 8.9 ps where sign-off read 0.8 ps.
+proc extract_layout {} {
+    if {[info exists ::extraction_via_resistance]} {
+        set channel [open $::platform/setRC.tcl]
+        set count 0
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohms]} {
+                [[ord::get_db_tech] findLayer $via] setResistance [expr {$kohms * 1000.0}]
+                incr count
+            }
+        }
+        close $channel
+        if {$count == 0} { error "extraction: no via resistance in $::platform/setRC.tcl" }
+        puts "extraction: via resistance of $count cut layers from $::platform/setRC.tcl"
+    }
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+}
+
 # The platform's clock wire values are far above M5's, which carries the tree
 proc read_backend_constraints {} {
     read_constraints

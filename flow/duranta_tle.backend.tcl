@@ -134,10 +134,18 @@ proc flow_constraints {} {
     set_input_delay {*}$main -min [expr {-$::flat_reference_offset}] $inputs
     set_output_delay {*}$main -max [expr {500 + $::flat_reference_offset}] $outputs
 
-    # A grade may keep an offset in hand on the hold of more inputs, and bound
-    # the paths from rst_n to the outputs as the shift mode does
+    # A grade may keep an offset in hand on the hold of more inputs and on the
+    # setup of the partitions' chain outputs, and bound the paths from rst_n
+    # to the outputs as the shift mode does
     if {[info exists ::flat_hold_inputs]} {
         set_input_delay {*}$main -min [expr {-$::flat_hold_offset}] [get_ports $::flat_hold_inputs]
+    }
+    if {[info exists ::partition_chain_output_offset]} {
+        set outputs {}
+        foreach first {9 22 35 48} {
+            for {set chain $first} {$chain < $first + 12} {incr chain} { lappend outputs "scan_out\[$chain\]" }
+        }
+        set_output_delay {*}$main -max [expr {500 + $::partition_chain_output_offset}] [get_ports $outputs]
     }
     if {[info exists ::shift_reset_bound]} {
         set_max_delay $::shift_reset_bound -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs]
@@ -209,4 +217,90 @@ proc hold_clock_arrival {targets cells} {
     puts [format "arrival: mean register arrival %.1f ps at SS and %.1f ps at FF before, %.1f and %.1f with %s at the root (targets %s)" \
         [dict get $now slow] [dict get $now fast] [mean_clock_arrival clk slow] [mean_clock_arrival clk fast] \
         [expr {[llength $best] ? [join $best ", "] : "nothing"}] $targets]
+}
+
+# Hold cells that neither corner needs. Repair names its hold cells hold<N>;
+# a chain is a run of them, each driving only the next. A chain whose worst
+# hold path, less the chain's own delay on it, keeps the margin at SS and at
+# FF with scan_en free (both modes' paths) is removed. Each chain is timed
+# again right before its removal, so that chains on one path are not all
+# taken on the same reading.
+proc is_hold_cell {inst} {
+    expr {$inst ne "NULL" && [string match hold* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"}
+}
+proc cell_output {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return "NULL"
+}
+proc cell_input {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { return $iterm } }
+    return "NULL"
+}
+proc iterm_name {iterm} { return [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+
+proc hold_chains {} {
+    set chains {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_hold_cell $inst]} continue
+        set driver [driver_of_net [[cell_input $inst] getNet]]
+        if {[is_hold_cell $driver]} continue
+        set cells [list $inst]
+        set tail $inst
+        while {1} {
+            set loads {}
+            foreach iterm [[[cell_output $tail] getNet] getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads $iterm }
+            }
+            if {[llength $loads] != 1 || [llength [[[cell_output $tail] getNet] getBTerms]]} break
+            set next [[lindex $loads 0] getInst]
+            if {![is_hold_cell $next]} break
+            lappend cells $next
+            set tail $next
+        }
+        lappend chains [list $cells [iterm_name [cell_input [lindex $cells 0]]] [iterm_name [cell_output $tail]]]
+    }
+    return $chains
+}
+
+# The worst hold slack through a chain less the chain's delay on that path
+# (ps), or none where no hold path passes it
+proc hold_chain_spare {head tail scene} {
+    set ends [find_timing_paths -through [get_pins $tail] -path_delay min -scene $scene -group_path_count 1 \
+        -sort_by_slack]
+    if {![llength $ends]} { return none }
+    set path_end [lindex $ends 0]
+    set head_arrival ""
+    set tail_arrival ""
+    foreach point [$path_end points] {
+        set name [get_full_name [$point pin]]
+        if {$name eq $head} { set head_arrival [$point arrival] }
+        if {$name eq $tail} { set tail_arrival [$point arrival] }
+    }
+    if {$head_arrival eq "" || $tail_arrival eq ""} { return none }
+    expr {([$path_end slack] - ($tail_arrival - $head_arrival)) * 1e12}
+}
+
+proc remove_spare_hold_cells {margin} {
+    set chains [hold_chains]
+    set cells 0
+    foreach chain $chains { incr cells [llength [lindex $chain 0]] }
+    set removed 0
+    set area 0.0
+    foreach chain $chains {
+        lassign $chain insts head tail
+        set spare 1
+        foreach scene {slow fast} {
+            set value [hold_chain_spare $head $tail $scene]
+            if {$value eq "none" || $value < $margin} { set spare 0; break }
+        }
+        if {!$spare} continue
+        foreach inst $insts {
+            set master [$inst getMaster]
+            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+        incr removed [llength $insts]
+        remove_buffers [lmap inst $insts { $inst getName }]
+    }
+    puts [format "hold cells: %d of %d in %d chains removed (%.1f um2), their paths keep %.0f ps of hold at SS and FF without them" \
+        $removed $cells [llength $chains] $area $margin]
 }

@@ -15,7 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # partitions by up to 70 ps more than they need, which setup then misses.
 # Both repairs run again here on the extracted wires, setup in the
 # functional mode as sign-off reads it.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_layout
 write_spef $build/eco_before.spef
 read_spef -corner slow $build/eco_before.spef
 read_spef -corner fast $build/eco_before.spef
@@ -31,6 +31,14 @@ keep_from_hold_repair
 repair_timing -hold -hold_margin $eco_hold_margin {*}[top_step_options hold]
 release_after_hold_repair
 set_dont_use [get_lib_cells $hold_cells]
+if {[info exists hold_spare_removal]} {
+    remove_spare_hold_cells $eco_hold_margin
+    unset_dont_use [get_lib_cells $hold_cells]
+    keep_from_hold_repair
+    repair_timing -hold -hold_margin $eco_hold_margin {*}[top_step_options hold]
+    release_after_hold_repair
+    set_dont_use [get_lib_cells $hold_cells]
+}
 if {[info exists clock_arrival_targets]} {
     hold_clock_arrival $clock_arrival_targets $clock_delay_cells
 }

@@ -17,8 +17,18 @@ check_placement
 save_stage final
 write_verilog $build/final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+if {[info exists final_extraction_from_def]} {
+    # The layout tool's own extraction read the long clock trunks to the
+    # partitions up to 5 ps a stage faster than sign-off's, so the last
+    # extraction runs on the saved DEF in OpenROAD, as sign-off's does
+    set ::env(EXTRACT_DEF) $build/final.def
+    set ::env(EXTRACT_SPEF) $build/final.spef
+    exec openroad -no_splash -no_init -threads 4 -exit flow/extract_def.tcl >& $build/final_extract.log
+    puts [exec grep "^extraction:" $build/final_extract.log]
+} else {
+    extract_layout
+    write_spef $build/final.spef
+}
 read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
 read_clocked_constraints

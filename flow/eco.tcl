@@ -36,7 +36,7 @@ check_placement
 save_stage final
 write_verilog $build/final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_layout
 write_spef $build/final.spef
 read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef

@@ -16,7 +16,7 @@ check_placement
 save_stage finish
 write_verilog $build/finish.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_layout
 write_spef $build/finish.spef
 read_spef -corner slow $build/finish.spef
 read_spef -corner fast $build/finish.spef
