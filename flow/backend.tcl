@@ -16,11 +16,10 @@ proc read_corner_libraries {} {
     foreach lib [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)] { read_liberty -corner fast $lib }
 }
 
-# Extraction with the kit's rules. A grade that sets extraction_via_resistance
-# first gives each cut layer the via resistance of the platform's RC settings,
-# which the database's cut layers lack: without it the top's extraction read
-# the clock at u_group3 10 ps early at FF against sign-off's, and hold on
-# scan_in[59] 8.9 ps where sign-off read 0.8 ps.
+# Extraction with the kit's rules. The platform's RC settings, which
+# read_constraints sources, leave each cut layer at its via resistance in
+# kOhm, read as ohm, so a grade that sets extraction_via_resistance gives the
+# cut layers those values in ohm again first.
 proc extract_layout {} {
     if {[info exists ::extraction_via_resistance]} {
         set channel [open $::platform/setRC.tcl]

@@ -18,6 +18,7 @@ def bin_name(low, high):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("table")
+    parser.add_argument("--margin", type=float, default=10.0, help="hold margin of the repair (ps)")
     args = parser.parse_args()
 
     rows = []
@@ -35,6 +36,8 @@ def main():
 
     classes = collections.defaultdict(lambda: [0, 0, 0.0, []])
     by_bin = collections.Counter()
+    need = collections.Counter()
+    need_area = collections.Counter()
     untimed = 0
     for row in rows:
         key = (row["start_kind"], row["end_kind"])
@@ -48,6 +51,15 @@ def main():
             continue
         without = slack - chain
         entry[3].append(without)
+        slack_ss, chain_ss = float(row.get("slack_ss_ps", "nan")), float(row.get("chain_ss_ps", "nan"))
+        if math.isnan(slack_ss) or math.isnan(chain_ss):
+            need["no SS reading"] += int(row["cells"])
+        else:
+            without_ss = slack_ss - chain_ss
+            fast, slow = without < args.margin, without_ss < args.margin
+            key_need = "both" if fast and slow else "FF only" if fast else "SS only" if slow else "neither"
+            need[key_need] += int(row["cells"])
+            need_area[key_need] += float(row["area"])
         for low, high in BINS:
             if low <= without < high:
                 by_bin[bin_name(low, high)] += int(row["cells"])
@@ -65,6 +77,9 @@ def main():
         print(f"  {bin_name(low, high):>10}: {by_bin[bin_name(low, high)]}")
     if untimed:
         print(f"hold cells: {untimed} cells on chains with no timed hold path")
+    print(f"hold cells by the corner whose hold misses the {args.margin:.0f} ps margin without them:")
+    for key in ("both", "FF only", "SS only", "neither", "no SS reading"):
+        print(f"  {key:>13}: {need[key]} cells, {need_area[key]:.1f} um2")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 # duranta_tle: hold cells of a routed top by the path they pad, on its
-# extracted wires at the fast corner
+# extracted wires at both corners, with scan_en free as in the flow's repair
 source flow/common.tcl
 source flow/backend.tcl
 source flow/$level.tcl
@@ -13,7 +13,6 @@ read_db $build/$stage.odb
 read_spef -corner slow $build/$stage.spef
 read_spef -corner fast $build/$stage.spef
 read_clocked_constraints
-set_case_analysis 0 [get_ports scan_en]
 set block [ord::get_db_block]
 
 # Repair names its cells hold<N>
@@ -83,10 +82,31 @@ foreach inst [$block getInsts] {
 }
 puts [format "hold: %d chains" [llength $chains]]
 
-# Each chain's worst hold path at FF: its ends, its slack, and the delay of
-# the chain on it
+# Each chain's worst hold path at each corner: its ends, its slack, and the
+# delay of the chain on it
+proc chain_reading {head_in tail_out scene} {
+    set ends [find_timing_paths -through [get_pins [pin_name $tail_out]] -path_delay min -scene $scene \
+        -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} { return {none none nan nan} }
+    set path_end [lindex $ends 0]
+    set points [$path_end points]
+    set head_arrival ""
+    set tail_arrival ""
+    foreach point $points {
+        set name [get_full_name [$point pin]]
+        if {$name eq [pin_name $head_in]} { set head_arrival [$point arrival] }
+        if {$name eq [pin_name $tail_out]} { set tail_arrival [$point arrival] }
+    }
+    set delay nan
+    if {$head_arrival ne "" && $tail_arrival ne ""} {
+        set delay [format %.1f [expr {($tail_arrival - $head_arrival) * 1e12}]]
+    }
+    list [get_full_name [[lindex $points 0] pin]] [get_full_name [[lindex $points end] pin]] \
+        [format %.1f [expr {[$path_end slack] * 1e12}]] $delay
+}
+
 set report [open $out w]
-puts $report "cells\tarea\tstart_kind\tend_kind\tslack_ps\tchain_ps\tstart\tend\tnames"
+puts $report "cells\tarea\tstart_kind\tend_kind\tslack_ps\tchain_ps\tslack_ss_ps\tchain_ss_ps\tstart\tend\tnames"
 foreach chain $chains {
     lassign $chain cells head_in tail_out
     set area 0.0
@@ -94,31 +114,12 @@ foreach chain $chains {
         set master [$cell getMaster]
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
-    set ends [find_timing_paths -through [get_pins [pin_name $tail_out]] -path_delay min -scene fast \
-        -group_path_count 1]
-    if {![llength $ends]} {
-        puts $report [format "%d\t%.3f\tnone\tnone\tnan\tnan\t%s\t-\t%s" [llength $cells] $area [pin_name $head_in] \
-            [join [lmap cell $cells { $cell getName }] ,]]
-        continue
-    }
-    set path_end [lindex $ends 0]
-    set points [$path_end points]
-    set start [get_full_name [[lindex $points 0] pin]]
-    set end [get_full_name [[lindex $points end] pin]]
-    set slack [expr {[$path_end slack] * 1e12}]
-    set head_arrival ""
-    set tail_arrival ""
-    foreach point $points {
-        set pin_name [get_full_name [$point pin]]
-        if {$pin_name eq [pin_name $head_in]} { set head_arrival [$point arrival] }
-        if {$pin_name eq [pin_name $tail_out]} { set tail_arrival [$point arrival] }
-    }
-    set delay nan
-    if {$head_arrival ne "" && $tail_arrival ne ""} {
-        set delay [format %.1f [expr {($tail_arrival - $head_arrival) * 1e12}]]
-    }
-    puts $report [format "%d\t%.3f\t%s\t%s\t%.1f\t%s\t%s\t%s\t%s" [llength $cells] $area [pin_kind $start] \
-        [pin_kind $end] $slack $delay $start $end [join [lmap cell $cells { $cell getName }] ,]]
+    lassign [chain_reading $head_in $tail_out fast] start end slack delay
+    lassign [chain_reading $head_in $tail_out slow] - - slack_ss delay_ss
+    set start_kind [expr {$start eq "none" ? "none" : [pin_kind $start]}]
+    set end_kind [expr {$end eq "none" ? "none" : [pin_kind $end]}]
+    puts $report [join [list [llength $cells] [format %.3f $area] $start_kind $end_kind $slack $delay $slack_ss $delay_ss \
+        $start $end [join [lmap cell $cells { $cell getName }] ,]] "\t"]
 }
 close $report
 puts "hold: written $out"
