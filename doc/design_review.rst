@@ -179,3 +179,55 @@ each other and of the partition edge by more than 0.1 um, and flat hold at
 SS and FF with the 10 ps and 12 ps offsets. Not checked by the reader: DRC of
 the new straps, IR and sign-off, which the grade's sign-off runs judged
 afterwards.
+
+1.1 GHz grade, chain crossings and extraction
+---------------------------------------------
+
+The second set of changes to the grade took the functional setup check off
+the partitions' chain inputs, derived the partition's budgets again, gave
+the extraction its via resistance and moved the top's last extraction to
+OpenROAD, and let the last ECO remove hold cells that neither corner needs.
+One reader worked these changes against the layouts of runs 25 and 26 of
+the run record 1.1 GHz grade: chain crossings, correlation and hold cells.
+The reader ran the proof, the budget script and timing probes on copies,
+and no sign-off.
+
+==== ======== ========================================= ========================================== =====================================
+id   severity failing case                              fix                                        covered by
+==== ======== ========================================= ========================================== =====================================
+R3   high     The budget check lifted the setup         The lift is gone. The check lists the      ``make partition-budgets`` on run 26
+              exception with a command that the layout  chain inputs under the exception as        (passes, 48 pins listed)
+              tool lacks, so it stopped.                having no late budget.
+R4   medium   Chain inputs under the exception were     Same fix: no late budget is claimed for    ``make partition-budgets``; the
+              held to the shift budget with arrivals    them. Their setup is timed at 100 MHz by   shift mode of both sign-off runs and
+              from the functional mode, so the check    the shift mode of sign-off and of flat     ``make flat-timing``
+              could not fail.                           timing.
+R5   medium   The top's own timing views would drop     The top's exception is skipped where its   ``make views GRADE=1100`` (setup
+              the setup arcs of the partitions' chain   views are written, as the partition's is.  arcs of ``scan_in[9]`` in
+              inputs, so a parent's shift mode would                                               ``duranta_tle_SS.lib``)
+              not time them.
+R6   medium   The proof was no own check of the         It runs with the grade's own checks. The   ``make signoff GRADE=1100``
+              grade, so an ECO would not rerun it, and  cut stops where a listed bit drives
+              whole-bus or part-select connections of   nothing. Open: whole-bus and part-select
+              ``scan_in`` would escape the cut.         connections are still not cut (none in
+                                                        today's netlists).
+R7   medium   The spare-hold search took the first      The search sorts by slack.                 run 26's ECO log (227 cells removed),
+              path group's path, not the worst, for a                                              ``make hold-cells-duranta_tle``
+              chain that feeds several groups.
+R8   low      The extraction's comment gave the wrong   The comment and the run record give the    the run record
+              cause: the platform's RC settings, read   cause.
+              with the constraints, leave the cut
+              layers' via resistance in kOhm.
+R9   low      The top's flow offset acts on the         Not a fault: run 26 brings the chain       ``make partition-budgets``
+              partitions' chain outputs only through    outputs in at 692 ps against 755 ps.
+              the repair.
+R10  low      The partition's sign-off configuration    The comment follows the budget.            ``signoff validate``
+              still said that chain inputs come 45 ps
+              after the mean.
+==== ======== ========================================= ========================================== =====================================
+
+Checked without a finding: each chain input of both levels reaches exactly
+one ``SI`` pin, through buffers and hold cells only. Every scan flop's
+``SE`` comes from the ``scan_en`` port. The top's chain-input ports feed only
+their partition's pins. Hold from them is still checked in the functional
+mode, and the 1.0 GHz grade's outputs do not depend on any of these changes.

@@ -580,6 +580,11 @@ item                         1.1 GHz grade
 pins                         placed where release 1.0's floorplan has them
                              (``flow/release_pins.py``), both levels
 partition budgets            from the grade's top (``make partition-budgets``), table below
+scan chain inputs            no setup check in the functional mode, where ``scan_en`` is
+                             held at 0 (``make scan-setup-proof``); hold stays
+extraction                   via resistance of the platform's RC settings on every cut
+                             layer; the top's last extraction in OpenROAD from its DEF
+top hold cells               the last ECO removes chains that neither corner needs
 partition hold repair        pads only ends that miss its margin
 partition grid               seven extra M5 strap pairs over x = 84 to 118.5 um, where the
                              edge outputs switch every cycle
@@ -596,26 +601,28 @@ mean clock arrival           the last ECO may add root delay towards 498.5 ps (S
 ============================ ==============================================================
 
 The partition's budgets of the grade, against the mean clock arrival at its
-registers, and what the signed-off top brings to the four copies (``make
+registers, and what the top of run 26 brings to the four copies (``make
 partition-budgets GRADE=1100``, each copy's mean from flat timing):
 
-========================= ============== ============= ======================================
-ports                     1.0 GHz (ps)   1.1 GHz (ps)  in place, 1.1 GHz (ps)
-========================= ============== ============= ======================================
-``fill_*``, ``replay_*``  500            600           up to 568
-``stat_*``                500, min 0     500, min -15  up to 476, hold needs -13
-``edge_*``                450, min 0     540, min -10  up to 495, hold needs -12 (FF)
-``scan_in[0..11]``        500, min 0     760, min 45   25 (FF) to 767
-``scan_out[0..11]``       500            755           up to 761
-========================= ============== ============= ======================================
+========================= ============== ================== ======================================
+ports                     1.0 GHz (ps)   1.1 GHz (ps)       in place, 1.1 GHz (ps)
+========================= ============== ================== ======================================
+``fill_*``, ``replay_*``  500            620, min 0         537 at most, 21 at least (FF)
+``stat_*``                500, min 0     540, min -20       430 at most, hold needs -4
+``edge_*``                450, min 0     540, min -25       478 at most, hold needs 0.4 (FF)
+``scan_in[0..11]``        500, min 0     min -60            -41 at least (FF)
+``scan_out[0..11]``       500            755                692 at most
+========================= ============== ================== ======================================
 
-Timed alone, the partition sees both ends of a chain input at SS, where with
-the derates on its reference and capture registers a chain input can span
-only about 720 ps without hold cells of its own; the four copies together
-span more, so the partition keeps 760 and 45 ps and the top's timing with
-the partition's views judges these paths in place. The 191 pins outside the
-budgets are listed as open in the README.
-
+A chain input is only shifted, never captured, in the functional mode,
+because ``scan_en`` is held at 0 there. So that mode has no setup check
+from the partitions' chain inputs at either level, and the shift mode times
+it at 100 MHz. Without it, the four copies' chain inputs spanned 25 ps to
+767 ps after their means, wider than the partition could take between hold
+and setup at 909 ps. The partition now pads its own chain heads for inputs
+up to 60 ps before its mean. Every pin of every copy lies within the
+budgets, with at least 16 ps to spare.
 The grade's runs and their causes are in the run records 1.1 GHz grade:
-release 1.0 layouts timed at 909 ps, 1.1 GHz grade: closing timing, and
-1.1 GHz grade: the top's grid.
+release 1.0 layouts timed at 909 ps, 1.1 GHz grade: closing timing,
+1.1 GHz grade: the top's grid and 1.1 GHz grade: chain crossings,
+correlation and hold cells.

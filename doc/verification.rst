@@ -245,7 +245,7 @@ final netlists (13 and 61 chains, at 100 MHz as for release 1.0). The
 four-state reset check runs on the RTL, which the grades share, with the
 locked bench's own 1 ns clock, so it does not depend on the grade.
 
-The grade brought four checks of the project's own, each seen to fail on a
+The grade brought five checks of the project's own, each seen to fail on a
 bad input before it passed:
 
 ========================== ===================================================== ==========================================
@@ -257,6 +257,9 @@ check                      what it holds                                        
                            for pin and shape for shape                           (586 of 602 partition pins moved), and a
                                                                                  copy with one pin moved by 0.1 um
 ``make release-compare``   release 1.0's final netlists and DEFs, byte for byte  a copy of the top's DEF with one line added
-``make partition-budgets`` every pin of every partition copy against the         run 8 (27 pins); it still fails on the
-                           partition's constraints                               signed-off layout, listed in ``tb/pending``
+``make partition-budgets`` every pin of every partition copy against the         run 8 (27 pins) and run 22 (191 pins);
+                           partition's constraints                               passes from run 26
+``make scan-setup-proof``  with ``scan_en`` at 0, the partitions' chain inputs   the same proof with ``scan_en`` free,
+                           change no register and no output of either level      which finds a difference at both levels
+                           (equivalence against a copy with them cut)
 ========================== ===================================================== ==========================================

@@ -126,7 +126,8 @@ and hold at FF, for the partition alone, the top with the partition's views
 and flat. Every run routed without overflow, and clean except run 21. Area
 is the top's utilization. The records are 1.1 GHz grade: release 1.0
 layouts timed at 909 ps (base), 1.1 GHz grade: closing timing (runs 1 to
-22), 1.1 GHz grade: the top's grid and 1.1 GHz grade: sign-off (run 22).
+22), 1.1 GHz grade: the top's grid, 1.1 GHz grade: sign-off (run 22) and
+1.1 GHz grade: chain crossings, correlation and hold cells (runs 23 to 26).
 
 ==== ======================================= ============ ===== ===== ====== ===== ===== ============
 run  change                                  stage        part. top   top    flat  flat  area
@@ -140,7 +141,19 @@ base release 1.0 layouts at 909 ps           final        +27.4 -64.3 +10.4  -69
 21   chain inputs 760 / +45 ps; router left  route        +5.2  --    --     --    --    --
      161 violations
 22   M7 band over the spine alone            sign-off     +5.2  +27.6 +8.9   +15.9 +8.3  55.7%
+23   functional setup off the chain inputs,  partition    -9.3  --    --     --    --    --
+     chain outputs 770 ps
+24   chain tails on early leaves             partition    -15.9 --    --     --    --    --
+25   chain outputs 755 ps, top offset 15 ps, final        +10.6 +28.2 +10.2  --    --    55.6%
+     via resistance, spare hold cells out
+26   budgets from run 25, extraction from    sign-off     +14.2 +17.9 +9.6   see   see   55.6%
+     the DEF at the top                                                      rec.  rec.
 ==== ======================================= ============ ===== ===== ====== ===== ===== ============
+
+Runs 23 to 26 are in the record 1.1 GHz grade: chain crossings,
+correlation and hold cells. From run 25 the flow's figures come from
+extraction with via resistance, and from run 26 the top's last extraction
+is OpenROAD's, as sign-off's is.
 
 RTL freeze
 ----------

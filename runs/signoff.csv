@@ -58,16 +58,16 @@ tle_lane_group_1100,bench_edge_busy_pct,100
 tle_lane_group_1100,bench_replay_latency_cycles,8
 tle_lane_group_1100,bench_workload_end_ns,3067
 tle_lane_group_1100,bench_workload_start_ns,675
-tle_lane_group_1100,cell_area_um2,3961.6
+tle_lane_group_1100,cell_area_um2,3941.41
 tle_lane_group_1100,core_area_um2,13295.1
 tle_lane_group_1100,die_area_um2,13907.2
-tle_lane_group_1100,excepted_endpoints,7658
-tle_lane_group_1100,exceptions,16
-tle_lane_group_1100,hold_slack_ns,0.00481
+tle_lane_group_1100,excepted_endpoints,7670
+tle_lane_group_1100,exceptions,17
+tle_lane_group_1100,hold_slack_ns,0.00895
 tle_lane_group_1100,max_delays_ns,13
 tle_lane_group_1100,period_ns,0.909
-tle_lane_group_1100,power_mw,62.8768
-tle_lane_group_1100,setup_slack_ns,0.005467
-tle_lane_group_1100,synth_cells,20388
-tle_lane_group_1100,timed_endpoints,25948
-tle_lane_group_1100,wire_length_um,201132
+tle_lane_group_1100,power_mw,62.7243
+tle_lane_group_1100,setup_slack_ns,0.037002
+tle_lane_group_1100,synth_cells,20320
+tle_lane_group_1100,timed_endpoints,25936
+tle_lane_group_1100,wire_length_um,200917

@@ -46,7 +46,8 @@ modes = ["func"]
 output_ns = [0.0, 0.54]
 load_ff = 5
 
-# Chain inputs come at least 45 ps after the mean arrival from the top
+# Chain inputs: the constraints let them come up to 60 ps before the mean
+# arrival, and the functional mode times their hold alone
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
