@@ -605,7 +605,7 @@ wsa-search: $(CHECKS)/cells.f
 # command on each level, one at a time, and the project's own checks. Every
 # step runs; the target fails if any of them failed.
 SIGNOFF_OWN_CHECKS := flat-timing check-levels scan-shift-$(PARTITION) scan-shift-$(TOP) power \
-  reset-xcheck check-$(PARTITION) check-$(TOP) clock-arrival $(if $(GRADE_SUFFIX),lef-compare scan-setup-proof,release-compare)
+  reset-xcheck check-$(PARTITION) check-$(TOP) clock-arrival $(if $(GRADE_SUFFIX),lef-compare scan-setup-proof partition-budgets,release-compare)
 .PHONY: signoff signoff-$(TOP)
 signoff-$(TOP): $(TOP_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff-top
