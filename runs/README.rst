@@ -146,8 +146,8 @@ base release 1.0 layouts at 909 ps           final        +27.4 -64.3 +10.4  -69
 24   chain tails on early leaves             partition    -15.9 --    --     --    --    --
 25   chain outputs 755 ps, top offset 15 ps, final        +10.6 +28.2 +10.2  --    --    55.6%
      via resistance, spare hold cells out
-26   budgets from run 25, extraction from    sign-off     +14.2 +17.9 +9.6   see   see   55.6%
-     the DEF at the top                                                      rec.  rec.
+26   budgets from run 25, extraction from    sign-off     +14.2 +17.9 +9.6   +14.7 +9.0  55.6%
+     the DEF at the top
 ==== ======================================= ============ ===== ===== ====== ===== ===== ============
 
 Runs 23 to 26 are in the record 1.1 GHz grade: chain crossings,

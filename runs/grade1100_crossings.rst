@@ -101,11 +101,22 @@ layout                                       flow's        largest      worst di
 1.0 GHz grade, release 1.0 layout            from the DEF  2.5
 1.1 GHz grade, run 22                        as built      8.1          hold FF ``u_group3/scan_in[11]``
 1.1 GHz grade, run 22                        from the DEF  5.2          setup SS ``u_fetch/in_flight[2]``
-1.1 GHz grade, run 26                        from the DEF  see below
+1.1 GHz grade, run 26                        from the DEF  3.2          setup FF ``u_landing/ram_address[3][5]``
 ============================================ ============= ============ ===================================
 
 The 1.0 GHz grade keeps its flow, since release 1.0's layout must not
-change. Its table is a reading only.
+change. Its rows are readings only: its layout and its flow's last timing
+are the same before and after.
+
+Run 26 was rebuilt from an empty build folder at commit 4f2dd8d (final
+netlists and DEFs equal to a second clone's byte for byte) and compared with
+the top's sign-off run that wrote its record (``make timing-correlation
+GRADE=1100``; the whole listing is ``runs/grade1100_correlation_run26.txt``).
+On sign-off's worst 20 ends the flow reads setup at SS within 0.4 ps and
+hold at FF within 0.1 ps; the largest difference, 3.2 ps, is setup at FF.
+Sign-off reads the top's hold at FF at +9.6 ps (flow +9.6 ps), so the hold
+repair's margin at the top covers the difference that is left three times
+over. Hold at SS: sign-off +25.4 ps, flow +25.4 ps.
 
 One difference remains unexplained and is listed as open. The top's
 ports of the partitions' chain outputs (``scan_out[24]``, ``[31]`` and

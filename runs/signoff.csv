@@ -22,19 +22,19 @@ duranta_tle_1100,bench_edge_busy_pct,100
 duranta_tle_1100,bench_replay_latency_cycles,8
 duranta_tle_1100,bench_workload_end_ns,3067
 duranta_tle_1100,bench_workload_start_ns,675
-duranta_tle_1100,cell_area_um2,4558.19
+duranta_tle_1100,cell_area_um2,4512
 duranta_tle_1100,core_area_um2,160794
 duranta_tle_1100,die_area_um2,162590
-duranta_tle_1100,excepted_endpoints,5212
-duranta_tle_1100,exceptions,18
-duranta_tle_1100,hold_slack_ns,0.00083
+duranta_tle_1100,excepted_endpoints,5260
+duranta_tle_1100,exceptions,19
+duranta_tle_1100,hold_slack_ns,0.009574
 duranta_tle_1100,max_delays_ns,13
 duranta_tle_1100,period_ns,0.909
-duranta_tle_1100,power_mw,302.101
-duranta_tle_1100,setup_slack_ns,0.026134
-duranta_tle_1100,synth_cells,16337
-duranta_tle_1100,timed_endpoints,27608
-duranta_tle_1100,wire_length_um,489009
+duranta_tle_1100,power_mw,301.146
+duranta_tle_1100,setup_slack_ns,0.017592
+duranta_tle_1100,synth_cells,16388
+duranta_tle_1100,timed_endpoints,27560
+duranta_tle_1100,wire_length_um,492452
 tle_lane_group,bench_cycles,2631
 tle_lane_group,bench_edge_busy_pct,100
 tle_lane_group,bench_replay_latency_cycles,8
