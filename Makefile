@@ -724,11 +724,12 @@ release-compare:
 endif
 
 # Both levels' abstracts against release 1.0's, pin for pin and shape for
-# shape, from the views of each grade
+# shape, from the views of each grade. Release 1.0's layouts are built first,
+# since a checkout may hold only this grade's.
 .PHONY: lef-compare
 lef-compare: views checks/lef_compare.py
 	@test "$(GRADE)" != 1000 || { echo "lef compare: the 1.0 GHz grade is release 1.0 itself"; exit 1; }
-	@$(MAKE) --no-print-directory GRADE=1000 BUILD=$(RELEASE_BUILD) views > $(BUILD)/lef_compare_release_views.log 2>&1 \
+	@$(MAKE) --no-print-directory GRADE=1000 BUILD=$(RELEASE_BUILD) $(PARTITION) final-$(TOP) $(RELEASE_BUILD)/$(TOP)/final.gds views > $(BUILD)/lef_compare_release_views.log 2>&1 \
 	  || { tail -5 $(BUILD)/lef_compare_release_views.log; exit 1; }
 	@$(PYTHON) checks/lef_compare.py \
 	  $(foreach level,$(LEVELS),--pair $(level) $(RELEASE_BUILD)/views/$(level)/$(level).lef $(VIEWS_DIR)/$(level)/$(level).lef)
