@@ -621,7 +621,12 @@ it at 100 MHz. Without it, the four copies' chain inputs spanned 25 ps to
 767 ps after their means, wider than the partition could take between hold
 and setup at 909 ps. The partition now pads its own chain heads for inputs
 up to 60 ps before its mean. Every pin of every copy lies within the
-budgets, with at least 16 ps to spare.
+budgets, with at least 16 ps to spare. Sign-off's crossing search takes an
+input with a false path for an asynchronous one, so the top's sign-off
+configuration lists the top's chain-input ports into the partitions
+(``scan_in`` to ``u_group*.scan_in``) as one crossing of scheme ``other``
+in the functional mode, with this reason; the partition's own search sees
+no crossing there, since ``scan_en`` at 0 blocks the chain heads.
 The grade's runs and their causes are in the run records 1.1 GHz grade:
 release 1.0 layouts timed at 909 ps, 1.1 GHz grade: closing timing,
 1.1 GHz grade: the top's grid and 1.1 GHz grade: chain crossings,

@@ -148,10 +148,14 @@ base release 1.0 layouts at 909 ps           final        +27.4 -64.3 +10.4  -69
      via resistance, spare hold cells out
 26   budgets from run 25, extraction from    sign-off     +14.2 +17.9 +9.6   +14.7 +9.0  55.6%
      the DEF at the top
+rel  release run of 17f8d04, run 26's      sign-off     +37.0 +17.6 +9.6   +14.7 +9.0  55.6%
+     layout from a fresh clone
 ==== ======================================= ============ ===== ===== ====== ===== ===== ============
 
 Runs 23 to 26 are in the record 1.1 GHz grade: chain crossings,
-correlation and hold cells. From run 25 the flow's figures come from
+correlation and hold cells. The row ``rel`` gives sign-off's own readings
+of the release run (record Release 1.1 run, ``runs/release_1.1.rst``),
+where the rows above give the flow's. From run 25 the flow's figures come from
 extraction with via resistance, and from run 26 the top's last extraction
 is OpenROAD's, as sign-off's is.
 

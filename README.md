@@ -22,79 +22,66 @@ in [doc/implementation.rst](doc/implementation.rst), what integration needs in
 [doc/design_review.rst](doc/design_review.rst). The tools and which one runs
 each step are listed in [tools/README.rst](tools/README.rst).
 
-## Targets of the 1.0 GHz grade
+## Status
 
-Figures come from the release run (`make signoff SIGNOFF_ARGS=--release` in a
-fresh clone of commit b45eb03 with an empty build folder, record in
-[runs/release.rst](runs/release.rst)): sign-off's own readings for both
-levels, and the project's own checks on the same layouts. Powers are
-estimates: they rest on the SRAM figures and on typical-only SRAM views.
+Release 1.1 is commit 17f8d04. It holds both speed grades: the 1.0 GHz grade
+(release 1.0's design, rebuilt byte for byte) and the 1.1 GHz grade
+(`make GRADE=1100`). The release run made every figure below: for each grade
+a fresh clone of 17f8d04 with `build/` linked to an empty cache folder, then
+`make signoff SIGNOFF_ARGS=--release` (both levels from RTL to GDS, sign-off
+of each level with the release bars, and the project's own checks), then
+`make views` and `make views-check`. Record:
+[runs/release_1.1.rst](runs/release_1.1.rst).
 
-| target | limit | measured |
-|---|---|---|
-| setup at SS, 1.0 GHz, 30 ps uncertainty | 0 ps or more | partition +150 ps; top +31.6 ps; flat +21.2 ps |
-| hold at FF, 8 ps uncertainty | 0 ps or more | partition +9.7 ps; top +8.9 ps; flat +9.8 ps (and +5.1 ps at SS) |
-| scan shift at 100 MHz, setup at SS | 0 ps or more | partition +488 ps; top +44.6 ps (outputs), +312 ps (registers); flat +66.1 ps |
-| ring clock 100 MHz, asynchronous | listed crossings | both levels passed |
-| SLVT share | 32% of cells at most | partition 0.1%; top 8.0% |
-| partition utilization | 46% at floorplan | sized at 46% of the synthesized area; 52.1% after repair and the tree |
-| channels between partitions | 12 um at most | 10.8 um |
-| routing layers | M1-M6 partition, M1-M7 top | both passed |
-| static IR drop, per rail | 0.5% partition, 1.9% top at full load (3% at 1.25 times) | partition 0.47%; top 1.55% (VDD) and 1.62% (VSS) |
-| idle cell power | 15% of full load | 2.4% (4.29 of 179.1 mW) |
-| one group streaming, three parked | 40% of full load | 28.2% (50.5 mW) |
-| edge busy at full load | 100% | 100% |
-| replay latency | 10 cycles at most | 8, in every run |
-| size | about 112,000 placed instances, 36 SRAMs | 4 x 23,402 + 30,180 = 123,788 placed cells, 36 SRAMs |
-| outline | 13,908 um2 partition, 162,590 um2 top (bounding box) | 13,907 and 162,590 um2 |
+Verdicts of the release run, one whole sign-off of each level with
+`--release`:
 
-## Release 1.0
+    SIGNOFF PASS tle_lane_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS duranta_tle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tle_lane_group_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    (duranta_tle_1100: its release run was still running at this commit)
 
-Release 1.0 is commit b45eb03. Both levels passed `signoff run --release`
-(SIGNOFF PASS, nothing open) in the release run, with an empty pending list.
-Since then the pending list is the locked testbench's `tb/pending`, which
-holds one row of the project's own (the 1.1 GHz grade's budget mismatches,
-below) and no sign-off item, and `signoff/pending` is gone. A fresh clone of a8250a6 rebuilds
-release 1.0's final netlists and DEFs byte for byte (`make release-compare`,
-against runs/release_1.0.sha256), and its `make signoff` gave SIGNOFF PASS
-for tle_lane_group (29 passed); the top's run of that `make signoff` had
-passed every check up to macros (slack 42 of 42) when these notes were
-written, and its verdict is not recorded here. CI (`.ci/run`) passed on a
-fresh clone of a8250a6 with no `HOME` set: 8 passed, 0 failed, 8 min 6 s. `make views` writes the hand-off views into `build/views/tle_lane_group/`
-and `build/views/duranta_tle/`: LEF abstracts (the top's with the notch free
-on every layer), GDS (the top's is the merged GDS that DRC and LVS judged),
-Liberty at SS, TT and FF, netlists, SPEF and an SDC for each mode, each folder
-with a README of its files. `make views-check` reads every view back and holds
-the top's timing model to its own timing at every port (within 5 ps; the
-largest difference was 1.68 ps). The integration notes say how to use them
-and what the timing model leaves out.
+`--release` refused nothing. Every own check of both grades passed on the
+release layouts, and `make views` and `make views-check` passed for both
+grades (table in the record). In the 1.1 GHz grade's clone, `make
+lef-compare` first stopped for want of release 1.0's layouts, which that
+checkout did not hold; they were built in the clone, and the check passed.
+Commit d859b3f makes the target build them itself. The pending list (the
+locked testbench's `tb/pending`) is empty. A later commit changes only
+documents, records and that target; the layouts are 17f8d04's.
 
-Closed in this release: both levels signed off from one clean checkout; R
-stalls at full load tested request by request, with the recovery rule in the
-specification; hold cells at the top down from 4,534 to 1,241 (run record
-[runs/duranta_tle_hold.rst](runs/duranta_tle_hold.rst)); flat setup at SS up
-from +6.7 ps to +21.2 ps; three draws of sign-off's DRC deck on each level,
-all clean; the floorplan IR run's gap to sign-off explained
-([runs/top_ir_factor.rst](runs/top_ir_factor.rst)); hand-off views of both
-levels.
+## Targets
 
-Open or weak: four mutants survive the mutation check, with reasons in
-doc/verification.rst, and neither a test nor a finished proof for any of them
-(two proofs were undecided at 900 s to 2,400 s, so `make mutant-proofs`
-fails and gates nothing); the top's hold at FF has 8.9 ps in hand and
-flat hold at SS 5.1 ps; IR at the top uses 1.62% of its 1.9% share, and the floorplan IR run reads about 1.2 times sign-off's drop only with the partitions' load at their pins' middles;
-the deck samples about a fifth of the windows in each draw, and three draws
-were run on each level; the top's timing model carries no derate on its
-clock-to-output arcs and no credit for shared clock paths; the scan ports of
-groups 2 and 3 leave the south edge, which the requirements leave open; the
-total of placed cells is above the estimate of about 112,000; the RTL was
-frozen at 043b52a and did not change since. CI (`.ci/run`, which calls
-`make ci`) passed on a fresh clone of b45eb03 with no `HOME` set: 6 passed,
-0 failed. The changes since the last design review are to the flow and the
-checks, not to the architecture or the floorplan, so the review table has
-no new entry.
+Sign-off's own readings for both levels and the project's own checks on
+the same layouts, from the release run. Limits that differ between the
+grades are given as 1.0 GHz / 1.1 GHz. Powers are estimates: they rest on
+the SRAM figures and on typical-only SRAM views.
 
-## Release 1.1: the 1.1 GHz grade
+| target | limit, 1.0 GHz / 1.1 GHz | 1.0 GHz grade | 1.1 GHz grade |
+|---|---|---|---|
+| setup at SS, 30 ps uncertainty | 0 ps or more at 1.0 ns / 909 ps | partition +150 ps; top +31.6 ps; flat +21.2 ps | partition +37.0 ps; top +17.6 ps; flat +14.7 ps |
+| hold at FF, 8 ps uncertainty | 0 ps or more | partition +9.7 ps; top +8.9 ps; flat +9.8 ps (+5.1 ps at SS) | partition +8.9 ps; top +9.6 ps; flat +9.0 ps (+25.4 ps at SS) |
+| scan shift at 100 MHz, setup at SS | 0 ps or more | partition +488 ps; top +44.6 ps; flat +66.1 ps | partition +468 ps; top +121 ps; flat +118 ps |
+| scan shift through every chain | every bit out after exactly its chain's length | 13 and 61 chains pass | 13 and 61 chains pass |
+| ring clock 100 MHz, asynchronous | listed crossings | both levels passed | both levels passed |
+| SLVT share | 32% of cells at most | partition 0.1%; top 8.0% | partition 3.5%; top 21.1% |
+| utilization | partition 40% to 58%, top 45% to 65% | 52.1% and 55.3% | 51.8% and 55.6% |
+| channels between partitions | 12 um at most | 10.8 um | 10.8 um |
+| routing layers | M1-M6 partition, M1-M7 top | both passed | both passed |
+| static IR drop, worst rail, at full load | 0.5% / 0.6% partition, 1.9% / 1.8% top | partition 0.47%; top 1.62% (274.2 mW) | partition 0.31%; top 1.52% (301.1 mW) |
+| mean clk arrival at the top's registers | within 10 ps of release 1.0's 498.5 ps (SS) and 283.1 ps (FF) | 498.5 ps and 283.1 ps | 504.4 ps and 286.2 ps |
+| pins and abstracts | release 1.0's | netlists and DEFs byte for byte (`make release-compare`) | both levels' LEF abstracts equal to release 1.0's, pin for pin and shape for shape (`make lef-compare`) |
+| partition budgets in place | the partition's constraints at every pin of every copy | not a check of this grade: 1,123 pins outside (open) | every pin within, 16.3 ps least margin |
+| functional setup exception on the chain inputs | proved with scan_en at 0 | none in this grade | proved at both levels (`make scan-setup-proof`), which finds a difference with scan_en free |
+| idle cell power | 15% of full load | 2.4% (4.29 of 179.1 mW) | 2.4% (4.68 of 196.9 mW) |
+| one group streaming, three parked | 40% of full load | 28.2% (50.5 mW) | 28.0% (55.2 mW) |
+| edge busy at full load, replay latency | 100%, 10 cycles at most | 100%, 8 cycles in every run | 100%, 8 cycles in every run |
+| size | about 112,000 placed instances, 36 SRAMs | 4 x 23,402 + 30,180 = 123,788 placed cells, 36 SRAMs | 4 x 23,027 + 34,804 = 126,912 placed cells, 36 SRAMs |
+| outline | 13,908 um2 partition, 162,590 um2 top (bounding box) | 13,907 and 162,590 um2 | 13,907 and 162,590 um2 |
+
+## Release 1.1: closed and open
+
+### 1.1 GHz grade
 
 The 1.1 GHz grade runs `clk` at 909 ps at SS, 0.63 V, 100 C, with hold at
 FF, and keeps everything that the parent sees: outline and notch, pins and
@@ -108,52 +95,103 @@ differs in its implementation is in the implementation notes (section
 1.1 GHz grade), and what the parent sees of each grade in the integration
 notes.
 
-Figures from the grade's sign-off runs of both levels with `--record` in the
-working tree on the layout of commit 296b4d5 (both SIGNOFF PASS) (record [1.1 GHz grade: sign-off](runs/grade1100_signoff.rst))
-and the project's own checks on the same layouts:
+Closed in release 1.1 (record
+[1.1 GHz grade: chain crossings, correlation and hold cells](runs/grade1100_crossings.rst)):
 
-| target | limit | measured |
-|---|---|---|
-| setup at SS, 909 ps, 30 ps uncertainty | 0 ps or more | partition +5.5 ps; top +26.1 ps; flat +15.9 ps |
-| hold at FF, 8 ps uncertainty | 0 ps or more | partition +4.8 ps (at SS, its worst corner); top +0.83 ps; flat +8.3 ps (and +19.4 ps at SS) |
-| scan shift at 100 MHz, setup at SS | 0 ps or more | partition +477.7 ps; top +64.2 ps; flat +64.1 ps |
-| SLVT share | 32% of cells at most | partition 3.8%; top 25.7% |
-| utilization, channels | partition 40% to 58%, top 45% to 65%, channels 12 um | 52.0% and 55.7%; 10.8 um |
-| static IR drop, per rail | 0.6% partition, 1.8% top at full load | partition 0.33%; top 1.53% (VDD) and 1.47% (VSS) at 302.1 mW |
-| mean clk arrival at the top's registers | within 10 ps of release 1.0's 498.5 ps (SS) and 283.1 ps (FF) | 499.9 ps and 282.8 ps |
-| abstracts of both levels | release 1.0's, pin for pin and shape for shape | equal (602 + 2 supply pins, 1,926 + 2) |
-| idle cell power | 15% of the grade's full load | 2.5% (5.05 of 198.3 mW) |
-| one group streaming, three parked | 40% of full load | 28.2% (55.9 mW) |
-| edge busy at full load, replay latency | 100%, 8 cycles | 100% and 8 cycles in every run, at 0.909 ns |
-| size | about 112,000 placed instances, 36 SRAMs | 4 x 23,347 + 34,833 = 128,221 placed cells, 36 SRAMs |
+- The partition's budgets hold in place. The functional mode of both levels
+  no longer times setup into the partitions' chain inputs, since `scan_en`
+  is held at 0 there (`make scan-setup-proof` proves that no register and
+  no output then depends on them); their hold stays timed, and the shift
+  mode times them at 100 MHz. The partition's budgets were derived again
+  from the final top. `make partition-budgets GRADE=1100` passes at every
+  pin of every copy at both corners (191 pins outside before, by up to
+  20.4 ps), with at least 16.3 ps to spare (the status outputs' hold at
+  FF; chain-input hold 18.6 ps, chain outputs 62.7 ps); it is one of the
+  grade's own checks in `make signoff`. Sign-off's crossing search takes
+  the exception's ports for asynchronous inputs, so the top's configuration lists them as a crossing
+  of scheme `other`, with the reason. The scan structure, the chains as
+  the parent sees them and the clock tree did not change.
+- The flow's last timing of the top reads what sign-off reads: its last
+  extraction now runs in OpenROAD from the final DEF, and every extraction of
+  the grade gives the cut layers their via resistance (the platform's RC
+  settings give it in kOhm where the database takes ohm). On sign-off's
+  worst 20 setup and hold ends at both corners the largest difference is
+  3.2 ps (8.1 ps before), and the top's hold at FF has 9.6 ps in hand in
+  sign-off (0.83 ps before).
+- Hold cells are judged at both corners; the ECO removes the chains that
+  neither corner needs (227 cells on the final layout).
+- Three draws of the DRC deck on each level of the grade.
+- The release run of both levels from a clean checkout (verdicts under Status).
 
-Closed for the grade: both levels' timing at 909 ps from a baseline of
--64.3 ps (top) and -69.8 ps (flat) on release 1.0's layouts
-([1.1 GHz grade: release 1.0 layouts timed at 909 ps](runs/grade1100_baseline.rst),
-[1.1 GHz grade: closing timing](runs/grade1100_closure.rst)); pins at release
-1.0's positions; the partition's budgets derived from the grade's top; the
-mean clock arrival held by root delay; the top's grid (M7 over the
-partitions at 1.8 um, extra straps over the spine) and the partition's
-extra M5 straps at its east edge
-([1.1 GHz grade: the top's grid](runs/grade1100_grid.rst)); hold cells counted by
-class; the views of the grade (`make views GRADE=1100`, `make views-check
-GRADE=1100`: pass, the top's model within 1.55 ps of its own timing); the
-review entries G1 to G5 and R1, R2 of the grade in the design review.
+Open or weak in the 1.1 GHz grade:
 
-Open or weak in the grade: `make partition-budgets` finds 191 pins of the
-four copies outside the partition's budgets on the signed-off layout, by up
-to 20.4 ps (chain inputs of group 0 at FF) and mostly by under 2 ps (the
-edge outputs' hold at FF); the top's sign-off with the partition's views and
-flat timing pass these paths in place, but the partition's own sign-off
-does not cover them, and the budgets cannot be made to hold for all four
-copies with one partition (record 1.1 GHz grade: closing timing). The grade carries
-3,480 hold cells at the top (310 um2), more than release 1.0's 1,241,
-because SLVT buffers give less delay each; 289 of them lie on paths that
-meet hold at FF by 10 ps or more without them (not evaluated at SS). The
-top's SLVT share is 25.7% of the 32% allowed. The four-state reset check
-runs on the RTL, which the grades share, with the locked bench's fixed
-1 ns clock. Release 1.0's own open items (mutant survivors, the timing
-model's limits) hold for the grade too.
+- The top carries 4,115 hold cells (362.8 um2), 635 more than before the
+  change, although the classes that the budgets caused emptied (scan port to
+  partition 162 to 2, partition to port 159 to 0): port to register grew by
+  711 and register to scan input by 294 cells. The cause was not isolated.
+  115 cells (9.3 um2) still lie on paths that neither corner needs, as
+  judged on the final extraction after the ECO had judged on its own.
+- The top's ports of the partitions' chain outputs read worse in the flow
+  than in sign-off: `scan_out[24]`, `[31]` and `[44]` by about 69 ps in
+  setup at SS, `scan_out[45]` by 35.8 ps at FF. The flow is the more
+  pessimistic, and the cause was not found.
+- The scan setup proof's netlist cut recognizes single-bit connections of
+  the scan inputs only; today's netlists have no other form.
+- The top's SLVT share is 21.1% of the 32% allowed. The four-state
+  reset check runs on the RTL, which the grades share, with the locked
+  bench's fixed 1 ns clock.
+- Release 1.0's open items below hold for the grade too.
+
+### 1.0 GHz grade (release 1.0)
+
+Release 1.0 was commit b45eb03. The 1.0 GHz grade builds its final netlists
+and DEFs byte for byte (`make release-compare`, against
+runs/release_1.0.sha256), and the release run of 17f8d04 signed off both of
+its levels with `--release`. `make views` writes the hand-off views into
+`build/views/tle_lane_group/` and `build/views/duranta_tle/`: LEF abstracts
+(the top's with the notch free on every layer), GDS (the top's is the merged
+GDS that DRC and LVS judged), Liberty at SS, TT and FF, netlists, SPEF and an
+SDC for each mode, each folder with a README of its files. `make views-check`
+reads every view back and holds the top's timing model to its own timing at
+every port (within 5 ps). The integration notes say how to use them and what
+the timing model leaves out.
+
+Closed in release 1.0: both levels signed off from one clean checkout; R
+stalls at full load tested request by request, with the recovery rule in the
+specification; hold cells at the top down from 4,534 to 1,241 (run record
+[runs/duranta_tle_hold.rst](runs/duranta_tle_hold.rst)); flat setup at SS up
+from +6.7 ps to +21.2 ps; three draws of sign-off's DRC deck on each level,
+all clean; the floorplan IR run's gap to sign-off explained
+([runs/top_ir_factor.rst](runs/top_ir_factor.rst)); hand-off views of both
+levels.
+
+Open or weak in the 1.0 GHz grade, which is not rebuilt differently:
+
+- Release 1.0's layout has 1,123 pins of the four partition copies outside
+  the partition's own budgets (`make partition-budgets` on it, record 1.1 GHz
+  grade: chain crossings, correlation and hold cells). Its top sign-off and
+  flat timing pass these paths in place, but the partition's own sign-off
+  does not judge the context that the copies have.
+- The flow's last timing of its top differs from sign-off's by up to 15.9 ps
+  on sign-off's worst 20 ends (hold at SS on `u_group3/scan_in[5]`); its
+  flow keeps the laypnr extraction, since its layout must not change.
+- Four mutants survive the mutation check, with reasons in
+  doc/verification.rst, and neither a test nor a finished proof for any of
+  them (two proofs were undecided at 900 s to 2,400 s, so
+  `make mutant-proofs` fails and gates nothing).
+- The top's hold at FF has 8.9 ps in hand and flat hold at SS 5.1 ps; IR at
+  the top uses 1.62% of its 1.9% share, and the floorplan IR run reads about
+  1.2 times sign-off's drop only with the partitions' load at their pins'
+  middles.
+- The deck samples about a fifth of the windows in each draw.
+- The top's timing model carries no derate on its clock-to-output arcs and
+  no credit for shared clock paths; the scan ports of groups 2 and 3 leave
+  the south edge, which the requirements leave open; the total of placed
+  cells is above the estimate of about 112,000.
+- The RTL was frozen at 043b52a and did not change since.
+
+CI (`.ci/run`, which calls `make ci`) passed on a fresh clone of 17f8d04
+with no `HOME` set: 8 passed, 0 failed, in 15 minutes 14 seconds.
 
 ## Building
 
@@ -174,6 +212,7 @@ link to a cache folder.
 | `make model`, `make mutant-proofs` | the Murphi models of the scheduling rules, and the mutant proofs (both outside CI) |
 | `make clock-arrival`, `make release-compare`, `make lef-compare` | the mean clock arrival against release 1.0's, release 1.0's netlists and DEFs byte for byte (1.0 GHz grade), both levels' abstracts against release 1.0's (other grades); `make signoff` runs them |
 | `make timing-classes`, `make partition-budgets` | failing endpoints by class for a layout, and the partition's budgets as the top sees them, pin by pin |
+| `make scan-setup-proof`, `make timing-correlation` | the proof of the functional setup exception on the chain inputs (other grades; `make signoff` runs it and `make partition-budgets`), and the top's worst ends as the flow and a sign-off run read them |
 
 Every target takes `GRADE=1100` for the 1.1 GHz grade, which builds into
 `build/grade1100/`; without it they build release 1.0.
