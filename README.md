@@ -174,7 +174,7 @@ Open or weak in the 1.0 GHz grade, which is not rebuilt differently:
   does not judge the context that the copies have.
 - The flow's last timing of its top differs from sign-off's by up to 15.9 ps
   on sign-off's worst 20 ends (hold at SS on `u_group3/scan_in[5]`); its
-  flow keeps the laypnr extraction, since its layout must not change.
+  flow keeps the layout tool's own extraction, since its layout must not change.
 - Four mutants survive the mutation check, with reasons in
   doc/verification.rst, and neither a test nor a finished proof for any of
   them (two proofs were undecided at 900 s to 2,400 s, so
