@@ -51,7 +51,7 @@ Verdicts
     SIGNOFF PASS tle_lane_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS duranta_tle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS tle_lane_group_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    (duranta_tle_1100: its release run was still running at this commit)
+    SIGNOFF PASS duranta_tle_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Own checks
 ----------
@@ -108,7 +108,7 @@ level          draw     run                            result
 tle_lane_group default  release run                    pass, 36 of 144 windows
 tle_lane_group seed 2   ``--only drc --seed 2``        pass, 36 of 144 windows
 tle_lane_group seed 3   ``--only drc --seed 3``        pass, 36 of 144 windows
-duranta_tle    default  release run                    the release run was still running
+duranta_tle    default  release run                    pass, 340 of 1,696 windows
 duranta_tle    seed 2   ``--only drc --seed 2``        pass, 340 of 1,696 windows
 duranta_tle    seed 3   ``--only drc --seed 3``        pass, 340 of 1,696 windows
 ============== ======== ============================== =======================

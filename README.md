@@ -39,7 +39,7 @@ Verdicts of the release run, one whole sign-off of each level with
     SIGNOFF PASS tle_lane_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS duranta_tle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS tle_lane_group_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    (duranta_tle_1100: its release run was still running at this commit)
+    SIGNOFF PASS duranta_tle_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 `--release` refused nothing. Every own check of both grades passed on the
 release layouts, and `make views` and `make views-check` passed for both
@@ -121,7 +121,7 @@ Closed in release 1.1 (record
 - Hold cells are judged at both corners; the ECO removes the chains that
   neither corner needs (227 cells on the final layout).
 - Three draws of the DRC deck on each level of the grade.
-- The release run of both levels from a clean checkout (verdicts under Status).
+- Both levels signed off with `--release` from a clean checkout.
 
 Open or weak in the 1.1 GHz grade:
 
