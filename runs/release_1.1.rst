@@ -59,7 +59,8 @@ Own checks
 Each grade's own checks on its release layouts. For the 1.1 GHz grade they
 also ran once in the release clone by separate make calls while its top's
 sign-off ran (one ``make GRADE=1100 <check>`` after another, with ``views-check``
-last); the figures are the same.
+last); the figures are the same. ``make signoff`` then ran them all after the two
+sign-off runs and ended with ``signoff: 0 steps failed`` at 21:25.
 
 ========================= ====================================== ======================================
 check                     1.0 GHz grade                          1.1 GHz grade
