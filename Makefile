@@ -624,6 +624,7 @@ signoff: $(PARTITION) final-$(TOP)
 # Hand-off views of both levels
 include flow/views.mk
 include flow/integration.mk
+include flow/eco1.mk
 
 # ---------------------------------------------------------------------------
 # Failing endpoints by class: the partition alone, the top with the
@@ -712,16 +713,14 @@ clock-arrival: checks/clock_arrival.tcl
 	  else echo "arrival $$corner: FAIL, $$value ps against release 1.0's $$release ps (over $(ARRIVAL_TOLERANCE) ps apart)"; failed=1; fi; \
 	done; exit $$failed
 
-# The 1.0 GHz grade's final netlists and DEFs against release 1.0's, byte for
-# byte (runs/release_1.0.sha256 holds the release run's checksums)
+# Each grade's final netlists and DEFs against its release's, byte for byte:
+# release 1.0 for the 1.0 GHz grade, release 1.1 for the 1.1 GHz grade
+# (runs/release_N.sha256 hold the checksums of the release builds)
+RELEASE_OF_GRADE_1000 := 1.0
+RELEASE_OF_GRADE_1100 := 1.1
 .PHONY: release-compare
-ifeq ($(GRADE),1000)
 release-compare: $(PART_DIR)/final.v $(PART_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.def
-	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/runs/release_1.0.sha256
-else
-release-compare:
-	@echo "release compare: only the 1.0 GHz grade is release 1.0"; exit 1
-endif
+	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/runs/release_$(RELEASE_OF_GRADE_$(GRADE)).sha256
 
 # Both levels' abstracts against release 1.0's, pin for pin and shape for
 # shape, from the views of each grade. Release 1.0's layouts are built first,
