@@ -119,20 +119,73 @@ Top registers (ring node 0)
 Registers are 16 bits. Unknown addresses read as zero and ignore writes.
 Counters saturate at 0xFFFF and clear when written.
 
-====== ================ ====== =========== ========================================
-addr   name             access reset       description
-====== ================ ====== =========== ========================================
-0x00   ``ID``           ro     0x7E10      block identity
-0x01   ``AXI_CTRL``     rw     0x0003      [3:0] ARCACHE, [6:4] ARPROT, [11:8] ARQOS
-0x02   ``FLAGS``        w1c    0x0000      [0] UNDERRUN, [1] ERROR, [2] NO_TILE,
-                                           [3] BAD_DESC, [4] RRESP
-0x03   ``UNDERRUN_COUNT`` ro   0x0000      requests for tiles not staged
-0x04   ``ERROR_COUNT``  ro     0x0000      requests charged to bad or errored tiles
-0x05   ``NO_TILE_COUNT`` ro    0x0000      requests with no tile left
-0x06   ``REPLAY_COUNT`` ro     0x0000      requests replayed (wraps, no saturation)
-0x07   ``LAST_TAG``     ro     0x0000      [7:0] tag of the tile of the last request
-0x08   ``PARK_CTRL``    rw     0x000F      [g] lets group g park
-====== ================ ====== =========== ========================================
+====== =================== ====== =========== ==========================================
+addr   name                access reset       description
+====== =================== ====== =========== ==========================================
+0x00   ``ID``              ro     0x7E10      block identity
+0x01   ``AXI_CTRL``        rw     0x0003      [3:0] ARCACHE, [6:4] ARPROT, [11:8] ARQOS
+0x02   ``FLAGS``           w1c    0x0000      [0] UNDERRUN, [1] ERROR, [2] NO_TILE,
+                                              [3] BAD_DESC, [4] RRESP
+0x03   ``UNDERRUN_COUNT``  ro     0x0000      requests for tiles not staged
+0x04   ``ERROR_COUNT``     ro     0x0000      requests charged to bad or errored tiles
+0x05   ``NO_TILE_COUNT``   ro     0x0000      requests with no tile left
+0x06   ``REPLAY_COUNT``    ro     0x0000      requests replayed (wraps, no saturation)
+0x07   ``LAST_TAG``        ro     0x0000      [7:0] tag of the tile of the last request
+0x08   ``PARK_CTRL``       rw     0x000F      [g] lets group g park
+0x09   ``ERROR_TAG``       ro     0x0000      from release 1.2, cleared by any write:
+                                              [7:0] tag of the first error event since
+                                              the last clear, [9:8] cause (1 bad
+                                              descriptor, 2 SLVERR, 3 DECERR), [14]
+                                              overrun, [15] valid, other bits zero
+0x0A   ``REVISION``        ro     0x0102      from release 1.2: [15:8] major, [7:0]
+                                              minor release
+====== =================== ====== =========== ==========================================
+
+Releases 1.0 and 1.1 read 0x09 and 0x0A as zero, like any unknown address.
+
+Error tag
+~~~~~~~~~
+
+``FLAGS`` says that a bad descriptor or an errored read beat was seen, and
+``ERROR_TAG`` says which tile it was. Two events load it, each defined at the
+ports:
+
+====================== ================================== ===================== =====
+event                  when                               tag                   cause
+====================== ================================== ===================== =====
+bad descriptor         ``desc_valid`` and ``desc_ready``  ``desc_data[60:53]``  1
+                       high at an edge, and the
+                       descriptor fails a check
+errored read beat      ``m_axi_rvalid`` and               tag of the tile that  2 or 3
+                       ``m_axi_rready`` high at an edge,  the beat belongs to
+                       and ``m_axi_rresp`` is 2 or 3
+====================== ================================== ===================== =====
+
+The cause of an errored beat is that beat's ``m_axi_rresp`` (2 SLVERR, 3
+DECERR). Each event is registered once where it is taken, so an event taken
+at edge E loads ``ERROR_TAG`` at edge E + 1. A bad descriptor is an event at
+its handshake, so one that waits in the queue behind a full tile table is
+captured before the later errored beats of an older tile.
+
+While ``[15]`` is clear, the next event loads ``[9:0]`` and sets ``[15]``.
+While ``[15]`` is set, ``[9:0]`` holds and each further event sets ``[14]``.
+A ring write to 0x09, with any data, clears the whole register. Reset by
+``rst_n`` clears it, ``ring_rst_n`` does not.
+
+========================================== ===========================================
+case                                       outcome
+========================================== ===========================================
+bad descriptor and errored beat at one     the beat's tile (the older one) is loaded,
+edge, ``[15]`` clear                       and ``[14]`` is set
+both events at one edge, ``[15]`` set      ``[9:0]`` holds, ``[14]`` is set
+clearing write in the cycle in which an    the event is taken after the clear: it loads
+event reaches the register                 the register and sets ``[15]``
+two errored beats of one tile              the first loads the register, the second
+                                           sets ``[14]``
+========================================== ===========================================
+
+Each bit of ``REVISION`` comes from its own tie cell, so that a change of the
+metal layers alone can set a later release's number.
 
 Group registers (ring nodes 1 to 4)
 -----------------------------------
@@ -165,8 +218,8 @@ request while the only tile is still         underrun; the tile loses one replay
 fetching
 ring access and replay on one group          independent; the ring registers do not touch
                                              the replay data, and the order is free
-ring write to ``FLAGS`` or a counter in the  the event is counted or flagged after the clear
-cycle of an event
+ring write to ``FLAGS``, a counter or        the event is counted, flagged or captured
+``ERROR_TAG`` in the cycle of an event       after the clear
 two events on one counter in a cycle         cannot happen: requests are 128 cycles apart
 ``replay_prep`` while a replay reads the     cannot happen: the top sends the prep for the
 other set                                    other set only, so both proceed
