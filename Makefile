@@ -17,6 +17,8 @@ ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE) is none of the grades $(GRADES))
 endif
 GRADE_SUFFIX := $(if $(filter 1000,$(GRADE)),,_$(GRADE))
+RELEASE_OF_GRADE_1000 := 1.0
+RELEASE_OF_GRADE_1100 := 1.1
 GRADE_FOLDER := $(if $(GRADE_SUFFIX),grade$(GRADE))
 config = signoff/$(1)$(GRADE_SUFFIX).toml
 GRADE_TITLE_1100 := 1.1 GHz grade
@@ -558,7 +560,8 @@ power: $(CHECKS)/cells.f
 # same bench with a reset too short must fail, or the check proves nothing.
 XCHECK_DIR := $(CHECKS)/xcheck
 XCHECK_SEEDS ?= 1 2 3
-xcheck_sim = $(subst {top},reset_xcheck_tb,$(subst {files},tb/reset_xcheck.f,$(SIM_FOUR_STATE)))
+XCHECK_FILES ?= tb/reset_xcheck.f
+xcheck_sim = $(subst {top},reset_xcheck_tb,$(subst {files},$(XCHECK_FILES),$(SIM_FOUR_STATE)))
 xcheck_start = $(subst {module},$(TOP),$(subst {seed},$(1),$(SIM_RANDOM_START)))
 xcheck_run = FLOW_HOME=$(FLOW_HOME) $(xcheck_sim) $(2) > $(XCHECK_DIR)/$(1).log 2>&1; result=$$?; \
   grep -q "^BENCH PASS" $(XCHECK_DIR)/$(1).log || result=1
@@ -666,19 +669,20 @@ timing-classes: flow/timing_ends.tcl flow/timing_classes.py
 # a flat session, then the arrival and required times at its pins from the
 # top with the partition's views
 BUDGETS_DIR ?= $(BUILD)/budgets
+BUDGETS_TOP_DIR ?= $(TOP_DIR)
 budget_run = CONSTRAINTS_DIR=$(CONSTRAINTS) BUDGET_CORNER=$(1) BUDGET_ROLE=$(2) BUDGET_TOP=$(TOP) \
   BUDGET_PARTITION=$(PARTITION) BUDGET_OUT=$(BUDGETS_DIR)/$(2)_$(1).tsv $(3) \
   $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit -log $(BUDGETS_DIR)/$(2)_$(1).log flow/partition_budgets.tcl \
   > /dev/null || { tail -5 $(BUDGETS_DIR)/$(2)_$(1).log; exit 1; }; grep -h "^budgets:" $(BUDGETS_DIR)/$(2)_$(1).log
 .PHONY: partition-budgets
-partition-budgets: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef flow/partition_budgets.tcl flow/partition_budgets.py
+partition-budgets: $(BUDGETS_TOP_DIR)/final.v $(BUDGETS_TOP_DIR)/final.spef flow/partition_budgets.tcl flow/partition_budgets.py
 	@mkdir -p $(BUDGETS_DIR)
 	@rm -f $(BUDGETS_DIR)/*.tsv
 	@$(foreach corner,SS FF,\
-	  $(call budget_run,$(corner),flat,BUDGET_NETLISTS="$(TOP_DIR)/final.v $(BLOCK_VIEWS)/$(PARTITION).v" \
-	    BUDGET_SPEF=$(TOP_DIR)/final.spef BUDGET_PARTITION_SPEF=$(BLOCK_VIEWS)/$(PARTITION).spef \
+	  $(call budget_run,$(corner),flat,BUDGET_NETLISTS="$(BUDGETS_TOP_DIR)/final.v $(BLOCK_VIEWS)/$(PARTITION).v" \
+	    BUDGET_SPEF=$(BUDGETS_TOP_DIR)/final.spef BUDGET_PARTITION_SPEF=$(BLOCK_VIEWS)/$(PARTITION).spef \
 	    BUDGET_LIBS="$(call cell_libs,$(corner)) $(call macro_libs,$(TOP)) $(call macro_libs,$(PARTITION))"); \
-	  $(call budget_run,$(corner),top,BUDGET_NETLISTS=$(TOP_DIR)/final.v BUDGET_SPEF=$(TOP_DIR)/final.spef \
+	  $(call budget_run,$(corner),top,BUDGET_NETLISTS=$(BUDGETS_TOP_DIR)/final.v BUDGET_SPEF=$(BUDGETS_TOP_DIR)/final.spef \
 	    BUDGET_MEANS=$(BUDGETS_DIR)/flat_$(corner).tsv \
 	    BUDGET_LIBS="$(call cell_libs,$(corner)) $(call macro_libs,$(TOP)) $(BLOCK_VIEWS)/$(PARTITION)_$(corner).lib");)
 	@$(PYTHON) flow/partition_budgets.py --slow $(BUDGETS_DIR)/top_SS.tsv --fast $(BUDGETS_DIR)/top_FF.tsv \
@@ -716,8 +720,6 @@ clock-arrival: checks/clock_arrival.tcl
 # Each grade's final netlists and DEFs against its release's, byte for byte:
 # release 1.0 for the 1.0 GHz grade, release 1.1 for the 1.1 GHz grade
 # (runs/release_N.sha256 hold the checksums of the release builds)
-RELEASE_OF_GRADE_1000 := 1.0
-RELEASE_OF_GRADE_1100 := 1.1
 .PHONY: release-compare
 release-compare: $(PART_DIR)/final.v $(PART_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.def
 	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/runs/release_$(RELEASE_OF_GRADE_$(GRADE)).sha256
@@ -743,19 +745,21 @@ SCAN_PROOF_BITS_$(PARTITION) := 0-11
 SCAN_PROOF_BITS_$(TOP) := 9-20,22-33,35-46,48-59
 SCAN_PROOF_SHARED_$(PARTITION) :=
 SCAN_PROOF_SHARED_$(TOP) = $(realpath $(BLOCK_VIEWS)/$(PARTITION).v)
-scan_proof_netlist = $(realpath $(BUILD))/$(1)/final.v
+PROOF_DIR_$(PARTITION) ?= $(PART_DIR)
+PROOF_DIR_$(TOP) ?= $(TOP_DIR)
+scan_proof_netlist = $(realpath $(PROOF_DIR_$(1)))/final.v
 scan_proof_run = PROOF_DIR=$(PROOF_DIR)/$(1)_$(2) PROOF_TOP=$(1) PROOF_GOLDEN_FILES=$(PROOF_DIR)/$(1)_cut.v \
   PROOF_CANDIDATE=$(call scan_proof_netlist,$(1)) PROOF_SHARED_FILES="$(SCAN_PROOF_SHARED_$(1))" \
   PROOF_LIBS="$(CELL_LIBS_SS) $(call macro_libs,$(TOP)) $(call macro_libs,$(PARTITION))" \
   PROOF_CONSTANTS="$(if $(filter held,$(2)),scan_en: 0)" PROOF_WALL_S=$(PROOF_WALL_S) EQUIV=$(EQUIV) THREADS=$(THREADS) \
   $(TOOLS_DIR)/scan_setup_proof.sh > $(PROOF_DIR)/$(1)_$(2).log 2>&1
 .PHONY: scan-setup-proof
-scan-setup-proof: $(PART_DIR)/final.v $(TOP_DIR)/final.v $(BLOCK_VIEWS)/$(PARTITION).v checks/scan_cut.py
+scan-setup-proof: $(PROOF_DIR_$(PARTITION))/final.v $(PROOF_DIR_$(TOP))/final.v $(BLOCK_VIEWS)/$(PARTITION).v checks/scan_cut.py
 	@mkdir -p $(PROOF_DIR)
 	@failed=0; \
 	for level in $(LEVELS); do \
 	  case $$level in $(PARTITION)) bits="$(SCAN_PROOF_BITS_$(PARTITION))";; *) bits="$(SCAN_PROOF_BITS_$(TOP))";; esac; \
-	  $(PYTHON) checks/scan_cut.py $(realpath $(BUILD))/$$level/final.v --module $$level --bits $$bits \
+	  $(PYTHON) checks/scan_cut.py $$(case $$level in $(PARTITION)) echo $(call scan_proof_netlist,$(PARTITION));; *) echo $(call scan_proof_netlist,$(TOP));; esac) --module $$level --bits $$bits \
 	    --out $(PROOF_DIR)/$${level}_cut.v || { failed=1; continue; }; \
 	done; \
 	test $$failed -eq 0 || exit 1; \

@@ -7,7 +7,9 @@ ECO_SOURCES ?= $(RELEASE_BUILD)/$(ECO_NAME)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_PART_DIR := $(ECO_DIR)/$(PARTITION)
 ECO_TOP_DIR := $(ECO_DIR)/$(TOP)
-ECO_CONSTRAINTS ?= $(CONSTRAINTS)
+# The 1.0 GHz grade's ECO reads constraints of its own: the chain inputs'
+# proven setup exception and the partition budgets derived from its top
+ECO_CONSTRAINTS ?= $(if $(GRADE_SUFFIX),$(CONSTRAINTS),constraints/eco1)
 
 # Patched copies of the RTL and the testbench
 .PHONY: eco-sources
@@ -24,15 +26,19 @@ $(ECO_SOURCES)/applied: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*)
 
 # Starts: each level's released final database, read untouched into the
 # ECO's folder once its netlist and DEF equal the release's checksums
-ECO_RELEASE_SUMS := runs/release_$(RELEASE_OF_GRADE_$(GRADE)).sha256
+ECO_RELEASE_SUMS = runs/release_$(RELEASE_OF_GRADE_$(GRADE)).sha256
 ECO_START_FILES := final.odb final.def final.v final.spef
 .PHONY: eco-starts
 eco-starts: $(ECO_PART_DIR)/start.odb $(ECO_TOP_DIR)/start.odb
-$(ECO_DIR)/start.checked: $(PART_DIR)/final.v $(PART_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.def $(ECO_RELEASE_SUMS)
+# The released files are built where missing, and never remade for their
+# dates alone. The compare runs every time, and its record changes only with
+# the result.
+ECO_RELEASE_FILES := $(PART_DIR)/final.v $(PART_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.def
+$(ECO_DIR)/start.checked: $(ECO_RELEASE_SUMS) FORCE $(filter-out $(wildcard $(ECO_RELEASE_FILES)),$(ECO_RELEASE_FILES))
 	@mkdir -p $(@D)
 	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(ECO_RELEASE_SUMS) > $(CURDIR)/$@.new \
-	  || { cat $(CURDIR)/$@.new; echo "eco: the start is not the release"; exit 1; }
-	@mv $@.new $@
+	  || { cat $(CURDIR)/$@.new; rm -f $(CURDIR)/$@; echo "eco: the start is not the release"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 	@echo "eco: starts equal $(ECO_RELEASE_SUMS)"
 $(ECO_DIR)/%/start.odb: $(ECO_DIR)/start.checked
 	@mkdir -p $(@D)
@@ -44,7 +50,13 @@ $(ECO_DIR)/%/start.odb: $(ECO_DIR)/start.checked
 ECO_RTL_FILES = $(sort $(wildcard $(ECO_SOURCES)/rtl/*.v))
 ECO_SYNTH := $(ECO_DIR)/synth/$(TOP)/synth.v
 .PRECIOUS: $(ECO_SYNTH)
-$(ECO_SYNTH): $(ECO_SOURCES)/applied $(ECO_CONSTRAINTS)/$(TOP).func.sdc $(TOOLS_DIR)/synth.tcl
+# The patched RTL's checksums, rewritten only when they change, so that a
+# change of the testbench alone does not synthesize again
+ECO_RTL_SUM := $(RELEASE_BUILD)/$(ECO_NAME)/rtl.sum
+$(ECO_RTL_SUM): $(ECO_SOURCES)/applied
+	@cd $(ECO_SOURCES) && sha256sum rtl/* > $(CURDIR)/$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_SYNTH): $(ECO_RTL_SUM) $(ECO_CONSTRAINTS)/$(TOP).func.sdc $(TOOLS_DIR)/synth.tcl
 	@mkdir -p $(@D)
 	@echo "synthesis $(TOP), patched for $(ECO_NAME)"
 	@SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) THREADS=$(THREADS) \
@@ -76,7 +88,7 @@ eco_top_env = $(top_env) BUILD_DIR=$(ECO_TOP_DIR) CONSTRAINTS_DIR=$(ECO_CONSTRAI
   MACRO_LEFS="$(call macro_lefs,$(TOP)) $(ECO_BLOCK_VIEWS)/$(PARTITION).lef"
 .PHONY: eco1-$(TOP)
 eco1-$(TOP): $(ECO_TOP_DIR)/final.odb
-$(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/plan.tcl $(ECO_TOP_DIR)/start.odb flow/$(TOP).eco1.tcl flow/eco1_edit.tcl \
+$(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/plan.tcl $(ECO_TOP_DIR)/start.odb flow/$(TOP).eco1.tcl flow/eco1_edit.tcl flow/eco1_hold.tcl \
   $(TOP_BACKEND) $(ECO_BLOCK_VIEWS)/$(PARTITION)_SS.lib $(ECO_BLOCK_VIEWS)/$(PARTITION)_FF.lib
 	@echo "eco1 $(TOP)"
 	@$(eco_top_env) $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit -log $(ECO_TOP_DIR)/eco1.log \
@@ -84,3 +96,82 @@ $(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/plan.tcl $(ECO_TOP_DIR)/start.odb flow/
 	@grep -h "^eco\|^eco1_routed:\|^final\|^hold cells:\|^extraction:" $(ECO_TOP_DIR)/eco1.log | grep -v "^eco: .* on \|ahead of" | tail -20
 $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/final.spef: $(ECO_TOP_DIR)/final.odb ;
 
+
+# The top's GDS with the partition's ECO layout, its nets rerouted beyond the
+# ECO's own, and its picture with the spare clusters
+ECO_NET_TARGET ?= 1.0
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(ECO_BLOCK_VIEWS)/$(PARTITION).gds flow/gds_merge.py
+	@$(PYTHON) flow/gds_merge.py --def $< --out $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP)) $(ECO_BLOCK_VIEWS)/$(PARTITION).lef \
+	  --gds $(CELL_GDS) $(ECO_BLOCK_VIEWS)/$(PARTITION).gds --allow-empty 'fakeram.*'
+.PHONY: eco1-nets-$(TOP) eco1-picture-$(TOP)
+eco1-nets-$(TOP): $(ECO_TOP_DIR)/final.def flow/eco1_nets.py
+	@$(PYTHON) flow/eco1_nets.py --start $(ECO_TOP_DIR)/start.def --final $< \
+	  --changes $(ECO_TOP_DIR)/eco1_changes.txt --target $(ECO_NET_TARGET)
+eco1-picture-$(TOP): $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/spare_map.tsv flow/picture.tcl
+	@$(call pnr_env,$(TOP)) MACRO_LEFS="$(call macro_lefs,$(TOP)) $(ECO_BLOCK_VIEWS)/$(PARTITION).lef" \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=runs/$(TOP)$(GRADE_SUFFIX)_eco1.png PICTURE_WIDTH=360 \
+	  PICTURE_NOTES="$$(awk -F '\t' 'NR > 1 { printf "%s %s + ", $$2, $$3 }' $(ECO_TOP_DIR)/spare_map.tsv)" \
+	  openroad -no_splash -no_init -gui -exit flow/picture.tcl > $(ECO_TOP_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_TOP_DIR)/picture.log; exit 1; }
+
+# Spare cells of the top against the same bars
+eco1-spares-$(TOP): $(ECO_TOP_DIR)/final.def checks/spare_cells.py
+	@$(PYTHON) checks/spare_cells.py $< --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP)) \
+	  $(ECO_BLOCK_VIEWS)/$(PARTITION).lef --map $(ECO_TOP_DIR)/spare_map.tsv --share $(ECO_SPARE_SHARE) \
+	  --reach $(ECO_SPARE_REACH) --dont-use $(foreach pattern,$(DONT_USE_PNR),'$(pattern)') \
+	  --report $(ECO_TOP_DIR)/spare_check.txt
+
+# ---------------------------------------------------------------------------
+# The project's own checks on the ECO layouts: the released targets, with
+# their inputs pointed at the ECO's folders
+ECO_CHECK_VARS = CONSTRAINTS=$(ECO_CONSTRAINTS) CHECKS=$(ECO_DIR)/checks BLOCK_VIEWS=$(ECO_BLOCK_VIEWS) \
+  FLAT_TOP_NETLIST=$(ECO_TOP_DIR)/final.v FLAT_TOP_SPEF=$(ECO_TOP_DIR)/final.spef \
+  FLAT_PARTITION_NETLIST=$(ECO_BLOCK_VIEWS)/$(PARTITION).v FLAT_PARTITION_SPEF=$(ECO_BLOCK_VIEWS)/$(PARTITION).spef \
+  CHECK_TOP_DEF=$(ECO_TOP_DIR)/final.def CHECK_PARTITION_DEF=$(ECO_PART_DIR)/final.def \
+  'power_file=$(ECO_DIR)/$$(1)/final.$$(2)' POWER_BLOCK_LIB=$(ECO_BLOCK_VIEWS)/$(PARTITION)_SS.lib \
+  ARRIVAL_TOP_DIR=$(ECO_TOP_DIR) ARRIVAL_DIR=$(ECO_DIR)/arrival \
+  BUDGETS_TOP_DIR=$(ECO_TOP_DIR) BUDGETS_DIR=$(ECO_DIR)/budgets \
+  PROOF_DIR_$(PARTITION)=$(ECO_PART_DIR) PROOF_DIR_$(TOP)=$(ECO_TOP_DIR) \
+  VIEWS_DIR=$(ECO_DIR)/views VIEWS_TOP_DIR=$(ECO_TOP_DIR) VIEWS_PARTITION_DIR=$(ECO_PART_DIR) \
+  SCAN_BLOCKS_$(TOP)=$(ECO_PART_DIR)/final.v XCHECK_FILES=$(ECO_SOURCES)/reset_xcheck.f
+eco_check = $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(1)
+
+# The reset check's file list, for the patched RTL
+$(ECO_SOURCES)/reset_xcheck.f: $(ECO_SOURCES)/applied
+	@sed -e 's#^-Irtl#-I$(ECO_SOURCES)/rtl#' -e 's#^-y rtl#-y $(ECO_SOURCES)/rtl#' -e 's#^tb/#$(ECO_SOURCES)/tb/#' \
+	  $(ECO_SOURCES)/tb/reset_xcheck.f > $@
+
+ECO_OWN_CHECKS := flat-timing check-levels scan-shift power reset-xcheck floorplan-checks spares clock-arrival \
+  lef-compare partition-budgets scan-setup-proof
+.PHONY: eco1-checks $(addprefix eco1-check-,$(ECO_OWN_CHECKS))
+eco1-check-flat-timing eco1-check-check-levels eco1-check-power eco1-check-clock-arrival \
+eco1-check-partition-budgets eco1-check-scan-setup-proof: eco1-check-%:
+	@$(call eco_check,$*)
+eco1-check-reset-xcheck: $(ECO_SOURCES)/reset_xcheck.f
+	@$(call eco_check,reset-xcheck)
+eco1-check-scan-shift:
+	@$(call eco_check,scan-shift-$(PARTITION) SCAN_NETLIST=$(ECO_PART_DIR)/final.v)
+	@$(call eco_check,scan-shift-$(TOP) SCAN_NETLIST=$(ECO_TOP_DIR)/final.v)
+eco1-check-floorplan-checks:
+	@$(call eco_check,check-$(PARTITION) CHECK_DB=$(ECO_PART_DIR)/final.odb)
+	@$(call eco_check,check-$(TOP) CHECK_DB=$(ECO_TOP_DIR)/final.odb)
+eco1-check-spares: eco1-spares-$(PARTITION) eco1-spares-$(TOP)
+eco1-check-lef-compare:
+	@$(call eco_check,views)
+	@$(PYTHON) checks/lef_compare.py \
+	  $(foreach level,$(LEVELS),--pair $(level) $(RELEASE_BUILD)/views/$(level)/$(level).lef $(ECO_DIR)/views/$(level)/$(level).lef)
+
+eco1-checks:
+	@failed=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory eco1-check-$$check || failed=$$((failed + 1)); \
+	done; \
+	echo "eco1 checks: $$failed failed"; test $$failed -eq 0
+
+# The start cells that the top's ECO removed, into its configuration's
+# frozen exceptions
+.PHONY: eco1-frozen-list
+eco1-frozen-list: $(ECO_TOP_DIR)/final.odb flow/eco1_frozen.py
+	@$(PYTHON) flow/eco1_frozen.py --changes $(ECO_TOP_DIR)/eco1_changes.txt --config signoff/$(TOP)$(GRADE_SUFFIX)_eco1.toml
