@@ -263,3 +263,205 @@ check                      what it holds                                        
                            change no register and no output of either level      which finds a difference at both levels
                            (equivalence against a copy with them cut)
 ========================== ===================================================== ==========================================
+
+Release 1.2: error tag and revision
+-----------------------------------
+
+Release 1.2 adds two read-only registers to ring node 0. ``ERROR_TAG``
+(0x09) holds the tag and cause of the first error event since the last
+clear, with an overrun bit for every later one, and ``REVISION`` (0x0A) reads
+0x0102 from tie cells. The testbench change is the patch eco/tb.patch, which make applies to a
+copy of tb/ with the RTL patch; the released bench stays as it is. It
+checks both registers at the ports as the interface description defines
+them (Top registers, Error tag), and was written from that description, not
+from the RTL. Every run of
+the released bench keeps its name and all its checks, and the new cases sit
+in the ``errors`` and ``ring`` runs. The file lists of the four-state
+simulator now also name the kit's models of the tie cells.
+
+Model
+~~~~~
+
+The scoreboard takes the two events where the interface description defines
+them. A bad descriptor is an event at its ``desc_valid``/``desc_ready``
+handshake, with the tag from ``desc_data[60:53]``. An errored beat is an
+event at its R handshake with ``m_axi_rresp`` 2 or 3, and it carries the tag
+of the tile whose burst it belongs to and its response as the cause. An
+event taken at edge E reaches the register at E + 1. The first event since a
+clear loads the tag and cause and sets ``[15]``, and every later one sets
+``[14]``. Of two events at one edge the beat is loaded. ``rst_n`` clears the
+register and ``ring_rst_n`` does not.
+
+The ports do not show the edge at which a ring write is performed, so while
+a write to 0x09 is in flight the model keeps both the cleared and the
+uncleared value, since the clear may fall on any edge of the access. A read
+of 0x09 must return a value that one of these states held during the read,
+and the read then drops the states that did not. The ring master reports the
+start and end of every access to the scoreboard, so every read of 0x09 and
+0x0A in every run is checked, and a read of 0x0A must return 0x0102. The
+register checks that close each phase read both registers, so all twelve
+runs read them.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+The cases use tiles of group 0 with one replay, which the block fetches
+without a request, and bad descriptors of all five kinds in turn (base bits,
+layout, both reserved fields and a zero mask).
+
+=============== ====== ====================================================================
+case            run    what it checks
+=============== ====== ====================================================================
+causes          errors A bad descriptor (cause 1), an SLVERR beat (2) and a DECERR beat (3)
+                       are each read and then cleared by a write of 0000, FFFF or C3A5.
+                       Of two errored beats of one tile the first is loaded and the second
+                       sets ``[14]``. Writes to ``REVISION``, ``FLAGS`` and
+                       ``ERROR_COUNT`` and a ring reset leave the register, and ``rst_n``
+                       clears it.
+full table      errors Four tiles fill the tile table and a bad descriptor waits in the
+                       queue while R is held for 200 cycles. The errored beat of the second
+                       tile comes later, so the register holds the bad descriptor with
+                       ``[14]``. The five tiles are then charged in order and every
+                       register is checked.
+one edge        errors A bad descriptor and an SLVERR beat at one edge load the beat's tile
+                       with ``[14]``. With DECERR after an earlier bad descriptor,
+                       ``[9:0]`` holds and ``[14]`` is set.
+one edge apart  errors The descriptor one edge before the beat, and the beat one edge
+                       before the descriptor. The older event is loaded with ``[14]``.
+clearing write  errors Two bad descriptors one edge apart meet a clearing write, the first
+                       from 4 edges before to 1 edge after the edge of the write (table
+                       below).
+ring access     ring   A write to ``REVISION`` is ignored and a write to a clear
+                       ``ERROR_TAG`` leaves it clear. A bad descriptor is read back, kept
+                       through a ring reset with a frame sent during it, and cleared by a
+                       write of 0001. Both registers are read six times while group 1
+                       streams.
+=============== ====== ====================================================================
+
+For the two meeting cases the bench holds R until all eight bursts of the
+tile are out and then releases it, so that the first beat, which carries the
+error, is taken at the second edge after the release. The descriptor is
+pushed for a chosen edge, and the bench checks the edges of both handshakes
+before it reads the register.
+
+For the clearing write the bench first finds the edge at which the clk side
+performs a write to node 0. It sends a write to ``AXI_CTRL`` from a falling
+clk edge just after a ``ring_clk`` edge and watches ``m_axi_arcache``, which
+shows ``AXI_CTRL[3:0]`` at the port. The write to 0x09 is then sent from the
+same phase, so it is performed at the same edge W, because the ring handshake
+does not depend on the address. W lies 52 edges after the phase at 1.0 ns and
+57 at 0.909 ns. Before the write the register holds an older bad descriptor
+with ``[14]``.
+
+==================== ================================== ====================================
+first descriptor at  events reach the register          ``ERROR_TAG`` after the write
+==================== ================================== ====================================
+W - 4 or W - 3       both before the clear              0000
+W - 2                the first before, the second at    the second descriptor, ``[14]`` clear
+                     the clear
+W - 1 or W           the first at or after the clear    the first descriptor, ``[14]`` set
+W + 1                both after the clear               the first descriptor, ``[14]`` set
+==================== ================================== ====================================
+
+Results
+~~~~~~~
+
+``signoff run signoff/duranta_tle_eco1.toml --only
+design,bench,coverage,mutants -j 4`` on the patched sources passed all four
+checks. The twelve runs passed in Verilator in 16.7 s together (14.2 s in an
+earlier run of the same sources on a less loaded machine), and every run also
+passes in the four-state simulator at 1.0 ns and at 0.909 ns.
+
+================= ======== ================ ===========
+run               time (s) simulated (us)   new cases
+================= ======== ================ ===========
+workload          0.15     8
+mixed             0.64     35
+masks             0.48     48
+layouts           0.16     11
+errors            0.97     48               yes
+ring              0.71     46               yes
+reset_main        5.03     394
+reset_ring        6.86     631
+reset_both        0.26     15
+three_replays     0.61     55
+late              0.51     51
+random +seed=1    0.37     21
+================= ======== ================ ===========
+
+Lines were covered to 99.5% (1,150 of 1,156) and branches to 98.2% (490 of
+499). Every line and branch of the new RTL is reached. The points not reached
+are those of release 1.0 (the dropped burst of the fetch, two arms of the
+ring node, the skip masks of the scheduler and the ``REPLAY_COUNT`` clear).
+The mutation check caught 26 of 30 mutants and 20 of 20 in control logic
+(one proved equivalent). The draw now holds one mutant of the new register, a
+clear forced in the overrun logic, which the ``errors`` run catches, and the
+four survivors of release 1.0 appear again as mutants 11, 15, 16 and 24.
+
+Each new check was seen to fail on a bad input. The release 1.1 RTL reads
+0x09 and 0x0A as zero and fails the ``workload``, ``errors`` and ``ring``
+runs. Copies of the release 1.2 RTL with one change each fail in the
+four-state simulator as follows.
+
+========================================================== =======================================
+change                                                     failing check (run)
+========================================================== =======================================
+a clearing write drops an event that reaches the register  clearing write, W - 2 reads 0000
+at its edge                                                (errors)
+the bad descriptor loaded when both events meet            one edge (errors)
+``[14]`` left clear when both events meet                  one edge (errors)
+``[14]`` never set once ``[15]`` is set                    register checks (errors, random)
+DECERR reported as SLVERR                                  causes (errors)
+``[15]`` without a reset                                   first read of 0x09 unknown (errors,
+                                                           ring)
+``ring_rst_n`` clears the register                         read after the ring reset (errors,
+                                                           ring)
+========================================================== =======================================
+
+A stand-in of the register that took a bad descriptor when it entered the
+tile table, rather than at its handshake, failed the full table case.
+
+Mutants of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each patch of the surviving mutants was applied to a copy of the release 1.2
+RTL, with the mutated instance in a module of its own, and all twelve runs
+still pass on each in the four-state simulator. The sign-off draw on the
+release 1.2 RTL leaves them alive in Verilator as well. For none of them does
+the specification define a difference at the ports, so no test was added.
+
+====== ===================================================================================
+mutant why the specification defines no difference
+====== ===================================================================================
+10     The partition's ``replay_prep`` register takes its input in reset instead of 0.
+       ``rst_n`` resets every partition with the top, and the top sends nothing to a group
+       before it reports ``stat_reset_done``, so the input is low from the first edge of
+       the reset to its release. The register is therefore 0 at release after any reset of
+       at least the minimum 16 cycles.
+15     Group 1 never parks again after a ring reset. The specification defines parking as
+       the group's clock gate closing. No register or port reports it (``STATUS`` holds
+       head ready, head set and busy, and ``PARK_CTRL`` only allows parking), and the
+       response time of a ring access is not specified. The ring bytes of the ``ring``
+       run were equal cycle for cycle on the design and on the mutant. The difference is
+       in power alone.
+16     Group 0's ring side takes one more ``ring_clk`` edge after ``ring_rst_n`` asserts,
+       which performs a write whose last byte node 1 took in the cycle before. The
+       specification leaves open when the request rises, so both outcomes are allowed,
+       and the mutant is left as it is.
+24     Entry 3 of the landing buffer's block positions resets to 4. Every tile fills whole
+       pairs of eight bursts and a pair drains only once all its beats have landed, so
+       each entry is written before it is read after any reset.
+====== ===================================================================================
+
+Not tested
+~~~~~~~~~~
+
+The clearing write case relies on a write to 0x09 being performed at the same
+edge as a write to ``AXI_CTRL`` sent from the same phase, because only the
+second shows at the ports. The response data of a ring write to 0x09 or 0x0A
+is not checked, since for a read-only register the interface description
+does not say what the written value is. A write to 0x09 cut by a ring reset
+is modelled (performed at most once, within 200 cycles) but not exercised,
+and RRESP 1 (EXOKAY) is never driven. That a change of the metal layers alone
+can set ``REVISION`` is a property of the layout, outside the bench.
+Gate-level runs were not part of this check.
