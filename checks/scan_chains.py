@@ -13,6 +13,7 @@ PLAIN_FLOP = re.compile(r"^DFF\w*_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_")
+SPARE = re.compile(r"^spare_")
 
 
 class Level:
@@ -162,7 +163,11 @@ def trace(level, problems):
 
 def check_cover(level, on_chain, exclusions, problems):
     scan_flops = 0
+    spares = 0
     for name, instance in level.module.instances.items():
+        if SCAN_FLOP.match(instance.cell) and SPARE.match(name):
+            spares += 1
+            continue
         if SCAN_FLOP.match(instance.cell):
             scan_flops += 1
             if name not in on_chain:
@@ -174,6 +179,9 @@ def check_cover(level, on_chain, exclusions, problems):
             source, parity = level.source(level.pin_net(name, "SE"), False)
             if source != "test_mode" or parity:
                 problems.append(f"clock gate {name} takes its test input from {source}")
+    if spares:
+        print(f"chains: {spares} spare scan flops (spare_*) left out, since spare cells are on no chain "
+              f"until an ECO puts them to use")
     return scan_flops
 
 

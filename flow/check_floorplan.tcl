@@ -113,8 +113,13 @@ proc driver_of {net} {
 
 set next_flop {}
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![scan_is_flop $inst]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     incr flops
     set source [driver_of [[$inst findITerm SI] getNet]]
     if {[lindex $source 0] eq "flop"} {
@@ -154,6 +159,9 @@ dict for {clock counts} $lengths {
 }
 check chains [expr {$chain_ok && $balance_ok && $chained == $flops}] \
     "$chained of $flops scan flops in [llength [concat {*}[dict values $lengths]]] chains, lengths [dict values $lengths]"
+if {$spare_flops > 0} {
+    puts "check chains: $spare_flops spare scan flops (spare_*) left out, since spare cells are on no chain until an ECO puts them to use"
+}
 
 # Threshold voltages: SLVT on at most its share of the standard cells
 set cells 0

@@ -22,10 +22,29 @@ foreach line [split $sdc_log "\n"] {
 with_output_to_variable setup_log {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
+set groups {}
 foreach line [split $setup_log "\n"] {
-    if {[string trim $line] ne ""} {
-        fail_check timing_setup [string trim $line]
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[string match Warning:* $line] || [llength $groups] == 0} {
+        lappend groups [list $line]
+    } else {
+        lset groups end [concat [lindex $groups end] [list $line]]
     }
+}
+
+# Spare flops keep their clock pins tied off until an ECO puts them to use,
+# so their pins are left out, and so is a warning that lists no other pin
+set spare_pins 0
+foreach group $groups {
+    set pins [lrange $group 1 end]
+    set kept [lsearch -all -inline -not -glob $pins spare_*]
+    incr spare_pins [expr {[llength $pins] - [llength $kept]}]
+    if {[llength $pins] > 0 && [llength $kept] == 0} continue
+    foreach line [concat [lrange $group 0 0] $kept] { fail_check timing_setup $line }
+}
+if {$spare_pins > 0} {
+    puts "ci checks: $spare_pins pins of spare cells (spare_*) left out of the timing setup check, since spare flops stay unclocked until an ECO puts them to use"
 }
 
 # Macros: placed, inside the die, on the grid, apart, in R0 or MY

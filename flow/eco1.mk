@@ -96,6 +96,7 @@ $(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/plan.tcl $(ECO_TOP_DIR)/start.odb flow/
 	@grep -h "^eco\|^eco1_routed:\|^final\|^hold cells:\|^extraction:" $(ECO_TOP_DIR)/eco1.log | grep -v "^eco: .* on \|ahead of" | tail -20
 $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/final.spef: $(ECO_TOP_DIR)/final.odb ;
 
+include flow/eco1_partition.mk
 
 # The top's GDS with the partition's ECO layout, its nets rerouted beyond the
 # ECO's own, and its picture with the spare clusters
@@ -175,3 +176,35 @@ eco1-checks:
 .PHONY: eco1-frozen-list
 eco1-frozen-list: $(ECO_TOP_DIR)/final.odb flow/eco1_frozen.py
 	@$(PYTHON) flow/eco1_frozen.py --changes $(ECO_TOP_DIR)/eco1_changes.txt --config signoff/$(TOP)$(GRADE_SUFFIX)_eco1.toml
+
+# ---------------------------------------------------------------------------
+# Sign-off of the ECO: the partition's run first, whose report and views the
+# top's configuration reads, then the top's, then the own checks. Every step
+# runs; the target fails if any of them failed.
+eco_config = signoff/$(1)$(GRADE_SUFFIX)_eco1.toml
+.PHONY: eco1-signoff eco1-signoff-$(PARTITION) eco1-signoff-$(TOP)
+eco1-signoff-$(PARTITION): $(ECO_PART_DIR)/final.gds
+	@mkdir -p $(ECO_DIR)/signoff-part
+	@signoff run $(call eco_config,$(PARTITION)) -j 6 $(SIGNOFF_ARGS) --out $(ECO_DIR)/signoff-part > $(ECO_DIR)/signoff-part.log 2>&1; \
+	  status=$$?; grep -h "^FAIL\|^SIGNOFF" $(ECO_DIR)/signoff-part.log; exit $$status
+eco1-signoff-$(TOP): $(ECO_TOP_DIR)/final.gds
+	@mkdir -p $(ECO_DIR)/signoff-top
+	@signoff run $(call eco_config,$(TOP)) -j 6 $(SIGNOFF_ARGS) --out $(ECO_DIR)/signoff-top > $(ECO_DIR)/signoff-top.log 2>&1; \
+	  status=$$?; grep -h "^FAIL\|^ERROR\|^SIGNOFF" $(ECO_DIR)/signoff-top.log; exit $$status
+eco1-signoff: $(ECO_PART_VIEWS) $(ECO_TOP_DIR)/final.gds
+	@failed=0; \
+	for step in eco1-signoff-$(PARTITION) eco1-signoff-$(TOP) eco1-checks; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
+	done; \
+	echo "eco1 signoff: $$failed steps failed"; \
+	test $$failed -eq 0
+
+# The integration notes' spare map, from both grades' ECO layouts
+.PHONY: eco1-spare-table
+eco1-spare-table: flow/eco1_spare_table.py
+	@$(PYTHON) flow/eco1_spare_table.py --out doc/integration_spares.rst \
+	  --map "Partition, 1.0 GHz grade" $(RELEASE_BUILD)/eco1/$(PARTITION)/spare_map.tsv \
+	  --map "Top level, 1.0 GHz grade" $(RELEASE_BUILD)/eco1/$(TOP)/spare_map.tsv \
+	  --map "Partition, 1.1 GHz grade" $(RELEASE_BUILD)/grade1100/eco1/$(PARTITION)/spare_map.tsv \
+	  --map "Top level, 1.1 GHz grade" $(RELEASE_BUILD)/grade1100/eco1/$(TOP)/spare_map.tsv
