@@ -231,3 +231,54 @@ one ``SI`` pin, through buffers and hold cells only. Every scan flop's
 ``SE`` comes from the ``scan_en`` port. The top's chain-input ports feed only
 their partition's pins. Hold from them is still checked in the functional
 mode, and the 1.0 GHz grade's outputs do not depend on any of these changes.
+
+Release 1.2 (ECO 1)
+-------------------
+
+The plan of release 1.2 (an error tag and a revision register at the top,
+spare cells at both levels, done as an ECO on both grades' released layouts)
+was reviewed before the ECO was built. One reader, given the requirements,
+the plan, the released specification, interface, top RTL and Makefile and
+sign-off's notes on frozen checks and ECOs, worked cases through it by
+reading.
+
+==== ======== ========================================= ========================================== =====================================
+id   severity failing case                              fix                                        covered by
+==== ======== ========================================= ========================================== =====================================
+E1   high     The two error sources were a cycle apart  Both events are defined at their port      the bench's directed tests of the
+              and the bad descriptor's moment was not   handshakes and registered once at their    error tag (a bad descriptor behind a
+              visible at the ports: the scheduler       source; ``ERROR_TAG`` reads only those     full table while an older tile
+              registers a bad descriptor at admission,  registers, and of two events in one cycle  errors, both in one cycle and one
+              hundreds of cycles after its handshake    the beat's tile is taken with overrun      cycle apart in each order)
+              at full load, so a descriptor E taken     set.
+              before an older tile D errors would read
+              as D in the RTL and as E at the ports.
+E2   high     The new flops would leave full scan or    The new flops are scan flops stitched      ``make eco1-check-scan-shift`` and
+              change the published chains, and spare    into chains 0 to 7 with lengths within     ``make eco1-check-floorplan-checks``
+              scan flops would fail the chain check.    one (641 or 642); the chain checks pass    on the ECO layouts of both levels
+                                                        over ``spare_*`` and say why.              and grades
+E3   high     The ECO would go into the released        RTL and testbench changes are patches in   ``make eco-starts``: the starts'
+              flow's ECO stages, so make would rebuild  ``eco/`` applied to a copy; the ECO reads  compare passes before the ECO stage
+              the start with the change in it, and the  the untouched start into its own folder;   runs (``runs/release_1.0.sha256``,
+              start would fail its checksums; the 1.0   constraint changes live in                 ``runs/release_1.1.sha256``)
+              GHz grade's new exception and budgets     ``constraints/eco1/``, which only the ECO
+              would change released files.              and its sign-off read.
+E4   medium   Repairing only new and touched paths      The partition's ECO and sign-off run       the ECO configurations' sign-off of
+              misses what the router disturbs: a        first and feed the top; after each ECO     all four levels, ``make
+              rerouted block moved slack by up to 7 ps  every endpoint is timed at both corners    eco1-check-flat-timing``, ``make
+              against margins of +5.1 ps (flat hold at  on wires extracted as sign-off extracts,   eco1-nets-duranta_tle``
+              SS, 1.0 GHz) and +9.6 ps (top hold, 1.1   and repair may act on any path with start
+              GHz).                                     cells held; the nets that the router
+                                                        changed beyond the ECO's own are counted
+                                                        against a target of 1%.
+E5   medium   The 1.1 GHz start had no checksums, so    Release 1.1's list was written from its    ``make release-compare`` of both
+              its compare could not run and nothing     build, and a clean clone of 17f8d04        grades, and the starts' compare in
+              tied the ECO's start to the layout        rebuilt it equal byte for byte; the        ``make eco-starts``
+              handed over.                              release compare covers both grades.
+==== ======== ========================================= ========================================== =====================================
+
+Lesser points taken into the plan: an overrun bit in ``ERROR_TAG`` for
+events that arrive while it is valid, the clear as a write to 0x09, idle
+power measured again for the new flops' clock load and the spares'
+leakage, and the hold-cell cause fixed in the ECO or accepted with its
+cause, since release 1.2 is the last change of the base layers.

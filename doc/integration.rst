@@ -337,6 +337,56 @@ east edge, so the grade leaves the parent more of the 3% than release 1.0
 does. The parent should clock the registers that talk to either grade at
 the block's mean arrival, as for release 1.0.
 
+Release 1.2
+-----------
+
+Release 1.2 is an ECO on the released layouts of both grades. It adds two
+top registers, ``ERROR_TAG`` (0x09) and ``REVISION`` (0x0A), described in
+the interface description, and spare cells at both levels. Everything else
+that the parent sees stays as released: ports, pins and their shapes, port
+budgets, the other registers, replay latency and the mean clock arrival at the
+port registers. The one change to the scan interface is the length of the
+top's own ``clk`` chains, which take the 31 new flops:
+
+=================== ========== ========= ========================= ==========
+chains              clock      count     flops each                ports on
+=================== ========== ========= ========================= ==========
+0 to 7              clk        8         641 or 642                north
+=================== ========== ========= ========================= ==========
+
+All other chains keep their lengths. Spare flops are on no chain.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries clusters of spare cells in its standard-cell rows, so that
+a later fix can be made in the metal layers alone. Every cluster holds the
+same mix, and every input of it sits on the cluster's own tie cells, clock
+pins included; outputs are open and every spare cell is dont_touch. The
+clusters stand on a grid of about 28 um, so no standard cell lies farther
+than 25 um from one. The page Duranta-TLE spare cells lists every cluster's
+place, by level and grade, as ``make eco1-spare-table`` writes it from the
+ECO layouts.
+
+A metal-only change goes like this:
+
+#. Find the nearest cluster to the logic that must change in the spare map,
+   and pick its cells by name (``spare_<cluster>_<kind><n>``).
+#. Take the chosen inputs off the cluster's tie net and connect them, and the
+   outputs, to the functional nets. Release the cells from dont_touch first.
+#. A spare flop needs its clock pin on the nearest leaf of the tree and, for
+   test, its scan input and scan enable on a chain. Its clock pin is tied
+   until then.
+#. Route only the changed nets with every cell fixed, and check the change
+   with the ECO's own sign-off configuration, whose ``[frozen]`` table then
+   keeps ``base_layers`` as well.
+
+``REVISION`` is set the same way. Each of its 16 bits is read from a tie cell
+of its own (``u_regs/revision_bit[n].u_tie``); to set a bit to 1 its read
+path is moved in metal from its TIELOx1 to the nearest TIEHIx1 (bits 1 and 8
+have one each), and to 0 from its TIEHIx1 to a TIELOx1, such as a spare
+cluster's.
+
 Not checked
 -----------
 

@@ -109,6 +109,410 @@ reason = "held by the clk side while the acknowledge is high; the ring side take
 [frozen]
 start = "build/eco1/duranta_tle/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# Start cells that the ECO removed, written by flow/eco1_frozen.py from its list of changes
+except = [
+    "hold15408",
+    "hold15409",
+    "hold15411",
+    "hold15417",
+    "hold15418",
+    "hold15421",
+    "hold15423",
+    "hold15537",
+    "hold15538",
+    "hold15539",
+    "hold15540",
+    "hold15542",
+    "hold15544",
+    "hold15545",
+    "hold15551",
+    "hold15554",
+    "hold15555",
+    "hold15556",
+    "hold15557",
+    "hold15558",
+    "hold15560",
+    "hold15561",
+    "hold15562",
+    "hold15563",
+    "hold15564",
+    "hold15565",
+    "hold15566",
+    "hold15567",
+    "hold15570",
+    "hold15580",
+    "hold15584",
+    "hold15588",
+    "hold15615",
+    "hold15663",
+    "hold15664",
+    "hold15681",
+    "hold15683",
+    "hold15684",
+    "hold15686",
+    "hold15690",
+    "hold15692",
+    "hold15716",
+    "hold15717",
+    "hold15718",
+    "hold15719",
+    "hold15788",
+    "hold15789",
+    "hold15790",
+    "hold15791",
+    "hold15793",
+    "hold15794",
+    "hold15796",
+    "hold15797",
+    "hold15798",
+    "hold15799",
+    "hold15801",
+    "hold15803",
+    "hold15804",
+    "hold15805",
+    "hold15808",
+    "hold15809",
+    "hold15811",
+    "hold15813",
+    "hold15814",
+    "hold15815",
+    "hold15817",
+    "hold15819",
+    "hold15821",
+    "hold15823",
+    "hold15825",
+    "hold15827",
+    "hold15851",
+    "hold15936",
+    "hold15944",
+    "hold15953",
+    "hold15970",
+    "hold15974",
+    "hold15976",
+    "hold15979",
+    "hold15980",
+    "hold15982",
+    "hold15984",
+    "hold15985",
+    "hold15987",
+    "hold15990",
+    "hold15991",
+    "hold15993",
+    "hold15994",
+    "hold15995",
+    "hold15996",
+    "hold15998",
+    "hold15999",
+    "hold16000",
+    "hold16001",
+    "hold16002",
+    "hold16003",
+    "hold16004",
+    "hold16005",
+    "hold16006",
+    "hold16007",
+    "hold16009",
+    "hold16010",
+    "hold16013",
+    "hold16014",
+    "hold16015",
+    "hold16016",
+    "hold16017",
+    "hold16018",
+    "hold16019",
+    "hold16020",
+    "hold16021",
+    "hold16022",
+    "hold16023",
+    "hold16024",
+    "hold16025",
+    "hold16026",
+    "hold16027",
+    "hold16028",
+    "hold16029",
+    "hold16030",
+    "hold16031",
+    "hold16032",
+    "hold16033",
+    "hold16034",
+    "hold16035",
+    "hold16037",
+    "hold16038",
+    "hold16039",
+    "hold16040",
+    "hold16041",
+    "hold16042",
+    "hold16043",
+    "hold16044",
+    "hold16045",
+    "hold16046",
+    "hold16047",
+    "hold16049",
+    "hold16050",
+    "hold16051",
+    "hold16052",
+    "hold16053",
+    "hold16054",
+    "hold16055",
+    "hold16056",
+    "hold16057",
+    "hold16058",
+    "hold16059",
+    "hold16060",
+    "hold16064",
+    "hold16065",
+    "hold16066",
+    "hold16067",
+    "hold16068",
+    "hold16069",
+    "hold16070",
+    "hold16071",
+    "hold16072",
+    "hold16073",
+    "hold16074",
+    "hold16075",
+    "hold16076",
+    "hold16077",
+    "hold16078",
+    "hold16079",
+    "hold16080",
+    "hold16081",
+    "hold16082",
+    "hold16083",
+    "hold16084",
+    "hold16085",
+    "hold16086",
+    "hold16087",
+    "hold16088",
+    "hold16089",
+    "hold16090",
+    "hold16091",
+    "hold16092",
+    "hold16093",
+    "hold16094",
+    "hold16095",
+    "hold16096",
+    "hold16097",
+    "hold16098",
+    "hold16099",
+    "hold16100",
+    "hold16101",
+    "hold16102",
+    "hold16103",
+    "hold16104",
+    "hold16105",
+    "hold16107",
+    "hold16108",
+    "hold16110",
+    "hold16111",
+    "hold16112",
+    "hold16113",
+    "hold16114",
+    "hold16115",
+    "hold16116",
+    "hold16118",
+    "hold16119",
+    "hold16120",
+    "hold16121",
+    "hold16122",
+    "hold16123",
+    "hold16124",
+    "hold16125",
+    "hold16126",
+    "hold16127",
+    "hold16128",
+    "hold16129",
+    "hold16130",
+    "hold16131",
+    "hold16133",
+    "hold16138",
+    "hold16140",
+    "hold16141",
+    "hold16142",
+    "hold16144",
+    "hold16147",
+    "hold16148",
+    "hold16150",
+    "hold16154",
+    "hold16158",
+    "hold16166",
+    "hold16167",
+    "hold16169",
+    "hold16171",
+    "hold16173",
+    "hold16175",
+    "hold16179",
+    "hold16205",
+    "hold7076",
+    "hold7116",
+    "hold7358",
+    "hold7476",
+    "hold7477",
+    "hold7478",
+    "hold7505",
+    "hold7695",
+    "hold7844",
+    "hold7856",
+    "hold7872",
+    "hold7897",
+    "hold7907",
+    "hold7927",
+    "hold7931",
+    "hold7951",
+    "hold7957",
+    "hold7967",
+    "hold7969",
+    "hold7975",
+    "hold7999",
+    "hold8039",
+    "hold8041",
+    "hold8043",
+    "hold8045",
+    "hold8061",
+    "hold8074",
+    "hold8078",
+    "hold8090",
+    "hold8092",
+    "hold8095",
+    "hold8103",
+    "hold8111",
+    "hold8121",
+    "hold8129",
+    "hold8133",
+    "hold8141",
+    "hold8151",
+    "hold8166",
+    "hold8189",
+    "hold8205",
+    "hold8209",
+    "hold8211",
+    "hold8213",
+    "hold8223",
+    "hold8227",
+    "hold8229",
+    "hold8231",
+    "hold8253",
+    "hold8265",
+    "hold8280",
+    "hold8284",
+    "hold8290",
+    "hold8295",
+    "hold8297",
+    "hold8306",
+    "hold8310",
+    "hold8312",
+    "hold8334",
+    "hold8366",
+    "hold8831",
+    "hold8853",
+    "hold8858",
+    "hold8859",
+    "hold8860",
+    "hold8916",
+    "hold8955",
+    "hold8967",
+    "hold8973",
+    "hold8979",
+    "hold8987",
+    "hold8995",
+    "hold8996",
+    "hold9054",
+    "load_slew10401",
+    "load_slew10402",
+    "load_slew10403",
+    "load_slew10404",
+    "u_landing/_5290_",
+    "u_landing/_5318_",
+    "u_landing/_5359_",
+    "u_landing/_5360_",
+    "u_regs/_482_",
+    "u_regs/_485_",
+    "u_regs/_488_",
+    "u_regs/_490_",
+    "u_regs/_491_",
+    "u_regs/_492_",
+    "u_regs/_493_",
+    "u_regs/_494_",
+    "u_regs/_495_",
+    "u_regs/_496_",
+    "u_regs/_497_",
+    "u_regs/_498_",
+    "u_regs/_499_",
+    "u_regs/_500_",
+    "u_regs/_501_",
+    "u_regs/_502_",
+    "u_regs/_503_",
+    "u_regs/_504_",
+    "u_regs/_505_",
+    "u_regs/_506_",
+    "u_regs/_507_",
+    "u_regs/_508_",
+    "u_regs/_509_",
+    "u_regs/_510_",
+    "u_regs/_511_",
+    "u_regs/_512_",
+    "u_regs/_513_",
+    "u_regs/_514_",
+    "u_regs/_515_",
+    "u_regs/_516_",
+    "u_regs/_517_",
+    "u_regs/_518_",
+    "u_regs/_519_",
+    "u_regs/_520_",
+    "u_regs/_521_",
+    "u_regs/_522_",
+    "u_regs/_523_",
+    "u_regs/_524_",
+    "u_regs/_525_",
+    "u_regs/_526_",
+    "u_regs/_527_",
+    "u_regs/_528_",
+    "u_regs/_529_",
+    "u_regs/_530_",
+    "u_regs/_531_",
+    "u_regs/_532_",
+    "u_regs/_533_",
+    "u_regs/_534_",
+    "u_regs/_535_",
+    "u_regs/_536_",
+    "u_regs/_537_",
+    "u_regs/_538_",
+    "u_regs/_539_",
+    "u_regs/_540_",
+    "u_regs/_541_",
+    "u_regs/_542_",
+    "u_regs/_543_",
+    "u_regs/_544_",
+    "u_regs/_545_",
+    "u_regs/load_slew10411",
+    "u_regs/load_slew9667",
+    "u_regs/load_slew9668",
+    "u_regs/load_slew9669",
+    "u_regs/load_slew9748",
+    "u_regs/load_slew9749",
+    "u_regs/load_slew9750",
+    "u_ring_node/_304_",
+    "u_ring_node/_307_",
+    "u_ring_node/_309_",
+    "u_ring_node/_311_",
+    "u_ring_node/_313_",
+    "u_ring_node/_315_",
+    "u_ring_node/_317_",
+    "u_ring_node/_319_",
+    "u_ring_node/_321_",
+    "u_ring_node/_322_",
+    "u_ring_node/_323_",
+    "u_ring_node/_324_",
+    "u_ring_node/_325_",
+    "u_ring_node/_326_",
+    "u_ring_node/_327_",
+    "u_ring_node/_328_",
+    "u_ring_node/_329_",
+    "u_ring_node/_386_",
+    "u_ring_node/_387_",
+    "u_ring_node/load_slew14033",
+    "u_ring_node/rebuffer583",
+]
 reason = "the hold cells that neither corner needs, or that the trim of hold chains found to spare, and the cells of the old input cones of the changed registers, which nothing reads after the ECO"
 
 # Bump feeds, generated by flow/bumps.tcl from the floorplan: every bump's pad
