@@ -417,17 +417,18 @@ signoff-$(PARTITION): $(PART_DIR)/final.gds
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
 FLAT_TOP_NETLIST ?= $(TOP_DIR)/final.v
+FLAT_DIR ?= $(TOP_DIR)/flat
 FLAT_TOP_SPEF ?= $(TOP_DIR)/final.spef
 FLAT_PARTITION_NETLIST ?= $(BLOCK_VIEWS)/$(PARTITION).v
 FLAT_PARTITION_SPEF ?= $(BLOCK_VIEWS)/$(PARTITION).spef
-flat_run = CONSTRAINTS_DIR=$(CONSTRAINTS) FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) FLAT_MODE=$(2) FLAT_CORNER=$(1) FLAT_OUT=$(TOP_DIR)/flat/$(1) \
+flat_run = CONSTRAINTS_DIR=$(CONSTRAINTS) FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) FLAT_MODE=$(2) FLAT_CORNER=$(1) FLAT_OUT=$(FLAT_DIR)/$(1) \
   FLAT_LIBS="$(call cell_libs,$(1)) $(call macro_libs,$(TOP)) $(call macro_libs,$(PARTITION))" \
   FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)" FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit \
-  -log $(TOP_DIR)/flat/$(1)_$(2).log flow/flat_timing.tcl > /dev/null; \
-  status=$$((status | $$?)); grep -h "^flat:" $(TOP_DIR)/flat/$(1)_$(2).log | head -3
+  -log $(FLAT_DIR)/$(1)_$(2).log flow/flat_timing.tcl > /dev/null; \
+  status=$$((status | $$?)); grep -h "^flat:" $(FLAT_DIR)/$(1)_$(2).log | head -3
 flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) flow/flat_timing.tcl
-	@mkdir -p $(TOP_DIR)/flat
+	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_run,$(corner),$(mode));)) \
 	exit $$status

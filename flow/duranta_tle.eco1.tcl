@@ -75,6 +75,32 @@ eco_extract eco1_routed
 report_backend_paths eco1_routed
 report_backend_stage eco1_routed
 
+# Hold chains into the partitions' pins stay as they are: the partition's
+# budgets hold those pins to the arrival that the chains give, which the top's
+# timing through the partition's model does not see (removing them put 12
+# chain inputs of u_group3 up to 21.7 ps before their budget on the 1.0 GHz
+# grade)
+rename hold_chains hold_chains_of_level
+proc hold_chains {} {
+    set kept {}
+    foreach chain [hold_chains_of_level] {
+        set into_partition 0
+        foreach iterm [[[cell_output [lindex $chain 0 end]] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set into_partition 1 }
+        }
+        if {!$into_partition} { lappend kept $chain }
+    }
+    return $kept
+}
+
+# Flat timing launches the inputs from a reference register up to 45 ps later
+# than the top's own (u_group2 at SS, 1.1 GHz grade), and the new flops behind
+# the descriptor and R inputs missed it by 1.7 ps without this: their setup
+# keeps 25 ps more in hand in the ECO's repair. At 50 ps the setup repair took
+# out the hold cell of the descriptor check, and FF hold missed by 5.6 ps.
+set eco_flat_offset 25
+set_clock_uncertainty -setup [expr {30 + $eco_flat_offset}] [lmap name $eco_new_flops { sta::find_pin $name/CLK }]
+
 global_route -start_incremental
 set signatures [eco_net_signatures]
 if {[info exists hold_spare_removal]} {
@@ -90,6 +116,20 @@ keep_from_hold_repair
 repair_timing -hold -hold_margin $eco_hold_margin {*}[top_step_options hold]
 release_after_hold_repair
 set_dont_use [get_lib_cells $hold_cells]
+
+# A second setup round may resize what hold repair left, but not take out its
+# hold cells
+set new_hold_cells {}
+foreach inst [$block getInsts] {
+    if {[is_hold_cell $inst] && ![dict exists $eco_start [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend new_hold_cells $inst
+    }
+}
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_case_analysis [get_ports scan_en]
+foreach inst $new_hold_cells { $inst setDoNotTouch 0 }
 detailed_placement
 eco_release_start_cells
 global_route -end_incremental

@@ -40,9 +40,13 @@ $(ECO_DIR)/start.checked: $(ECO_RELEASE_SUMS) FORCE $(filter-out $(wildcard $(EC
 	  || { cat $(CURDIR)/$@.new; rm -f $(CURDIR)/$@; echo "eco: the start is not the release"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 	@echo "eco: starts equal $(ECO_RELEASE_SUMS)"
-$(ECO_DIR)/%/start.odb: $(ECO_DIR)/start.checked
+# The compare runs before anything that reads a start, but a start is copied
+# only once: its content is the release's while the compare passes
+$(ECO_DIR)/%/start.odb: | $(ECO_DIR)/start.checked
 	@mkdir -p $(@D)
-	@for file in $(ECO_START_FILES); do cp $(BUILD)/$*/$$file $(@D)/start.$${file#final.}; done
+	@for file in $(ECO_START_FILES); do \
+	  cmp -s $(BUILD)/$*/$$file $(@D)/start.$${file#final.} || cp $(BUILD)/$*/$$file $(@D)/start.$${file#final.}; \
+	done
 
 # ---------------------------------------------------------------------------
 # Top: the patched RTL synthesized as the release's synthesis does it, then
@@ -127,7 +131,7 @@ eco1-spares-$(TOP): $(ECO_TOP_DIR)/final.def checks/spare_cells.py
 # The project's own checks on the ECO layouts: the released targets, with
 # their inputs pointed at the ECO's folders
 ECO_CHECK_VARS = CONSTRAINTS=$(ECO_CONSTRAINTS) CHECKS=$(ECO_DIR)/checks BLOCK_VIEWS=$(ECO_BLOCK_VIEWS) \
-  FLAT_TOP_NETLIST=$(ECO_TOP_DIR)/final.v FLAT_TOP_SPEF=$(ECO_TOP_DIR)/final.spef \
+  FLAT_TOP_NETLIST=$(ECO_TOP_DIR)/final.v FLAT_TOP_SPEF=$(ECO_TOP_DIR)/final.spef FLAT_DIR=$(ECO_TOP_DIR)/flat \
   FLAT_PARTITION_NETLIST=$(ECO_BLOCK_VIEWS)/$(PARTITION).v FLAT_PARTITION_SPEF=$(ECO_BLOCK_VIEWS)/$(PARTITION).spef \
   CHECK_TOP_DEF=$(ECO_TOP_DIR)/final.def CHECK_PARTITION_DEF=$(ECO_PART_DIR)/final.def \
   'power_file=$(ECO_DIR)/$$(1)/final.$$(2)' POWER_BLOCK_LIB=$(ECO_BLOCK_VIEWS)/$(PARTITION)_SS.lib \
@@ -144,7 +148,7 @@ $(ECO_SOURCES)/reset_xcheck.f: $(ECO_SOURCES)/applied
 	  $(ECO_SOURCES)/tb/reset_xcheck.f > $@
 
 ECO_OWN_CHECKS := flat-timing check-levels scan-shift power reset-xcheck floorplan-checks spares clock-arrival \
-  lef-compare partition-budgets scan-setup-proof
+  lef-compare views-check partition-budgets scan-setup-proof
 .PHONY: eco1-checks $(addprefix eco1-check-,$(ECO_OWN_CHECKS))
 eco1-check-flat-timing eco1-check-check-levels eco1-check-power eco1-check-clock-arrival \
 eco1-check-partition-budgets eco1-check-scan-setup-proof: eco1-check-%:
@@ -154,10 +158,23 @@ eco1-check-reset-xcheck: $(ECO_SOURCES)/reset_xcheck.f
 eco1-check-scan-shift:
 	@$(call eco_check,scan-shift-$(PARTITION) SCAN_NETLIST=$(ECO_PART_DIR)/final.v)
 	@$(call eco_check,scan-shift-$(TOP) SCAN_NETLIST=$(ECO_TOP_DIR)/final.v)
+# The floorplan check runs straight on the ECO databases: its make target
+# would first bring the released layouts up to date with the ECO's constraints
 eco1-check-floorplan-checks:
-	@$(call eco_check,check-$(PARTITION) CHECK_DB=$(ECO_PART_DIR)/final.odb)
-	@$(call eco_check,check-$(TOP) CHECK_DB=$(ECO_TOP_DIR)/final.odb)
+	@status=0; for level in $(LEVELS); do \
+	  case $$level in $(PARTITION)) db=$(ECO_PART_DIR)/final.odb;; *) db=$(ECO_TOP_DIR)/final.odb;; esac; \
+	  LEVEL=$$level BUILD_DIR=$(ECO_DIR)/$$level NETLIST=$(BUILD)/synth/$$level/synth.v TECH_LEF=$(TECH_LEF) \
+	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$$(case $$level in $(PARTITION)) echo $(call macro_lefs,$(PARTITION));; \
+	    *) echo $(call macro_lefs,$(TOP)) $(ECO_BLOCK_VIEWS)/$(PARTITION).lef;; esac)" \
+	  CELL_LIBS="$(CELL_LIBS_SS)" MACRO_LIBS="$$(case $$level in $(PARTITION)) echo $(call macro_libs,$(PARTITION));; \
+	    *) echo $(call macro_libs,$(TOP));; esac)" DONT_USE="$(DONT_USE_PNR)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CONSTRAINTS_DIR=$(ECO_CONSTRAINTS) GRADE=$(GRADE) CHECK_DB=$$db \
+	  $(PNR_RUN) -log $(ECO_DIR)/$$level/check.log flow/check_floorplan.tcl > /dev/null || status=1; \
+	  grep -h "^check" $(ECO_DIR)/$$level/check.log; \
+	done; exit $$status
 eco1-check-spares: eco1-spares-$(PARTITION) eco1-spares-$(TOP)
+eco1-check-views-check:
+	@$(call eco_check,views-check)
 eco1-check-lef-compare:
 	@$(call eco_check,views)
 	@$(PYTHON) checks/lef_compare.py \

@@ -118,11 +118,9 @@ except = [
     "hold15418",
     "hold15421",
     "hold15423",
-    "hold15537",
     "hold15538",
     "hold15539",
     "hold15540",
-    "hold15542",
     "hold15544",
     "hold15545",
     "hold15551",
@@ -144,28 +142,8 @@ except = [
     "hold15584",
     "hold15588",
     "hold15615",
-    "hold15663",
-    "hold15664",
-    "hold15681",
-    "hold15683",
-    "hold15684",
-    "hold15686",
-    "hold15690",
-    "hold15692",
-    "hold15716",
-    "hold15717",
-    "hold15718",
-    "hold15719",
     "hold15788",
     "hold15789",
-    "hold15790",
-    "hold15791",
-    "hold15793",
-    "hold15794",
-    "hold15796",
-    "hold15797",
-    "hold15798",
-    "hold15799",
     "hold15801",
     "hold15803",
     "hold15804",
@@ -341,7 +319,6 @@ except = [
     "hold16171",
     "hold16173",
     "hold16175",
-    "hold16179",
     "hold16205",
     "hold7076",
     "hold7116",
