@@ -71,6 +71,24 @@ tle_lane_group_1100,setup_slack_ns,0.037002
 tle_lane_group_1100,synth_cells,20320
 tle_lane_group_1100,timed_endpoints,25936
 tle_lane_group_1100,wire_length_um,200917
+tle_lane_group_1100_eco1,bench_cycles,2631
+tle_lane_group_1100_eco1,bench_edge_busy_pct,100
+tle_lane_group_1100_eco1,bench_replay_latency_cycles,8
+tle_lane_group_1100_eco1,bench_workload_end_ns,3067
+tle_lane_group_1100_eco1,bench_workload_start_ns,675
+tle_lane_group_1100_eco1,cell_area_um2,3979.9
+tle_lane_group_1100_eco1,core_area_um2,13295.1
+tle_lane_group_1100_eco1,die_area_um2,13907.2
+tle_lane_group_1100_eco1,excepted_endpoints,7670
+tle_lane_group_1100_eco1,exceptions,17
+tle_lane_group_1100_eco1,hold_slack_ns,0.00895
+tle_lane_group_1100_eco1,max_delays_ns,13
+tle_lane_group_1100_eco1,period_ns,0.909
+tle_lane_group_1100_eco1,power_mw,62.7249
+tle_lane_group_1100_eco1,setup_slack_ns,0.037446
+tle_lane_group_1100_eco1,synth_cells,20320
+tle_lane_group_1100_eco1,timed_endpoints,25936
+tle_lane_group_1100_eco1,wire_length_um,201121
 tle_lane_group_eco1,bench_cycles,2631
 tle_lane_group_eco1,bench_edge_busy_pct,100
 tle_lane_group_eco1,bench_replay_latency_cycles,8

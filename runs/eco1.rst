@@ -1,0 +1,190 @@
+ECO 1 (release 1.2)
+===================
+
+Release 1.2 adds ``ERROR_TAG`` and ``REVISION`` at the top and spare cells at
+both levels, as an ECO on the released layouts of both grades. The released
+RTL, testbench, constraints and flow stay as they are; the RTL and testbench
+changes are ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a
+copy in ``build/eco1/src``. Each grade's ECO starts from its release's final
+database, which make rebuilds from committed files and compares byte for byte
+with ``runs/release_1.0.sha256`` or ``runs/release_1.1.sha256`` before any
+ECO step reads it. The figures below come from the working tree at commit
+501b2d6 (``make eco1-tle_lane_group``, ``make eco1-duranta_tle`` and the same
+with ``GRADE=1100``); the flow's figures are its own, on wires extracted from
+the final DEF in OpenROAD with the vias' resistance, as sign-off extracts.
+
+Starts
+------
+
+Release 1.1's checksums were written from the 1.1 GHz grade's build of the
+working tree. A fresh clone of 17f8d04, built from an empty folder, gave the
+same four files byte for byte, and so did a later rebuild of the working
+tree; the netlists of the grade's hand-off views are copies of the same
+files (same checksums). Release 1.0's rebuild matched its list as well.
+
+While the own checks were first pointed at the ECO layouts, the floorplan
+check's make target brought the released 1.0 GHz partition up to date with
+the ECO's constraints (``constraints/eco1``), since that target depends on
+the released placement. The starts' compare caught it (``tle_lane_group/final.v:
+FAILED``) and stopped every ECO step. The released partition was rebuilt
+from its synthesis and again matched release 1.0's checksums; the ECO's
+floorplan check now runs the check script straight on the ECO databases.
+
+Partition
+---------
+
+The partition's ECO adds 16 clusters on a 4 by 4 grid in free sites, with
+every start cell held in place (``flow/tle_lane_group.eco1.tcl``,
+``flow/spare_cells.tcl``). Fill is taken out only under the new cells.
+
+============================== ===================== =====================
+figure                         1.0 GHz grade         1.1 GHz grade
+============================== ===================== =====================
+spare cells                    352 (38.49 um2)       352 (38.49 um2)
+share of placed cells          1.37% of 23,402       1.39% of 23,027
+worst distance to a cluster    22.3 um               22.2 um
+fill removed / placed again    1,423 / 135           1,423 / 132
+nets routed                    32 new, 18 moved      32 new, 16 moved
+router violations by pass      33, 6, 0              40, 5, 0
+flow func SS setup / FF hold   +8.5 / +6.1 ps        +14.2 / +9.0 ps
+============================== ===================== =====================
+
+The 1.0 GHz grade's partition is timed with the ECO's constraints, whose
+budgets came from release 1.0's top (``constraints/eco1``); with release
+1.0's constraints the same layout reads +117.3 ps and +9.8 ps. Nothing
+missed, so no repair ran. Its abstract equals release 1.0's byte for byte.
+
+Top
+---
+
+``flow/eco1_plan.py`` compares the patched top's synthesis with the start's
+netlist by register name. A register is changed when it is new, or when its
+input cone starts from other registers, ports or constants than the start's.
+The plan copies those cones from the synthesis and names every new cell
+``eco1_*``, except named instances of the RTL (the ``REVISION`` tie cells
+keep their names). ``flow/duranta_tle.eco1.tcl`` then applies the plan,
+sweeps the old cones that nothing reads, places new cells by their
+connections between fixed start cells, gives each new flop the clock leaf and
+scan enable of the nearest start flop on ``clk``, inserts it into the
+shortest of chains 0 to 7 ahead of that chain's nearest flop, adds the spare
+clusters, routes what changed and repairs on extracted wires.
+
+=================================== ===================== =====================
+figure                              1.0 GHz grade         1.1 GHz grade
+=================================== ===================== =====================
+new registers / changed registers   31 / 20               31 / 18
+cone cells copied                   390                   369
+old cone cells swept                95                    84
+spare clusters / cells              94 / 2,068            97 / 2,134
+hold cells removed (neither         190 (11.7 um2)        1 (0.1 um2)
+corner needs them)
+hold cells trimmed                  93 (6.8 um2)          735 (56.9 um2)
+cells added / removed               2,503 / 378           2,640 / 820
+cells resized / moved               0 / 0                 0 / 0
+nets the ECO changed                1,047                 1,428
+other nets the router rerouted      308 of 33,136 (0.93%) 397 of 37,759 (1.05%)
+target for other nets               1%                    1% (missed)
+top chains 0 to 7                   641 or 642 flops      641 or 642 flops
+=================================== ===================== =====================
+
+Of the 20 changed registers of the 1.0 GHz grade, 16 are the ring node's
+read data register, whose cone now holds the two new addresses. Four
+(``u_landing/group_count`` bits and a ring node byte counter) differ only
+because the patched synthesis built their cones from other registers; the
+copied cones are equivalent, which sign-off's equivalence check proves.
+
+Repair first cost what it bought. With the new flops' setup held 50 ps
+tighter than the rest, setup repair took out the hold cell of the
+descriptor check and FF hold missed by 5.6 ps on ``desc_data[7]`` to
+``u_desc_queue/bad_event``. The ECO now holds them 25 ps tighter, runs a
+second setup round in which hold cells are kept, and leaves the hold chains
+into the partitions' pins alone: removing those had put twelve chain inputs
+of ``u_group3`` up to 21.7 ps before their budget on the 1.0 GHz grade.
+
+The nets rerouted beyond the ECO's own are counted by
+``flow/eco1_nets.py`` from the start's and the final DEF, against a target of
+1% of the start's nets that was set before the first run. The 1.1 GHz grade
+misses it by 0.05%: its hold trim changes 735 chains, and the router moved
+397 neighbours of the changed nets.
+
+Timing
+~~~~~~
+
+Flow readings, ps (release: the release's final stage; ECO: the ECO's last
+extraction):
+
+=============================== ============ ============ ============ ============
+reading                         1.0 release  1.0 ECO      1.1 release  1.1 ECO
+=============================== ============ ============ ============ ============
+top setup SS (func)             +26.6        +21.7        +17.9        +13.0
+top hold SS                     +18.6        +23.4        +25.4        +21.2
+top hold FF                     +10.4        +10.2        +9.6         +10.1
+flat setup SS (func)            +21.2        +37.4        +14.7        +0.4
+flat hold SS / FF               +5.1 / +9.8  +13.4 / +9.8 +25.4 / +9.0 +21.2 / +9.0
+flat shift setup SS             +66.1        +51.6        +118.2       +114.9
+=============================== ============ ============ ============ ============
+
+The 1.0 GHz release figures were read with the layout tool's extraction;
+the ECO's with OpenROAD's and the vias' resistance, as sign-off extracts.
+
+Hold cells
+~~~~~~~~~~
+
+Hold cells of the top by class (``make hold-cells-duranta_tle`` on the final
+layouts):
+
+=============================== ============== ============== ============== ==============
+class                           1.0 release    1.0 ECO        1.1 release    1.1 ECO
+=============================== ============== ============== ============== ==============
+all, cells (um2)                1,241 (97.6)   972 (80.4)     4,115 (362.8)  3,380 (305.8)
+port to register                855            758            3,405          2,832
+register to scan input          --             152            662            517
+needed by neither corner        --             26 (2.4)       115 (9.3)      46 (4.0)
+=============================== ============== ============== ============== ==============
+
+Release 1.0's split is that of its hold record (its other classes were
+counted differently then); the ECO's come from the same script on both
+grades. Each ECO added hold cells for its new paths (the chain insertions
+and the new input flops) and kept the chains into the partitions' pins.
+
+The 1.1 GHz grade's port-to-register chains are long for three reasons, found
+by reading the 20 largest at FF (``m_axi_rdata[i]`` to
+``u_fetch/land_data[i]``, 8 or 9 cells each) beside the same ends of the
+1.0 GHz grade. Both timers launch an input at the reference register's
+early clock arrival and capture at the register's late one, with no credit
+for the clock path that they share, 47.5 ps apart at FF for
+``land_data[443]``, so each end needs about 69 ps of delay. The grade pads
+with SLVT buffers alone, about 11.8 ps a cell at FF against 32 ps for the
+1.0 GHz grade's HB cells. And 3,404 of the cells came from repairs on
+estimated wires (2,646 at the clock tree, 758 at global route), where global
+route read the clock gap at 64 ps instead of 47.5 ps. The growth of 711
+cells since run 22 came with a new synthesis of the top (its SDC gained the
+chain-input exception), not with the extraction: run 26 rebuilt from its
+placement with and without the extraction settings gave the same layout.
+A fixed placement leaves two remedies: removing whole chains that neither
+corner needs, and trimming chains cell by cell to what both corners need
+with the margin (``flow/eco1_hold.tcl``). Moving a register to an earlier
+leaf gains at most 4 ps, since the gated ``u_fetch`` tree's leaves span 7 ps
+at FF, and was not done. What remains is accepted with this cause, since
+release 1.2 is the last change of the base layers.
+
+Checks of the flow's own readings
+---------------------------------
+
+The flow reads the top's outputs worse than sign-off, all of them and not
+only ``scan_out[24]``, ``[31]``, ``[44]`` and ``[45]`` (49 to 72 ps at SS,
+half that at FF). Wires, drivers, loads, the partition model and the
+constraints agree; the data arrival agrees within 0.25 ps. The difference is
+how each timer places an output budget's reference register: the flow takes
+its early arrival for setup and late for hold and credits the shared clock
+path, while sign-off's timer takes the data's edge and credits nothing. For
+``scan_out[45]`` setup at SS that is 82.2 ps less 15.7 ps of credit, the
+whole 66.5 ps. The flow is the conservative reader of outputs, and inputs
+are read alike.
+
+Not run or open
+---------------
+
+Sign-off of the tops, the correlation of the flow with sign-off, the DRC
+draws with other seeds and the release run are in the sections that follow
+once they have run.

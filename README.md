@@ -50,6 +50,45 @@ Commit d859b3f makes the target build them itself. The pending list (the
 locked testbench's `tb/pending`) is empty. A later commit changes only
 documents, records and that target; the layouts are 17f8d04's.
 
+## Release 1.2 (ECO 1): in progress
+
+Release 1.2 adds the top registers `ERROR_TAG` (0x09) and `REVISION`
+(0x0A, reads 0x0102) and spare cells at both levels, as an ECO on the
+released layouts of both grades; nothing else that the parent sees
+changes, except that the top's `clk` chains 0 to 7 now hold 641 or 642
+flops. The released RTL, testbench, constraints and flow stay as they are,
+so make still rebuilds release 1.0 and release 1.1 byte for byte (`make
+release-compare`, and `make GRADE=1100 release-compare` against
+[runs/release_1.1.sha256](runs/release_1.1.sha256)). The ECO lives beside
+them: `eco/rtl.patch` and `eco/tb.patch` (applied to a copy in
+`build/eco1/src`), `constraints/eco1/` (the 1.0 GHz grade's ECO alone),
+`flow/eco1.mk` and the ECO scripts in `flow/`, and four sign-off
+configurations `signoff/*_eco1.toml` that include the released limits and
+freeze the start. `make eco1-signoff` (with `GRADE=1100` for the other
+grade) rebuilds the start, compares it with its release's checksums, runs
+both levels' ECO, signs off the partition and then the top, and runs every
+own check on the ECO layouts (`make eco1-checks`). Record:
+[runs/eco1.rst](runs/eco1.rst).
+
+Not yet a release: the release run from a clean clone has not been made,
+and the figures below are from the working tree (commit 501b2d6 and the
+records after it).
+
+| figure | 1.0 GHz grade | 1.1 GHz grade |
+|---|---|---|
+| partition sign-off (working tree, `--record`) | SIGNOFF PASS, 29 passed; setup +42.6 ps, hold +9.7 ps | see below |
+| top sign-off | not run yet | not run yet |
+| flat timing, func SS setup / hold, FF hold | +37.4 / +13.4 / +9.8 ps | +0.4 / +21.2 / +9.0 ps |
+| scan shift | 13 and 61 chains pass | 13 and 61 chains pass |
+| levels: utilization, SLVT | 52.4% / 55.5%, 0.1% / 7.5% | 52.1% / 55.8%, 3.5% / 18.4% |
+| power: full, idle, partial (estimates) | 178.8 mW, 2.4%, 28.2% | see the record |
+| mean clk arrival at the top's registers, SS / FF | 500.0 / 284.8 ps | 499.9 / 284.8 ps |
+| abstracts against release 1.0's | 604 and 1,928 pins equal | 604 and 1,928 pins equal |
+| spare cells: partition, top | 352 (1.37%), 2,068 (6.2%), worst 22.3 um | 352 (1.39%), 2,134, worst 22.2 um |
+| hold cells at the top | 972 (80.4 um2), from 1,241 | 3,380 (305.8 um2), from 4,115 |
+| nets rerouted beyond the ECO's, target 1% | 0.93% | 1.05% (missed) |
+| partition budgets in place | 1 pin over, `u_group2/scan_out[11]` by 0.8 ps | see the record |
+
 ## Targets
 
 Sign-off's own readings for both levels and the project's own checks on
