@@ -182,6 +182,54 @@ path, while sign-off's timer takes the data's edge and credits nothing. For
 whole 66.5 ps. The flow is the conservative reader of outputs, and inputs
 are read alike.
 
+Own checks
+----------
+
+``make eco1-checks`` (and ``make GRADE=1100 eco1-checks``) on the final ECO
+layouts of commit 501b2d6:
+
+============================== ============================== ==============================
+check                          1.0 GHz grade                  1.1 GHz grade
+============================== ============================== ==============================
+flat timing                    pass: func SS +37.4 / +13.4,   pass: func SS +0.4 / +21.2,
+                               FF hold +9.8, shift SS +51.6   FF hold +9.0, shift SS +114.9
+levels                         pass: 52.4% / 55.5%, SLVT      pass: 52.1% / 55.8%, SLVT
+                               0.1% / 7.5%, channels 10.8 um  3.5% / 18.4%, channels 10.8 um
+scan shift                     pass: 13 and 61 chains, 32 and pass: 13 and 61 chains, 32 and
+                               188 spare flops left out       194 spare flops left out
+power (estimates, TT)          pass: 178.84 mW, idle 4.31 mW  pass: 196.91 mW, idle 4.73 mW
+                               (2.4%), partial 50.39 mW       (2.4%), partial 55.20 mW
+                               (28.2%)                        (28.0%)
+reset check                    pass, and fails on both bad    pass, and fails on both bad
+                               inputs                         inputs
+floorplan and chain checks     pass at both levels; top       pass at both levels
+                               chains 641 or 642
+spare cells                    pass: 352 (1.37%), 22.3 um;    pass: 352 (1.39%), 22.2 um;
+                               2,068 (6.22%), 20.1 um         2,134 (5.62%), 20.0 um
+clock arrival, SS / FF         pass: 499.9 / 284.8 ps         pass: 505.2 / 286.7 ps
+LEF compare with release 1.0   pass: 604 and 1,928 pins       pass: 604 and 1,928 pins
+views and views-check          pass, 7,460 port checks within pass, within 1.42 ps
+                               0.86 ps
+partition budgets              FAIL: u_group2/scan_out[11]    pass at every pin of every
+                               710.8 ps against 710 ps        copy
+scan setup proof               pass at both levels, finds a   pass at both levels, finds a
+                               difference with scan_en free   difference with scan_en free
+nets rerouted beyond the ECO's pass: 0.93%                    FAIL: 1.05% against 1%
+============================== ============================== ==============================
+
+The one budget miss of the 1.0 GHz grade comes from the extraction, not from
+the layout: with the vias' resistance the copies' mean register arrival
+reads 10 to 19 ps later than with the extraction that the ECO's budgets were
+derived from (``u_group2`` 488.4 to 498.8 ps at SS), so the chain output
+that the top needed 696.2 ps for now needs 710.8 ps. A budget of 715 ps
+would hold it and leave the partition's sign-off 37 ps; that change of
+``constraints/eco1`` needs the partition's sign-off again and was not made.
+
+The project's new scripts were each seen to fail on a bad input: the plan on
+a patched netlist without one of the start's registers ("the patch removes
+registers"), the count of rerouted nets on a list of changes without
+touched nets, and the frozen list on a list with a moved start cell.
+
 Not run or open
 ---------------
 

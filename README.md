@@ -76,18 +76,19 @@ records after it).
 
 | figure | 1.0 GHz grade | 1.1 GHz grade |
 |---|---|---|
-| partition sign-off (working tree, `--record`) | SIGNOFF PASS, 29 passed; setup +42.6 ps, hold +9.7 ps | see below |
+| partition sign-off (working tree, `--record`) | SIGNOFF PASS, 29 passed; setup +42.6 ps, hold +9.7 ps | SIGNOFF PASS, 29 passed; setup +37.4 ps, hold +9.0 ps |
 | top sign-off | not run yet | not run yet |
 | flat timing, func SS setup / hold, FF hold | +37.4 / +13.4 / +9.8 ps | +0.4 / +21.2 / +9.0 ps |
 | scan shift | 13 and 61 chains pass | 13 and 61 chains pass |
 | levels: utilization, SLVT | 52.4% / 55.5%, 0.1% / 7.5% | 52.1% / 55.8%, 3.5% / 18.4% |
-| power: full, idle, partial (estimates) | 178.8 mW, 2.4%, 28.2% | see the record |
-| mean clk arrival at the top's registers, SS / FF | 500.0 / 284.8 ps | 499.9 / 284.8 ps |
+| power: full, idle, partial (estimates) | 178.8 mW, 2.4%, 28.2% | 196.9 mW, 2.4%, 28.0% |
+| mean clk arrival at the top's registers, SS / FF | 499.9 / 284.8 ps | 505.2 / 286.7 ps |
 | abstracts against release 1.0's | 604 and 1,928 pins equal | 604 and 1,928 pins equal |
-| spare cells: partition, top | 352 (1.37%), 2,068 (6.2%), worst 22.3 um | 352 (1.39%), 2,134, worst 22.2 um |
+| spare cells: partition, top; worst distance | 352 (1.37%), 2,068 (6.2%); 22.3 um | 352 (1.39%), 2,134 (5.6%); 22.2 um |
 | hold cells at the top | 972 (80.4 um2), from 1,241 | 3,380 (305.8 um2), from 4,115 |
 | nets rerouted beyond the ECO's, target 1% | 0.93% | 1.05% (missed) |
-| partition budgets in place | 1 pin over, `u_group2/scan_out[11]` by 0.8 ps | see the record |
+| partition budgets in place | 1 pin over, `u_group2/scan_out[11]` by 0.8 ps (open) | every pin of every copy |
+| own checks (`make eco1-checks`) | all pass but the budgets above | all pass |
 
 ## Targets
 
