@@ -631,3 +631,48 @@ The grade's runs and their causes are in the run records 1.1 GHz grade:
 release 1.0 layouts timed at 909 ps, 1.1 GHz grade: closing timing,
 1.1 GHz grade: the top's grid and 1.1 GHz grade: chain crossings,
 correlation and hold cells.
+
+Release 1.2: ECO 1
+------------------
+
+Release 1.2 changes the released layouts of both grades by an ECO and leaves
+their flow alone, so that make still rebuilds both releases byte for byte.
+``flow/eco1.mk`` holds the ECO's rules. It patches a copy of the RTL and the
+testbench (``eco/``), rebuilds each start, compares it with its release's
+checksums, and copies the start's final database into ``build/eco1/`` (or
+``build/grade1100/eco1/``), where every ECO step reads and writes. The 1.0
+GHz grade's ECO reads ``constraints/eco1/``: release 1.0's constraints with
+the chain inputs' setup exception of the 1.1 GHz grade, proved on release
+1.0's netlists, and the partition's budgets derived again from release 1.0's
+top. The 1.1 GHz grade's ECO reads its released constraints.
+
+The partition gets spare clusters only (``flow/tle_lane_group.eco1.tcl``).
+Fill is taken out under the planned cells, the clusters are placed there with
+every start cell locked, their tie nets are routed, and fill goes back into
+the gaps around them. Its abstract stays release 1.0's byte for byte, and its
+views feed the top's ECO.
+
+The top's ECO is planned on netlists and carried out on the database. The
+patched RTL is synthesized as the release's synthesis does it and linked
+flat. ``flow/eco1_plan.py`` finds the registers whose input cones start from
+other registers, ports or constants than the start's, and every new
+register, and writes their cones from the synthesis as database edits; the
+leaves of a cone are the start's nets at the same registers, ports, SRAMs and
+partition pins, and an input port's is the net behind its port buffer.
+``flow/duranta_tle.eco1.tcl`` applies the edits, sweeps what the old cones
+leave unread, places each new cell at the mean place of its connections and
+legalizes between fixed start cells, gives each new flop the clock leaf and
+scan enable of the nearest start flop on ``clk``, and inserts it into the
+shortest of chains 0 to 7 ahead of that chain's nearest flop. Spare clusters
+follow. The router redraws only the nets whose connections changed.
+
+The layout is then extracted from its DEF in OpenROAD with the vias'
+resistance, as sign-off extracts, in both grades, and every endpoint is
+timed at both corners. Hold chains that neither corner needs are removed and
+the others trimmed to what both corners need with the 10 ps margin
+(``flow/eco1_hold.tcl``), except those into the partitions' pins, whose
+budgets they keep. Repair then acts on any path that misses, with every start
+cell held in place and left at its size: new flops keep 25 ps more setup in
+hand, since flat timing launches the inputs from a later reference register
+than the top's own, and a second setup round keeps the hold cells. The run
+record ECO 1 gives the figures and what the first runs got wrong.

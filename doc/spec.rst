@@ -87,6 +87,15 @@ of it can cross a 4 KB boundary. A tile for which any read beat returns SLVERR
 or DECERR is marked errored and the ``RRESP`` flag is set. Its data is still
 landed and drained, so that the pipeline stays in step.
 
+From release 1.2 the register ``ERROR_TAG`` also says which tile it was. Both
+events are taken at the ports, a bad descriptor at its ``desc_*`` handshake
+and an errored beat at its R handshake, and each is registered once where it
+is taken, so ``ERROR_TAG`` holds the first of them after one more edge. A
+bad descriptor that waits behind a full tile table is therefore captured
+before the later errored beats of an older tile, although the scheduler
+admits it afterwards. The interface description gives the register's rules.
+``REVISION`` reads the release number from tie cells.
+
 Replay requests
 ---------------
 
