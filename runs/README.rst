@@ -159,6 +159,32 @@ where the rows above give the flow's. From run 25 the flow's figures come from
 extraction with via resistance, and from run 26 the top's last extraction
 is OpenROAD's, as sign-off's is.
 
+ECO 1 (release 1.2)
+-------------------
+
+The ECO runs of both grades' tops on their released layouts, in the working
+tree; the record is ECO 1 (``runs/eco1.rst``). Slack is the flow's, on wires
+extracted from the DEF in OpenROAD with the vias' resistance, in ps: the
+top's setup at SS and hold at FF, and flat setup at SS. Rerouted is the
+share of the start's nets that the router changed beyond the ECO's own.
+
+===== ===================================== ====== ===== ===== ====== ========= ===============
+grade change                                stage  top   top   flat   rerouted  hold cells
+                                                   setup hold  setup            (top)
+===== ===================================== ====== ===== ===== ====== ========= ===============
+1.0   cones, chains, spares, repair on the  final  +19.9 +10.2 --     0.91%     --
+      layout tool's extraction
+1.0   repair on OpenROAD's extraction,      final  +19.9 +10.2 +19.9  0.93%     --
+      spare hold chains out, trim
+1.1   the same                              final  +11.0 +10.1 -1.7   1.31%     --
+1.0   hold chains into partitions kept,     final  +31.5 +10.2 --     0.91%     --
+      new flops' setup 50 ps tighter
+1.1   the same                              final  +4.8  -5.6  --     1.14%     --
+1.0   25 ps tighter, hold cells kept in a   final  +21.7 +10.2 +37.4  0.93%     972 (80.4 um2)
+      second setup round (501b2d6)
+1.1   the same (501b2d6)                    final  +13.0 +10.1 +0.4   1.05%     3,380 (305.8 um2)
+===== ===================================== ====== ===== ===== ====== ========= ===============
+
 RTL freeze
 ----------
 
