@@ -231,7 +231,9 @@ Open or weak in the 1.0 GHz grade, which is not rebuilt differently:
 - The RTL was frozen at 043b52a and did not change since.
 
 CI (`.ci/run`, which calls `make ci`) passed on a fresh clone of 17f8d04
-with no `HOME` set: 8 passed, 0 failed, in 15 minutes 14 seconds.
+with no `HOME` set: 8 passed, 0 failed, in 15 minutes 14 seconds. With the
+ECO's lock and bench added it passed on a fresh clone of c55b1d8 with no
+`HOME`: 9 passed, 0 failed, in 19 minutes 50 seconds.
 
 ## Building
 
@@ -253,6 +255,16 @@ link to a cache folder.
 | `make clock-arrival`, `make release-compare`, `make lef-compare` | the mean clock arrival against release 1.0's, release 1.0's netlists and DEFs byte for byte (1.0 GHz grade), both levels' abstracts against release 1.0's (other grades); `make signoff` runs them |
 | `make timing-classes`, `make partition-budgets` | failing endpoints by class for a layout, and the partition's budgets as the top sees them, pin by pin |
 | `make scan-setup-proof`, `make timing-correlation` | the proof of the functional setup exception on the chain inputs (other grades; `make signoff` runs it and `make partition-budgets`), and the top's worst ends as the flow and a sign-off run read them |
+
+Release 1.2's ECO has targets of its own, which leave the released builds as they are:
+
+| command | what it does |
+|---|---|
+| `make eco-sources`, `make eco-starts` | the patched copies of the RTL and testbench; each level's start, copied from its release's final database once the release compare passes |
+| `make eco1-tle_lane_group`, `make eco1-views-tle_lane_group` | the partition's ECO (spare clusters) and its views |
+| `make eco1-duranta_tle` | the top's ECO: patched synthesis, plan, edits, spares, routing, repair, extraction |
+| `make eco1-signoff` | both ECO levels, sign-off of each with its ECO configuration, and `make eco1-checks`, every own check on the ECO layouts |
+| `make eco1-nets-duranta_tle`, `make eco1-frozen-list`, `make eco1-spare-table` | the nets rerouted beyond the ECO's own against its 1% target, the removed cells into the frozen exceptions, the spare map of the integration notes |
 
 Every target takes `GRADE=1100` for the 1.1 GHz grade, which builds into
 `build/grade1100/`; without it they build release 1.0.
