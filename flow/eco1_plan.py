@@ -152,9 +152,17 @@ def start_leaves(start, register):
 
 
 def tcl_name(name):
-    if re.search(r"[{}\\\s]", name):
+    if re.search(r"[{}\s]", name):
         raise SystemExit(f"eco plan: cannot quote the name {name}")
     return "{" + name + "}"
+
+
+def database_name(name):
+    """An instance name as the layout's database keeps it: brackets that are
+    part of a name, not a bus index, are escaped (the start's registers read
+    u_ring_node/read_hold\\[0\\]$_DFFE_PP_ there), and sign-off's timer
+    matches parasitics to instances only in that form."""
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def main():
@@ -251,8 +259,8 @@ def main():
     # New registers
     lines.append("# new registers, as scan flops")
     for name in new_registers:
-        lines.append(f"eco_inst {scan_twin(patched.cell(name))} {tcl_name(name)}")
-        instance_names[name] = name
+        lines.append(f"eco_inst {scan_twin(patched.cell(name))} {tcl_name(database_name(name))}")
+        instance_names[name] = database_name(name)
     # Cone cells; named instances of the RTL keep their names
     lines.append("# cone cells")
     for index, name in enumerate(sorted(cone_cells)):
@@ -260,6 +268,7 @@ def main():
         copy = name if not SYNTH_NAME.search(name) else f"{args.prefix}_{index}"
         if copy in start.module.instances:
             copy = f"{args.prefix}_{index}"
+        copy = database_name(copy)
         instance_names[name] = copy
         lines.append(f"eco_inst {cell} {tcl_name(copy)}")
     # Connections of the copy
@@ -283,7 +292,7 @@ def main():
         target = start_net(patched.pin_net(name, "D"))
         lines.append(f"eco_reconnect {tcl_name(name)} D {tcl_name(target)}")
     lines.append("# new flops to clock, enable and chain")
-    lines.append("set eco_new_flops [list " + " ".join(tcl_name(n) for n in new_registers) + "]")
+    lines.append("set eco_new_flops [list " + " ".join(tcl_name(database_name(n)) for n in new_registers) + "]")
     lines.append("set eco_changed_flops [list " + " ".join(tcl_name(n) for n in changed) + "]")
     Path(args.tcl).write_text("\n".join(lines) + "\n")
 
