@@ -230,6 +230,34 @@ a patched netlist without one of the start's registers ("the patch removes
 registers"), the count of rerouted nets on a list of changes without
 touched nets, and the frozen list on a list with a moved start cell.
 
+Sign-off
+--------
+
+The first whole sign-off of the 1.0 GHz grade's ECO top (on the layout of
+501b2d6) failed two checks:
+
+::
+
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 96 of 33368 loaded nets have no or partial parasitics (unrouted or open?): clknet_leaf_24_clk, clknet_leaf_25_clk, clknet_leaf_26_clk, clknet_leaf_27_clk, clknet_leaf_82_clk and 91 more
+    FAIL  slack        40 of 42 items passed
+            fail hold/func/FF: -0.003533 ns (at least 0), u_scheduler/beat_tag[7]$_DFF_P_/QN to u_spine/link[2].first_data[82]$_DFF_P_/SI
+
+The 96 nets were those of the new flops and tie cells: the clock leaves that
+took a new flop, the scan enables, the chain links and their outputs. Their
+routing and their extraction were whole (every pin of
+``clknet_leaf_24_clk`` reached in the SPEF), but the plan had created the new
+instances with the names of the flat netlist, ``u_desc_queue/bad_tag[1]$_DFF_P_``,
+where the database keeps ``u_desc_queue/bad_tag\[1\]$_DFF_P_`` for every
+register of the start. The timer could not match those pins in the SPEF and
+timed their nets without wires, which also made the one chain link short in
+hold. The plan now writes names in the database's form; the layouts are the
+same cell for cell and wire for wire, and the flow reads the same slack.
+The run was stopped there; 17 other checks had passed (lock, design, bench,
+coverage, mutants, gatesim, structure, equiv and rtl against the patched
+synthesis and RTL, crossings, frozen with 378 listed changes, grid, lvs,
+placement, macros, electrical and corners), and the rest had not finished.
+
 Not run or open
 ---------------
 
