@@ -258,6 +258,21 @@ coverage, mutants, gatesim, structure, equiv and rtl against the patched
 synthesis and RTL, crossings, frozen with 378 listed changes, grid, lvs,
 placement, macros, electrical and corners), and the rest had not finished.
 
+The 1.1 GHz grade's top, on the layout with the names corrected, passed
+sign-off's timing group (``--only timing``, excerpt
+``runs/duranta_tle_1100_eco1_timing.txt``): parasitics on every net, 42 of
+42 slack items, setup +3.1 ps at SS and hold +10.2 ps at FF. The worst setup
+end is a path of the start, ``desc_valid`` through two hold cells to
+``u_desc_queue/count[1]``: the new descriptor check reads ``desc_valid`` at
+the output of the first of those hold cells, and its load slows the path.
+Sign-off times the inputs from a reference register 41 ps after the top's
+mean arrival (``u_fetch/land_data[398]`` at 546 ps), which the ECO's repair
+did not see, since its own timing counts the inputs from the mean. The
+release run of 17f8d04 read this grade's top at +17.6 ps. The flow reads
+sign-off's worst 20 setup and hold ends at both corners within 4.0 ps of
+sign-off (``make timing-correlation`` with that run's folder), where run 26
+reached 3.2 ps.
+
 Not run or open
 ---------------
 
