@@ -71,13 +71,20 @@ own check on the ECO layouts (`make eco1-checks`). Record:
 [runs/eco1.rst](runs/eco1.rst).
 
 Not yet a release: the release run from a clean clone has not been made,
-and the figures below are from the working tree (commit 501b2d6 and the
-records after it).
+and the figures below are from the working tree (the layouts of commit
+f8b18e8, which differ from 501b2d6's only in the names of new instances).
+Open: the release run with `--release` and three DRC draws on each ECO
+level (the partition of the 1.0 GHz grade has three clean draws, the other
+levels one each in their sign-off), the whole sign-off of the 1.1 GHz top
+(its timing group passes), the two items in `tb/pending`, and the thin
+setup of the 1.1 GHz top (+3.1 ps at SS on `desc_valid`, whose first hold
+cell now also feeds the new descriptor check).
 
 | figure | 1.0 GHz grade | 1.1 GHz grade |
 |---|---|---|
 | partition sign-off (working tree, `--record`) | SIGNOFF PASS, 29 passed; setup +42.6 ps, hold +9.7 ps | SIGNOFF PASS, 29 passed; setup +37.4 ps, hold +9.0 ps |
-| top sign-off | not run yet | not run yet |
+| top sign-off | running at the time of writing | timing group only: setup +3.1 ps, hold +10.2 ps, parasitics complete |
+| flow against sign-off, worst 20 ends, both corners | see the record | within 4.0 ps |
 | flat timing, func SS setup / hold, FF hold | +37.4 / +13.4 / +9.8 ps | +0.4 / +21.2 / +9.0 ps |
 | scan shift | 13 and 61 chains pass | 13 and 61 chains pass |
 | levels: utilization, SLVT | 52.4% / 55.5%, 0.1% / 7.5% | 52.1% / 55.8%, 3.5% / 18.4% |
