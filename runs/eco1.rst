@@ -271,7 +271,10 @@ did not see, since its own timing counts the inputs from the mean. The
 release run of 17f8d04 read this grade's top at +17.6 ps. The flow reads
 sign-off's worst 20 setup and hold ends at both corners within 4.0 ps of
 sign-off (``make timing-correlation`` with that run's folder), where run 26
-reached 3.2 ps.
+reached 3.2 ps. The 1.0 GHz grade's ECO top reads within 4.2 ps of its
+whole sign-off on the same ends (``runs/eco1_correlation.txt``), where
+release 1.0's flow was up to 15.9 ps apart: both grades now extract as
+sign-off does.
 
 Not run or open
 ---------------
