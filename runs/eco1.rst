@@ -258,6 +258,17 @@ coverage, mutants, gatesim, structure, equiv and rtl against the patched
 synthesis and RTL, crossings, frozen with 378 listed changes, grid, lvs,
 placement, macros, electrical and corners), and the rest had not finished.
 
+The second whole sign-off of the 1.0 GHz top, on the layout of f8b18e8
+with the names corrected, passed (``runs/duranta_tle_eco1_signoff.txt``,
+with ``--record``)::
+
+    SIGNOFF PASS duranta_tle_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +31.1 ps at SS (release 1.0: +31.6 ps), hold +10.2 ps at FF (+8.9
+ps), IR 1.62% at 273.9 mW, frozen with 378 listed changes, equiv and rtl
+against the patched synthesis and RTL, levels on the partition ECO's run,
+DRC on the run's draw (the two other draws of the top were not made).
+
 The 1.1 GHz grade's top, on the layout with the names corrected, passed
 sign-off's timing group (``--only timing``, excerpt
 ``runs/duranta_tle_1100_eco1_timing.txt``): parasitics on every net, 42 of

@@ -83,8 +83,8 @@ cell now also feeds the new descriptor check).
 | figure | 1.0 GHz grade | 1.1 GHz grade |
 |---|---|---|
 | partition sign-off (working tree, `--record`) | SIGNOFF PASS, 29 passed; setup +42.6 ps, hold +9.7 ps | SIGNOFF PASS, 29 passed; setup +37.4 ps, hold +9.0 ps |
-| top sign-off | running at the time of writing | timing group only: setup +3.1 ps, hold +10.2 ps, parasitics complete |
-| flow against sign-off, worst 20 ends, both corners | see the record | within 4.0 ps |
+| top sign-off (working tree, `--record`) | SIGNOFF PASS, 30 passed; setup +31.1 ps, hold +10.2 ps, IR 1.62% at 273.9 mW | timing group only: setup +3.1 ps, hold +10.2 ps, parasitics complete |
+| flow against sign-off, worst 20 ends, both corners | within 4.2 ps (release 1.0: 15.9 ps) | within 4.0 ps |
 | flat timing, func SS setup / hold, FF hold | +37.4 / +13.4 / +9.8 ps | +0.4 / +21.2 / +9.0 ps |
 | scan shift | 13 and 61 chains pass | 13 and 61 chains pass |
 | levels: utilization, SLVT | 52.4% / 55.5%, 0.1% / 7.5% | 52.1% / 55.8%, 3.5% / 18.4% |
