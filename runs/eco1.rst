@@ -210,20 +210,26 @@ clock arrival, SS / FF         pass: 499.9 / 284.8 ps         pass: 505.2 / 286.
 LEF compare with release 1.0   pass: 604 and 1,928 pins       pass: 604 and 1,928 pins
 views and views-check          pass, 7,460 port checks within pass, within 1.42 ps
                                0.86 ps
-partition budgets              FAIL: u_group2/scan_out[11]    pass at every pin of every
-                               710.8 ps against 710 ps        copy
+partition budgets              pass with 715 ps on chains 8   pass at every pin of every
+                               to 11 (FAIL at 710 ps: 710.8)  copy
 scan setup proof               pass at both levels, finds a   pass at both levels, finds a
                                difference with scan_en free   difference with scan_en free
 nets rerouted beyond the ECO's pass: 0.93%                    FAIL: 1.05% against 1%
 ============================== ============================== ==============================
 
-The one budget miss of the 1.0 GHz grade comes from the extraction, not from
+The one budget miss of the 1.0 GHz grade came from the extraction, not from
 the layout: with the vias' resistance the copies' mean register arrival
 reads 10 to 19 ps later than with the extraction that the ECO's budgets were
 derived from (``u_group2`` 488.4 to 498.8 ps at SS), so the chain output
-that the top needed 696.2 ps for now needs 710.8 ps. A budget of 715 ps
-would hold it and leave the partition's sign-off 37 ps; that change of
-``constraints/eco1`` needs the partition's sign-off again and was not made.
+that the top needed 696.2 ps for now needs 710.8 ps. ``constraints/eco1``
+and the partition's ECO configuration now give chains 8 to 11 715 ps. The
+partition's ECO stage and the top's ran again on the new constraints and
+wrote the same netlists, DEFs, databases and timing views byte for byte;
+only the views' SDC copies changed. ``make eco1-check-partition-budgets``
+then passed at every pin of every copy at both corners; the least margin
+is 0.4 ps, on chains 1 to 7 (``u_group2/scan_out[6]``, 722.6 ps against
+723 ps). Sign-off's timing group on the partition with the new budget:
+see the release run.
 
 The project's new scripts were each seen to fail on a bad input: the plan on
 a patched netlist without one of the start's registers ("the patch removes

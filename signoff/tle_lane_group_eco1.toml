@@ -62,6 +62,8 @@ load_ff = 5
 
 # Chain outputs: the top's routes to its ports need up to 680 ps (chain 0),
 # 711 ps (chains 1 to 7) and 700 ps (chains 8 to 11) ahead of the next edge
+# on release 1.0's top; chains 8 to 11 get 715 ps, since the ECO's top, with
+# via resistance in its extraction, needs 710.8 ps for one of them
 [[timing.port]]
 name = ["scan_out[0]"]
 modes = ["func"]
@@ -77,7 +79,7 @@ load_ff = 10
 [[timing.port]]
 name = ["scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]"]
 modes = ["func"]
-output_ns = [-0.037, 0.71]
+output_ns = [-0.037, 0.715]
 load_ff = 10
 
 [[timing.port]]

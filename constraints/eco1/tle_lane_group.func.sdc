@@ -64,7 +64,11 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 # of the next edge, and is held until 37 ps after the mean arrival, where the
 # top needs up to 26 ps. The partition's paths from the chain tails to these
 # pins differ by up to 40 ps, and chain 0's, the slowest, leaves it 710 ps at
-# most, so no single budget fits every chain output.
+# most, so no single budget fits every chain output. Chains 8 to 11 get
+# 715 ps: on the ECO's top, whose extraction gives the cuts their via
+# resistance, the copies' mean arrival reads 10 to 19 ps later than on the
+# extraction that the figures above came from, and u_group2's scan_out[11]
+# needs 710.8 ps at SS.
 set test_controls [get_ports {test_mode scan_en}]
 set_input_delay {*}$main -max 500 $test_controls
 set_input_delay {*}$main -min 0 $test_controls
@@ -74,7 +78,7 @@ set_input_delay {*}$main -max 500 $main_scan_inputs
 set_input_delay {*}$main -min 0 $main_scan_inputs
 set_output_delay {*}$main -max 695 [get_ports {scan_out[0]}]
 set_output_delay {*}$main -max 723 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$main -max 710 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_output_delay {*}$main -max 715 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
 set_output_delay {*}$main -min -37 $main_scan_outputs
 
 # scan_en is held at 0 in this mode, so every scan flop takes D and no chain
