@@ -130,22 +130,34 @@ the ECO's with OpenROAD's and the vias' resistance, as sign-off extracts.
 Hold cells
 ~~~~~~~~~~
 
-Hold cells of the top by class (``make hold-cells-duranta_tle`` on the final
-layouts):
+Hold cells of the top by class and by the corner that needs them
+(``make hold-cells-duranta_tle`` on each final layout, the ECO's with its
+constraints and partition views; a cell is needed by a corner where its
+path, less the chain's own delay, misses the 10 ps margin there). All four
+columns come from the same script, run on the four final layouts while this
+record was written.
 
 =============================== ============== ============== ============== ==============
 class                           1.0 release    1.0 ECO        1.1 release    1.1 ECO
 =============================== ============== ============== ============== ==============
 all, cells (um2)                1,241 (97.6)   972 (80.4)     4,115 (362.8)  3,380 (305.8)
+needed at both corners          812 (69.7)     753 (65.6)     3,373 (298.3)  2,827 (256.8)
+needed at FF only               189 (11.7)     193 (12.4)     625 (55.0)     505 (44.8)
+needed at SS only               0              0              2              2 (0.2)
+needed by neither corner        240 (16.3)     26 (2.4)       115 (9.3)      46 (4.0)
 port to register                855            758            3,405          2,832
-register to scan input          --             152            662            517
-needed by neither corner        --             26 (2.4)       115 (9.3)      46 (4.0)
+register to scan input          168            152            662            517
+partition to port               138            0              0              0
+scan port to partition          29             29             2              2
+scan port to register           22             14             2              2
+setup at SS, the flow's last    +26.6          +21.7          +17.9          +13.0
 =============================== ============== ============== ============== ==============
 
-Release 1.0's split is that of its hold record (its other classes were
-counted differently then); the ECO's come from the same script on both
-grades. Each ECO added hold cells for its new paths (the chain insertions
-and the new input flops) and kept the chains into the partitions' pins.
+Each ECO added hold cells for its new paths (the chain insertions and the
+new input flops) and kept the chains into the partitions' pins. In the
+1.0 GHz grade the 138 cells on partition-to-port paths (median hold slack
++24.6 ps at FF without them) were among the chains that neither corner
+needs, which the ECO removed (190 cells); none is left on that class.
 
 The 1.1 GHz grade's port-to-register chains are long for three reasons, found
 by reading the 20 largest at FF (``m_axi_rdata[i]`` to
