@@ -305,6 +305,18 @@ whole sign-off on the same ends (``runs/eco1_correlation.txt``), where
 release 1.0's flow was up to 15.9 ps apart: both grades now extract as
 sign-off does.
 
+The whole sign-off of the 1.1 GHz grade's ECO top, with ``--record`` in
+the working tree on the same layout (``runs/duranta_tle_1100_eco1_signoff.txt``),
+passed::
+
+    SIGNOFF PASS duranta_tle_1100_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +3.1 ps at SS (release 1.1: +17.6 ps), hold +10.2 ps at FF (+9.6
+ps), IR 1.52% on VDD and 1.46% on VSS at 300.9 mW, frozen with 820 listed
+changes (sign-off counts 2,640 cells added, 820 removed, none resized or
+moved, and 2,838 nets rerouted, the ECO's own among them), DRC clean on
+340 of 1,696 windows.
+
 Not run or open
 ---------------
 

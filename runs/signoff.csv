@@ -35,6 +35,24 @@ duranta_tle_1100,setup_slack_ns,0.017592
 duranta_tle_1100,synth_cells,16388
 duranta_tle_1100,timed_endpoints,27560
 duranta_tle_1100,wire_length_um,492452
+duranta_tle_1100_eco1,bench_cycles,2631
+duranta_tle_1100_eco1,bench_edge_busy_pct,100
+duranta_tle_1100_eco1,bench_replay_latency_cycles,8
+duranta_tle_1100_eco1,bench_workload_end_ns,3067
+duranta_tle_1100_eco1,bench_workload_start_ns,675
+duranta_tle_1100_eco1,cell_area_um2,4729.66
+duranta_tle_1100_eco1,core_area_um2,160794
+duranta_tle_1100_eco1,die_area_um2,162590
+duranta_tle_1100_eco1,excepted_endpoints,5340
+duranta_tle_1100_eco1,exceptions,19
+duranta_tle_1100_eco1,hold_slack_ns,0.01021
+duranta_tle_1100_eco1,max_delays_ns,13
+duranta_tle_1100_eco1,period_ns,0.909
+duranta_tle_1100_eco1,power_mw,300.871
+duranta_tle_1100_eco1,setup_slack_ns,0.003063
+duranta_tle_1100_eco1,synth_cells,16502
+duranta_tle_1100_eco1,timed_endpoints,27686
+duranta_tle_1100_eco1,wire_length_um,497466
 duranta_tle_eco1,bench_cycles,2631
 duranta_tle_eco1,bench_edge_busy_pct,100
 duranta_tle_eco1,bench_replay_latency_cycles,8
