@@ -152,7 +152,7 @@ The grade's implementation changed the floorplan and the budgets: pins taken
 from release 1.0's floorplan, the partition's port budgets derived again from
 the grade's top, root delay on the clock, M7 straps over the partitions at
 1.8 um and extra M7 straps over the spine and the landing SRAMs' east side,
-and hold padding only where hold misses. One reader worked these changes
+and hold padding only where hold misses. The review worked these changes
 against the layout of run 8 of the run record 1.1 GHz grade: closing timing.
 
 ==== ======== ========================================= ========================================== =====================================
@@ -187,10 +187,10 @@ The second set of changes to the grade took the functional setup check off
 the partitions' chain inputs, derived the partition's budgets again, gave
 the extraction its via resistance and moved the top's last extraction to
 OpenROAD, and let the last ECO remove hold cells that neither corner needs.
-One reader worked these changes against the layouts of runs 25 and 26 of
+The review worked these changes against the layouts of runs 25 and 26 of
 the run record 1.1 GHz grade: chain crossings, correlation and hold cells.
-The reader ran the proof, the budget script and timing probes on copies,
-and no sign-off.
+It ran the proof, the budget script and timing probes on copies, and no
+sign-off.
 
 ==== ======== ========================================= ========================================== =====================================
 id   severity failing case                              fix                                        covered by
@@ -237,10 +237,9 @@ Release 1.2 (ECO 1)
 
 The plan of release 1.2 (an error tag and a revision register at the top,
 spare cells at both levels, done as an ECO on both grades' released layouts)
-was reviewed before the ECO was built. One reader, given the requirements,
-the plan, the released specification, interface, top RTL and Makefile and
-sign-off's notes on frozen checks and ECOs, worked cases through it by
-reading.
+was reviewed before the ECO was built: cases were worked through it by
+reading the requirements, the plan, the released specification, interface,
+top RTL and Makefile, and sign-off's notes on frozen checks and ECOs.
 
 ==== ======== ========================================= ========================================== =====================================
 id   severity failing case                              fix                                        covered by
