@@ -175,8 +175,12 @@ eco1-check-floorplan-checks:
 eco1-check-spares: eco1-spares-$(PARTITION) eco1-spares-$(TOP)
 eco1-check-views-check:
 	@$(call eco_check,views-check)
+# Release 1.0's views are built first, as lef-compare builds them, since a
+# checkout may hold only the starts' layouts
 eco1-check-lef-compare:
 	@$(call eco_check,views)
+	@$(MAKE) --no-print-directory GRADE=1000 BUILD=$(RELEASE_BUILD) $(PARTITION) final-$(TOP) $(RELEASE_BUILD)/$(TOP)/final.gds views \
+	  > $(ECO_DIR)/lef_compare_release_views.log 2>&1 || { tail -5 $(ECO_DIR)/lef_compare_release_views.log; exit 1; }
 	@$(PYTHON) checks/lef_compare.py \
 	  $(foreach level,$(LEVELS),--pair $(level) $(RELEASE_BUILD)/views/$(level)/$(level).lef $(ECO_DIR)/views/$(level)/$(level).lef)
 
