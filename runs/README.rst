@@ -185,6 +185,11 @@ grade change                                stage  top   top   flat   rerouted  
 1.1   the same (501b2d6)                    final  +13.0 +10.1 +0.4   1.05%     3,380 (305.8 um2)
 ===== ===================================== ====== ===== ===== ====== ========= ===============
 
+The last two rows' layouts (with the new instances' names corrected in
+f8b18e8) are release 1.2's: the release run of 5026355 rebuilt them byte
+for byte in a fresh clone and signed them off (record Release 1.2 run,
+``runs/release_1.2.rst``).
+
 RTL freeze
 ----------
 

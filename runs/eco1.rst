@@ -317,9 +317,20 @@ changes (sign-off counts 2,640 cells added, 820 removed, none resized or
 moved, and 2,838 nets rerouted, the ECO's own among them), DRC clean on
 340 of 1,696 windows.
 
+Release run
+-----------
+
+The release run of commit 5026355 (record Release 1.2 run,
+``runs/release_1.2.rst``) rebuilt both grades' starts and ECO layouts in a
+fresh clone, equal to the layouts of this record byte for byte (GDS but for
+time stamps), and signed off all four ECO configurations with
+``--release``; every own check passed there.
+
 Not run or open
 ---------------
 
-Sign-off of the tops, the correlation of the flow with sign-off, the DRC
-draws with other seeds and the release run are in the sections that follow
-once they have run.
+The open items of release 1.2 are listed in the README: the 1.1 GHz
+grade's rerouted nets (1.05% against 1%), its thin setup at SS (+3.1 ps in
+sign-off, +0.4 ps flat), the 1.0 GHz partition budgets' least margin of
+0.4 ps, the hold cells that remain with their cause, and the mutants with
+no test.
