@@ -14,12 +14,12 @@ top's, both with the release bars (nothing may be open, and the main
 figures must lie within 2% of ``runs/signoff.csv``), then every own check
 on the ECO layouts (``make eco1-checks``). The 1.1 GHz grade's sign-off
 started once the 1.0 GHz grade's top run had ended, while the 1.0 GHz
-grade's own checks ran. The script that ran these make calls is not part of the project. The
+grade's own checks ran. A shell script, not part of the project, made these make calls. The
 clone began at 05:48 UTC; the 1.0 GHz grade's layouts were built by 05:57
 and the 1.1 GHz grade's by 06:23 (both ``make release-compare`` passed);
 the 1.0 GHz grade's sign-off and checks ran from 05:57 to 08:06 (partition
 PASS at 06:20, top PASS at 07:48), the 1.1 GHz grade's from 07:48 to
-(the 1.1 GHz top's sign-off was still running when this was written).
+09:44 for its top's sign-off (partition PASS at 08:06, top PASS at 09:44), after which make ran the grade's own checks again.
 
 One step was added by hand. ``make eco1-check-lef-compare`` compares the
 ECO's abstracts with release 1.0's views, but at 5026355 it did not build
@@ -55,7 +55,15 @@ Verdicts
     SIGNOFF PASS tle_lane_group_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS duranta_tle_eco1: 31 passed; not applicable: antenna, rebuilt, faults
     SIGNOFF PASS tle_lane_group_1100_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    (duranta_tle_1100_eco1: running)
+    SIGNOFF PASS duranta_tle_1100_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+``--release`` refused nothing. Each run's ``record`` check passed (20 of
+20 figures within their bounds of ``runs/signoff.csv``), and ``frozen``
+passed at both levels: the partitions with no change but the 352 spare
+cells, the tops with their listed exceptions (1.0 GHz: 2,503 cells added,
+378 removed; 1.1 GHz: 2,640 added, 820 removed; none resized or moved in
+either). The pending list's one row (the 1.1 GHz grade's rerouted nets) is
+the project's own and names no sign-off check.
 
 Own checks
 ----------
@@ -123,9 +131,9 @@ duranta_tle        1.0 GHz   seed 3   ``--only drc --seed 3``         pass, 340 
 tle_lane_group     1.1 GHz   default  release run                     pass, 36 of 144 windows
 tle_lane_group     1.1 GHz   seed 2   ``--only drc --seed 2``         pass, 36 of 144 windows
 tle_lane_group     1.1 GHz   seed 3   ``--only drc --seed 3``         pass, 36 of 144 windows
-duranta_tle        1.1 GHz   default  release run                     running
+duranta_tle        1.1 GHz   default  release run                     pass, 340 of 1,696 windows
 duranta_tle        1.1 GHz   seed 2   ``--only drc --seed 2``         pass, 340 of 1,696 windows
-duranta_tle        1.1 GHz   seed 3   ``--only drc --seed 3``         running
+duranta_tle        1.1 GHz   seed 3   ``--only drc --seed 3``         pass, 340 of 1,696 windows
 ================== ========= ======== =============================== ==========================
 
 

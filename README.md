@@ -46,7 +46,7 @@ with `--release`:
     SIGNOFF PASS tle_lane_group_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS duranta_tle_eco1: 31 passed; not applicable: antenna, rebuilt, faults
     SIGNOFF PASS tle_lane_group_1100_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    (duranta_tle_1100_eco1: the release run's sign-off is still running)
+    SIGNOFF PASS duranta_tle_1100_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
 `--release` refused nothing. Every own check of both grades passed on the ECO layouts (table in
 the record), and so did `make release-compare` of both grades. One step was added
