@@ -19,7 +19,9 @@ clone began at 05:48 UTC; the 1.0 GHz grade's layouts were built by 05:57
 and the 1.1 GHz grade's by 06:23 (both ``make release-compare`` passed);
 the 1.0 GHz grade's sign-off and checks ran from 05:57 to 08:06 (partition
 PASS at 06:20, top PASS at 07:48), the 1.1 GHz grade's from 07:48 to
-09:44 for its top's sign-off (partition PASS at 08:06, top PASS at 09:44), after which make ran the grade's own checks again.
+09:44 for its top's sign-off (partition PASS at 08:06, top PASS at 09:44), after which make ran the grade's own checks again and ended at 09:47.
+Both grades' ``make eco1-signoff`` ended with ``eco1 signoff: 0 steps
+failed``.
 
 One step was added by hand. ``make eco1-check-lef-compare`` compares the
 ECO's abstracts with release 1.0's views, but at 5026355 it did not build
