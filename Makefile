@@ -618,7 +618,7 @@ wsa-search: $(CHECKS)/cells.f
 # command on each level, one at a time, and the project's own checks. Every
 # step runs; the target fails if any of them failed.
 SIGNOFF_OWN_CHECKS := flat-timing check-levels scan-shift-$(PARTITION) scan-shift-$(TOP) power \
-  reset-xcheck check-$(PARTITION) check-$(TOP) clock-arrival $(if $(GRADE_SUFFIX),lef-compare scan-setup-proof partition-budgets,release-compare)
+  reset-xcheck check-$(PARTITION) check-$(TOP) clock-arrival $(if $(GRADE_SUFFIX),lef-compare scan-setup-proof partition-budgets,release-compare-start)
 .PHONY: signoff signoff-$(TOP)
 signoff-$(TOP): $(TOP_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff-top
@@ -638,6 +638,7 @@ signoff: $(PARTITION) final-$(TOP)
 include flow/views.mk
 include flow/integration.mk
 include flow/eco1.mk
+include flow/eco2.mk
 
 # ---------------------------------------------------------------------------
 # Failing endpoints by class: the partition alone, the top with the
@@ -728,11 +729,17 @@ clock-arrival: checks/clock_arrival.tcl
 	done; exit $$failed
 
 # Each grade's final netlists and DEFs against its release's, byte for byte:
-# release 1.0 for the 1.0 GHz grade, release 1.1 for the 1.1 GHz grade
-# (runs/release_N.sha256 hold the checksums of the release builds)
-.PHONY: release-compare
-release-compare: $(PART_DIR)/final.v $(PART_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.def
+# release 1.0 for the 1.0 GHz grade, release 1.1 for the 1.1 GHz grade, and
+# release 1.2's ECO of each (runs/release_N.sha256 hold the checksums of the
+# release builds). release-compare runs all of them for both grades.
+.PHONY: release-compare release-compare-start release-compare-grade
+release-compare-start: $(PART_DIR)/final.v $(PART_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.def
 	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/runs/release_$(RELEASE_OF_GRADE_$(GRADE)).sha256
+release-compare-grade: release-compare-start release-compare-1.2
+release-compare:
+	@failed=0; for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade release-compare-grade || failed=1; \
+	done; exit $$failed
 
 # Both levels' abstracts against release 1.0's, pin for pin and shape for
 # shape, from the views of each grade. Release 1.0's layouts are built first,
