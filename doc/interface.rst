@@ -132,16 +132,18 @@ addr   name                access reset       description
 0x06   ``REPLAY_COUNT``    ro     0x0000      requests replayed (wraps, no saturation)
 0x07   ``LAST_TAG``        ro     0x0000      [7:0] tag of the tile of the last request
 0x08   ``PARK_CTRL``       rw     0x000F      [g] lets group g park
-0x09   ``ERROR_TAG``       ro     0x0000      from release 1.2, cleared by any write:
-                                              [7:0] tag of the first error event since
-                                              the last clear, [9:8] cause (1 bad
-                                              descriptor, 2 SLVERR, 3 DECERR), [14]
-                                              overrun, [15] valid, other bits zero
-0x0A   ``REVISION``        ro     0x0102      from release 1.2: [15:8] major, [7:0]
+0x09   ``ERROR_TAG``       w1c    0x0000      from release 1.2: [7:0] tag of the first
+                                              error event since the last clear, [9:8]
+                                              cause (1 bad descriptor, 2 SLVERR, 3
+                                              DECERR), [14] overrun, [15] valid, other
+                                              bits zero
+0x0A   ``REVISION``        ro     0x0103      from release 1.2: [15:8] major, [7:0]
                                               minor release
 ====== =================== ====== =========== ==========================================
 
 Releases 1.0 and 1.1 read 0x09 and 0x0A as zero, like any unknown address.
+Release 1.2 reads ``REVISION`` as 0x0102 and clears ``ERROR_TAG`` on any
+write to 0x09; release 1.3 reads 0x0103 and clears it as described below.
 
 Error tag
 ~~~~~~~~~
@@ -169,8 +171,16 @@ captured before the later errored beats of an older tile.
 
 While ``[15]`` is clear, the next event loads ``[9:0]`` and sets ``[15]``.
 While ``[15]`` is set, ``[9:0]`` holds and each further event sets ``[14]``.
-A ring write to 0x09, with any data, clears the whole register. Reset by
-``rst_n`` clears it, ``ring_rst_n`` does not.
+Reset by ``rst_n`` clears it, ``ring_rst_n`` does not.
+
+From release 1.3 the register is write-one-to-clear, as ``FLAGS`` is. A ring
+write to 0x09 clears the whole register only when its data bit 15 is 1; a
+write with bit 15 at 0 changes nothing, whatever the other bits hold. The
+valid bit is the one that decides, because drivers clear write-one-to-clear
+status by writing back the value that they read, and a driver that writes a
+register image at start-up or after a ring reset (zeros into the read-only
+registers) must not lose an error that was captured before it looked.
+Release 1.2 cleared the register on any write to 0x09.
 
 ========================================== ===========================================
 case                                       outcome
@@ -178,8 +188,19 @@ case                                       outcome
 bad descriptor and errored beat at one     the beat's tile (the older one) is loaded,
 edge, ``[15]`` clear                       and ``[14]`` is set
 both events at one edge, ``[15]`` set      ``[9:0]`` holds, ``[14]`` is set
-clearing write in the cycle in which an    the event is taken after the clear: it loads
-event reaches the register                 the register and sets ``[15]``
+write with bit 15 at 1, ``[15]`` set       the whole register clears
+write with bit 15 at 0 (0x0000, 0x7FFF,    nothing changes, with ``[15]`` clear or set
+a value read with ``[15]`` clear)
+write with bit 15 at 1 in the cycle in     the event is taken after the clear: it loads
+which an event reaches the register        the register and sets ``[15]``, ``[14]``
+                                           clear
+write with bit 15 at 0 in the cycle in     as if no write came: with ``[15]`` clear the
+which an event reaches the register        event loads the register, with ``[15]`` set
+                                           it sets ``[14]``
+write cut by a ring reset                  performed at most once, with its own data
+                                           (design description, Resets), so bit 15 at
+                                           1 may clear the register and bit 15 at 0
+                                           changes nothing
 two errored beats of one tile              the first loads the register, the second
                                            sets ``[14]``
 ========================================== ===========================================
@@ -219,7 +240,8 @@ fetching
 ring access and replay on one group          independent; the ring registers do not touch
                                              the replay data, and the order is free
 ring write to ``FLAGS``, a counter or        the event is counted, flagged or captured
-``ERROR_TAG`` in the cycle of an event       after the clear
+``ERROR_TAG`` in the cycle of an event       after the clear (for ``FLAGS`` and
+                                             ``ERROR_TAG``, a clear needs its bits at 1)
 two events on one counter in a cycle         cannot happen: requests are 128 cycles apart
 ``replay_prep`` while a replay reads the     cannot happen: the top sends the prep for the
 other set                                    other set only, so both proceed
