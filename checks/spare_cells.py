@@ -27,6 +27,7 @@ SPARE = re.compile(r"^spare_([A-Za-z0-9]+)_\w+$")
 NOT_PLACED_CELLS = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL"}
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+USED_FORM = "used <instance> <cluster> <master> <distance_um> <what it joins>"
 
 
 class Unreadable(Exception):
@@ -194,12 +195,14 @@ def main():
     parser.add_argument("--reach", type=float, default=25.0, help="largest distance from a cell to a cluster (um)")
     parser.add_argument("--dont-use", nargs="*", default=[], help="patterns of cells that the flow does not use")
     parser.add_argument("--report", help="file for the cluster table")
+    parser.add_argument("--used", help="change list of a metal-only ECO, whose used lines name the spares it connected")
     arguments = parser.parse_args()
 
     try:
         macros = read_lefs(arguments.lef)
         components, nets = read_def(arguments.def_file, macros)
         map_rows = read_map(arguments.map) if arguments.map else None
+        used = read_used(arguments.used) if arguments.used else None
     except Unreadable as error:
         print(f"spare check: FAIL, cannot read {error}")
         return 2
@@ -223,14 +226,33 @@ def main():
     if not clusters:
         misses.append("the DEF holds no spare cell")
 
-    # Count and area
-    logic = [name for cells in clusters.values() for name in cells
-             if kind_of(components[name]["master"]) != "tie"]
+    # Spares that the ECO connected
+    placed_spares = {name for cells in clusters.values() for name in cells}
+    used_names = set()
+    for name, (line, cluster, master, _, _) in (used or {}).items():
+        where = f"{arguments.used}:{line}"
+        if name not in placed_spares:
+            what = "not a placed spare cell" if name in components else "not in the DEF"
+            misses.append(f"{where}: used cell {name} is {what}")
+            continue
+        used_names.add(name)
+        if SPARE.match(name).group(1) != cluster:
+            misses.append(f"{where}: {name} belongs to cluster {SPARE.match(name).group(1)}, not {cluster}")
+        if components[name]["master"] != master:
+            misses.append(f"{where}: {name} is a {components[name]['master']}, not a {master}")
+    # A connected spare counts as logic of the level from now on
+    level_cells.extend(sorted(used_names))
+
+    # Count and area of the spares left
     spare_names = [name for cells in clusters.values() for name in cells]
+    left = [name for name in spare_names if name not in used_names]
+    logic = [name for name in left if kind_of(components[name]["master"]) != "tie"]
     area = sum(macros[components[name]["master"]]["size"][0] * macros[components[name]["master"]]["size"][1]
-               for name in spare_names)
+               for name in left)
     share = 100.0 * len(logic) / max(1, len(level_cells))
-    print(f"spare: {len(spare_names)} cells ({len(logic)} gates and flops, {len(spare_names) - len(logic)} ties), "
+    count = f"{len(left)} cells left" if used is not None else f"{len(left)} cells"
+    spent = f", {len(used_names)} used" if used is not None else ""
+    print(f"spare: {count} ({len(logic)} gates and flops, {len(left) - len(logic)} ties){spent}, "
           f"{area:.2f} um2, {share:.2f}% of the level's {len(level_cells)} placed cells, in {len(clusters)} clusters")
     if share < arguments.share:
         misses.append(f"{len(logic)} spare gates and flops are {share:.2f}% of the placed cells, under {arguments.share}%")
@@ -242,8 +264,12 @@ def main():
                 misses.append(f"{name} is a {master}, which the flow does not use ({pattern})")
 
     # Mix, shape and ties of each cluster
+    unnamed = ", and no used line names it" if used is not None else ""
     loads = defaultdict(list)
     driven = {}
+    tie_of = {}
+    changed = Counter()
+    exhausted = []
     for net, pins in nets.items():
         for instance, pin in pins:
             loads[instance].append((pin, net))
@@ -251,7 +277,10 @@ def main():
     table = []
     for cluster in sorted(clusters):
         cells = clusters[cluster]
+        # The least of each kind holds for the cells placed, since a metal-only
+        # ECO keeps every cell, and the table shows what is left to use
         mix = Counter(kind_of(components[name]["master"]) for name in cells)
+        left_mix = Counter(kind_of(components[name]["master"]) for name in cells if name not in used_names)
         for kind, _, least in KINDS:
             if mix[kind] < least:
                 misses.append(f"cluster {cluster} holds {mix[kind]} {kind}, under {least}")
@@ -267,6 +296,7 @@ def main():
         for name in ties:
             for pin, net in loads.get(name, []):
                 driven[net] = cluster
+                tie_of[net] = name
         for name in cells:
             if name in ties:
                 continue
@@ -275,19 +305,39 @@ def main():
                 if info["use"] in ("POWER", "GROUND"):
                     continue
                 if info["direction"] == "INPUT" and driven.get(pins.get(pin)) != cluster:
-                    misses.append(f"{name}/{pin} is not on a tie cell of cluster {cluster}")
+                    if name in used_names:
+                        changed[name] += 1
+                        if pin not in pins:
+                            misses.append(f"used cell {name}/{pin} is left open")
+                    else:
+                        misses.append(f"{name}/{pin} is not on a tie cell of cluster {cluster}{unnamed}")
                 elif info["direction"] == "OUTPUT" and pin in pins:
-                    misses.append(f"{name}/{pin} drives net {pins[pin]}, where outputs stay open")
-        table.append((cluster, middle, spread, mix, len(cells)))
+                    if name in used_names:
+                        changed[name] += 1
+                    else:
+                        misses.append(f"{name}/{pin} drives net {pins[pin]}, where outputs stay open{unnamed}")
+        spent_here = sum(1 for name in cells if name in used_names)
+        if spent_here and not any(name not in used_names for name in cells if name not in ties):
+            exhausted.append(cluster)
+        table.append((cluster, middle, spread, left_mix, len(cells) - spent_here, spent_here))
     for net, cluster in driven.items():
         strangers = [instance for instance, _ in nets[net] if not instance.startswith(f"spare_{cluster}_")]
-        if strangers:
-            misses.append(f"tie net {net} of cluster {cluster} also reaches {strangers[0]}")
+        if strangers and tie_of[net] in used_names:
+            changed[tie_of[net]] += 1
+        elif strangers:
+            misses.append(f"tie net {net} of cluster {cluster} also reaches {strangers[0]}{unnamed}")
+    for name in sorted(used_names):
+        if not changed[name]:
+            misses.append(f"{name} is named as used, but the DEF still holds it as an unused spare")
 
     # Pitch: each cluster's nearest neighbour
+    serving = {cluster: middle for cluster, middle in centres.items() if cluster not in exhausted}
+    if exhausted:
+        print(f"spare: no gate or flop left in {'cluster' if len(exhausted) == 1 else 'clusters'} "
+              f"{', '.join(exhausted)}, left out of pitch and reach")
     neighbours = []
-    for cluster, (x, y) in centres.items():
-        others = [math.hypot(x - ox, y - oy) for other, (ox, oy) in centres.items() if other != cluster]
+    for cluster, (x, y) in serving.items():
+        others = [math.hypot(x - ox, y - oy) for other, (ox, oy) in serving.items() if other != cluster]
         if others:
             neighbours.append(min(others))
     if neighbours:
@@ -298,8 +348,8 @@ def main():
 
     # Worst distance from a standard cell to its nearest cluster
     worst = (0.0, None)
-    if centres:
-        points = list(centres.values())
+    if serving:
+        points = list(serving.values())
         for name in level_cells:
             x, y = centre(components[name], macros)
             nearest = min(math.hypot(x - cx, y - cy) for cx, cy in points)
@@ -312,12 +362,31 @@ def main():
     if map_rows is not None:
         check_map(map_rows, clusters, centres, misses)
 
+    # Used cells as the DEF connects them
+    used_rows = []
+    for name in sorted(used_names):
+        distance, joins = used[name][3:]
+        used_rows.append((name, SPARE.match(name).group(1), components[name]["master"], f"{distance:g}",
+                          describe(name, components, nets, loads, macros, tie_of), joins))
+    if used is not None:
+        print(f"spare: {len(used_names)} used {'cell' if len(used_names) == 1 else 'cells'}, as the DEF connects them")
+        for row in used_rows:
+            print("  " + "  ".join(row[:4]) + "  " + row[4])
+
+    # Without a change list the report keeps release 1.2's columns
     if arguments.report:
         with open(arguments.report, "w") as handle:
-            handle.write("cluster\tx_um\ty_um\tspread_um\tcells\t" + "\t".join(kind for kind, _, _ in KINDS) + "\n")
-            for cluster, (x, y), spread, mix, count in table:
-                handle.write(f"{cluster}\t{x:.3f}\t{y:.3f}\t{spread:.2f}\t{count}\t"
+            spent_column = "used\t" if used is not None else ""
+            handle.write(f"cluster\tx_um\ty_um\tspread_um\tcells\t{spent_column}"
+                         + "\t".join(kind for kind, _, _ in KINDS) + "\n")
+            for cluster, (x, y), spread, mix, count, spent_here in table:
+                spent_value = f"{spent_here}\t" if used is not None else ""
+                handle.write(f"{cluster}\t{x:.3f}\t{y:.3f}\t{spread:.2f}\t{count}\t{spent_value}"
                              + "\t".join(str(mix[kind]) for kind, _, _ in KINDS) + "\n")
+            if used is not None:
+                handle.write("\ninstance\tcluster\tmaster\tdistance_um\tconnections\tjoins\n")
+                for row in used_rows:
+                    handle.write("\t".join(row) + "\n")
 
     for miss in misses[:40]:
         print(f"FAIL {miss}")
@@ -328,6 +397,64 @@ def main():
         return 1
     print("spare check: pass")
     return 0
+
+
+def describe(name, components, nets, loads, macros, tie_of):
+    """Each signal pin of a cell with its net and what else the net reaches."""
+    pins = dict(loads.get(name, []))
+    parts = []
+    for pin, info in macros[components[name]["master"]]["pins"].items():
+        if info["use"] in ("POWER", "GROUND"):
+            continue
+        net = pins.get(pin)
+        if net is None:
+            parts.append(f"{pin} open")
+            continue
+        if tie_of.get(net, name) != name:
+            parts.append(f"{pin}={net} (tie {tie_of[net]})")
+            continue
+        others = []
+        for instance, other_pin in nets[net]:
+            if (instance, other_pin) == (name, pin):
+                continue
+            if instance == "PIN":
+                others.append((0, f"port {other_pin}"))
+                continue
+            master = components[instance]["master"] if instance in components else None
+            direction = macros[master]["pins"].get(other_pin, {}).get("direction", "") if master else ""
+            order = 0 if direction == "OUTPUT" else 2 if instance.startswith("spare_") else 1
+            others.append((order, f"{instance}/{other_pin}"))
+        others.sort()
+        shown = ", ".join(text for _, text in others[:3])
+        if len(others) > 3:
+            shown += f" and {len(others) - 3} more"
+        parts.append(f"{pin}={net} ({shown or 'nothing else'})")
+    return "; ".join(parts)
+
+
+def read_used(path):
+    entries = {}
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise Unreadable(f"{path}: {getattr(error, 'strerror', None) or error}")
+    for number, line in enumerate(lines, 1):
+        words = line.split(None, 5)
+        if not words or words[0] != "used":
+            continue
+        if len(words) < 6:
+            raise Unreadable(f"{path}:{number}: used line not understood, the form is {USED_FORM}")
+        try:
+            distance = float(words[4])
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: distance {words[4]} is not a number in um")
+        if not math.isfinite(distance) or distance < 0:
+            raise Unreadable(f"{path}:{number}: distance {words[4]} is not a length in um")
+        if words[1] in entries:
+            raise Unreadable(f"{path}:{number}: {words[1]} is named as used again, first on line {entries[words[1]][0]}")
+        entries[words[1]] = (number, words[2], words[3], distance, words[5].strip())
+    return entries
 
 
 def read_map(path):

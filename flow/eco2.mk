@@ -1,0 +1,217 @@
+# ECO 2 (release 1.3): a change of the metal layers alone on each grade's
+# release 1.2 top. The partitions stay as release 1.2 left them, and release
+# 1.2's files (ECO 1's patches, scripts and constraints) are read, never
+# written.
+
+ECO2_NAME := eco2
+ECO2_DIR := $(BUILD)/$(ECO2_NAME)
+ECO2_SOURCES ?= $(RELEASE_BUILD)/$(ECO2_NAME)/src
+ECO2_PATCHES := eco/rtl_eco2.patch $(wildcard eco/tb_eco2.patch)
+ECO2_TOP_DIR := $(ECO2_DIR)/$(TOP)
+
+# Release 1.2's final netlists and DEFs of this grade, byte for byte
+RELEASE_12_SUMS := runs/release_1.2.sha256
+RELEASE_12_PREFIX := $(if $(GRADE_FOLDER),$(GRADE_FOLDER)/)$(ECO_NAME)/
+# Files are built where missing, and never remade for their dates alone
+RELEASE_12_FILES := $(ECO_PART_DIR)/final.v $(ECO_PART_DIR)/final.def $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/final.def
+.PHONY: release-compare-1.2
+release-compare-1.2: $(filter-out $(wildcard $(RELEASE_12_FILES)),$(RELEASE_12_FILES))
+	@mkdir -p $(ECO2_DIR)
+	@grep "  $(RELEASE_12_PREFIX)" $(RELEASE_12_SUMS) > $(ECO2_DIR)/release_1.2.sha256
+	@test $$(wc -l < $(ECO2_DIR)/release_1.2.sha256) -eq 4 || { echo "release 1.2: no four lines for $(RELEASE_12_PREFIX)"; exit 1; }
+	@cd $(RELEASE_BUILD) && sha256sum --check --strict $(CURDIR)/$(ECO2_DIR)/release_1.2.sha256
+
+# Patched copies of the RTL and the testbench: release 1.2's patches, then
+# this change's
+.PHONY: eco2-sources
+eco2-sources: $(ECO2_SOURCES)/applied
+$(ECO2_SOURCES)/applied: $(ECO_PATCHES) $(ECO2_PATCHES) $(RTL_FILES) $(wildcard tb/*)
+	@rm -rf $(ECO2_SOURCES)
+	@mkdir -p $(ECO2_SOURCES)
+	@cp -r rtl tb $(ECO2_SOURCES)/
+	@for patch in $(ECO_PATCHES) $(ECO2_PATCHES); do \
+	  patch --quiet --no-backup-if-mismatch -p1 -d $(ECO2_SOURCES) < $$patch || { echo "eco2: $$patch does not apply"; exit 1; }; \
+	done
+	@cd $(ECO2_SOURCES) && find rtl tb -type f | sort | xargs sha256sum > applied
+	@echo "eco2: sources patched in $(ECO2_SOURCES)"
+
+# ---------------------------------------------------------------------------
+# Start: release 1.2's final top, read into ECO 2's folder once this grade's
+# release 1.2 files equal their checksums. The partition is release 1.2's.
+ECO2_START_FILES := final.odb final.def final.v final.spef
+$(ECO2_DIR)/start.checked: release-compare-1.2
+	@mkdir -p $(@D)
+	@cp $(ECO2_DIR)/release_1.2.sha256 $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO2_TOP_DIR)/start.odb: | $(ECO2_DIR)/start.checked
+	@mkdir -p $(@D)
+	@for file in $(ECO2_START_FILES); do \
+	  cmp -s $(ECO_TOP_DIR)/$$file $(@D)/start.$${file#final.} || cp $(ECO_TOP_DIR)/$$file $(@D)/start.$${file#final.}; \
+	done
+
+# The change may use V1 to M4: spare pins, ties and the joined cells' pins
+# are on M1, and no joined net runs further than a cluster's reach
+ECO2_LAYERS := M2-M4
+ECO2_PLAN ?= flow/eco2_plan_$(GRADE).tcl
+ECO2_DESC_TAP_1100 := none
+eco2_top_env = $(top_env) BUILD_DIR=$(ECO2_TOP_DIR) CONSTRAINTS_DIR=$(ECO_CONSTRAINTS) ECO2_PLAN=$(ECO2_PLAN) \
+  ECO2_LAYERS=$(ECO2_LAYERS) ECO2_DESC_TAP=$(ECO2_DESC_TAP_$(GRADE)) \
+  BLOCK_LIB_SLOW=$(ECO_BLOCK_VIEWS)/$(PARTITION)_SS.lib BLOCK_LIB_FAST=$(ECO_BLOCK_VIEWS)/$(PARTITION)_FF.lib \
+  MACRO_LEFS="$(call macro_lefs,$(TOP)) $(ECO_BLOCK_VIEWS)/$(PARTITION).lef"
+.PHONY: eco2-$(TOP)
+eco2-$(TOP): $(ECO2_TOP_DIR)/final.odb
+$(ECO2_TOP_DIR)/final.odb: $(ECO2_TOP_DIR)/start.odb $(ECO2_PLAN) flow/$(TOP).eco2.tcl flow/eco2_edit.tcl flow/eco1_edit.tcl \
+  $(TOP_BACKEND) | $(ECO_BLOCK_VIEWS)/$(PARTITION)_SS.lib $(ECO_BLOCK_VIEWS)/$(PARTITION)_FF.lib
+	@echo "eco2 $(TOP)"
+	@$(eco2_top_env) $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit -log $(ECO2_TOP_DIR)/eco2.log \
+	  flow/$(TOP).eco2.tcl > /dev/null || { tail -20 $(ECO2_TOP_DIR)/eco2.log; exit 1; }
+	@grep -h "^eco2\|^start\|^final" $(ECO2_TOP_DIR)/eco2.log | tail -40
+$(ECO2_TOP_DIR)/final.def $(ECO2_TOP_DIR)/final.v $(ECO2_TOP_DIR)/final.spef: $(ECO2_TOP_DIR)/final.odb ;
+
+# Candidate taps of the descriptor check on desc_valid's hold chain, each the
+# whole ECO in a folder of its own, timed as the ECO times itself
+ECO2_TAPS := none hold_cell port port_edge port2
+.PHONY: eco2-candidates $(addprefix eco2-candidate-,$(ECO2_TAPS))
+$(addprefix eco2-candidate-,$(ECO2_TAPS)): eco2-candidate-%: $(ECO2_TOP_DIR)/start.odb $(ECO2_PLAN) flow/$(TOP).eco2.tcl flow/eco2_edit.tcl
+	@mkdir -p $(ECO2_DIR)/candidate_$*
+	@for file in $(ECO2_START_FILES); do cp $(ECO2_TOP_DIR)/start.$${file#final.} $(ECO2_DIR)/candidate_$*/; done
+	@$(eco2_top_env) BUILD_DIR=$(ECO2_DIR)/candidate_$* ECO2_DESC_TAP=$* $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit \
+	  -log $(ECO2_DIR)/candidate_$*/eco2.log flow/$(TOP).eco2.tcl > /dev/null || { tail -20 $(ECO2_DIR)/candidate_$*/eco2.log; exit 1; }
+	@grep -h "^final: \|^eco2: .*_tap\|^eco2: .*desc" $(ECO2_DIR)/candidate_$*/eco2.log | sed 's/^/$*: /'
+eco2-candidates: $(addprefix eco2-candidate-,$(ECO2_TAPS))
+
+# ---------------------------------------------------------------------------
+# The patched RTL synthesized as the release's synthesis does it, for the
+# equivalence of the ECO's netlist
+ECO2_RTL_FILES = $(sort $(wildcard $(ECO2_SOURCES)/rtl/*.v))
+ECO2_SYNTH := $(ECO2_DIR)/synth/$(TOP)/synth.v
+ECO2_RTL_SUM := $(RELEASE_BUILD)/$(ECO2_NAME)/rtl.sum
+.PRECIOUS: $(ECO2_SYNTH)
+$(ECO2_RTL_SUM): $(ECO2_SOURCES)/applied
+	@cd $(ECO2_SOURCES) && sha256sum rtl/* > $(CURDIR)/$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO2_SYNTH): $(ECO2_RTL_SUM) $(ECO_CONSTRAINTS)/$(TOP).func.sdc $(TOOLS_DIR)/synth.tcl
+	@mkdir -p $(@D)
+	@echo "synthesis $(TOP), patched for $(ECO2_NAME)"
+	@SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS="$(CELL_LIBS_SS)" SYNTH_MACRO_LIBS="$(call macro_libs,$(TOP))" \
+	TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(call macro_lefs,$(TOP))" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_INCLUDES="$(ECO2_SOURCES)/rtl" SYNTH_DEFINES="$(DEFINES)" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(TOP))" SYNTH_FILES="$(ECO2_RTL_FILES)" \
+	SYNTH_SDC=$(ECO_CONSTRAINTS)/$(TOP).func.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@$(PYTHON) flow/cell_counts.py $@ --top $(TOP) > $(@D)/counts.txt
+	@tail -2 $(@D)/counts.txt
+
+# The top's GDS with the partition's release 1.2 layout, and its picture
+# with the used spares
+$(ECO2_TOP_DIR)/final.gds: $(ECO2_TOP_DIR)/final.def flow/gds_merge.py | $(ECO_BLOCK_VIEWS)/$(PARTITION).gds
+	@$(PYTHON) flow/gds_merge.py --def $< --out $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP)) $(ECO_BLOCK_VIEWS)/$(PARTITION).lef \
+	  --gds $(CELL_GDS) $(ECO_BLOCK_VIEWS)/$(PARTITION).gds --allow-empty 'fakeram.*'
+.PHONY: eco2-picture eco2-nets eco2-spares
+eco2-picture: $(ECO2_TOP_DIR)/final.def flow/picture.tcl
+	@$(call pnr_env,$(TOP)) MACRO_LEFS="$(call macro_lefs,$(TOP)) $(ECO_BLOCK_VIEWS)/$(PARTITION).lef" \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=runs/$(TOP)$(GRADE_SUFFIX)_eco2.png PICTURE_WIDTH=360 \
+	  PICTURE_NOTES="$$(awk '/^used / { printf "%s %s {x %s %s} ", $$(NF - 1), $$NF, $$3, $$4 }' $(ECO2_TOP_DIR)/eco2_changes.txt)" \
+	  openroad -no_splash -no_init -gui -exit flow/picture.tcl > $(ECO2_TOP_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO2_TOP_DIR)/picture.log; exit 1; }
+
+# Nets whose wires differ from the start's beyond those that the ECO changed,
+# and the layers whose wires or vias changed
+ECO2_NET_TARGET ?= 0.1
+eco2-nets: $(ECO2_TOP_DIR)/final.def flow/eco2_nets.py
+	@$(PYTHON) flow/eco2_nets.py --start $(ECO2_TOP_DIR)/start.def --final $< \
+	  --changes $(ECO2_TOP_DIR)/eco2_changes.txt --target $(ECO2_NET_TARGET) --allowed V1 M2 V2 M3 V3 M4
+
+# Spares of the top, the used ones read from the ECO's changes
+eco2-spares: $(ECO2_TOP_DIR)/final.def checks/spare_cells.py
+	@$(PYTHON) checks/spare_cells.py $< --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP)) \
+	  $(ECO_BLOCK_VIEWS)/$(PARTITION).lef --map $(ECO_TOP_DIR)/spare_map.tsv --share $(ECO_SPARE_SHARE) \
+	  --reach $(ECO_SPARE_REACH) --dont-use $(foreach pattern,$(DONT_USE_PNR),'$(pattern)') \
+	  --used $(ECO2_TOP_DIR)/eco2_changes.txt --report $(ECO2_TOP_DIR)/spare_check.txt
+
+# ---------------------------------------------------------------------------
+# The project's own checks on the ECO 2 top, with release 1.2's partition
+ECO2_CHECK_VARS = CONSTRAINTS=$(ECO_CONSTRAINTS) CHECKS=$(ECO2_DIR)/checks BLOCK_VIEWS=$(ECO_BLOCK_VIEWS) \
+  FLAT_TOP_NETLIST=$(ECO2_TOP_DIR)/final.v FLAT_TOP_SPEF=$(ECO2_TOP_DIR)/final.spef FLAT_DIR=$(ECO2_TOP_DIR)/flat \
+  FLAT_PARTITION_NETLIST=$(ECO_BLOCK_VIEWS)/$(PARTITION).v FLAT_PARTITION_SPEF=$(ECO_BLOCK_VIEWS)/$(PARTITION).spef \
+  CHECK_TOP_DEF=$(ECO2_TOP_DIR)/final.def CHECK_PARTITION_DEF=$(ECO_PART_DIR)/final.def \
+  'power_file=$$(if $$(filter $(TOP),$$(1)),$(ECO2_DIR),$(ECO_DIR))/$$(1)/final.$$(2)' POWER_BLOCK_LIB=$(ECO_BLOCK_VIEWS)/$(PARTITION)_SS.lib \
+  ARRIVAL_TOP_DIR=$(ECO2_TOP_DIR) ARRIVAL_DIR=$(ECO2_DIR)/arrival \
+  BUDGETS_TOP_DIR=$(ECO2_TOP_DIR) BUDGETS_DIR=$(ECO2_DIR)/budgets \
+  PROOF_DIR_$(PARTITION)=$(ECO_PART_DIR) PROOF_DIR_$(TOP)=$(ECO2_TOP_DIR) \
+  VIEWS_DIR=$(ECO2_DIR)/views VIEWS_TOP_DIR=$(ECO2_TOP_DIR) VIEWS_PARTITION_DIR=$(ECO_PART_DIR) \
+  SCAN_BLOCKS_$(TOP)=$(ECO_PART_DIR)/final.v XCHECK_FILES=$(ECO2_SOURCES)/reset_xcheck.f
+eco2_check = $(MAKE) --no-print-directory $(ECO2_CHECK_VARS) $(1)
+
+$(ECO2_SOURCES)/reset_xcheck.f: $(ECO2_SOURCES)/applied
+	@sed -e 's#^-Irtl#-I$(ECO2_SOURCES)/rtl#' -e 's#^-y rtl#-y $(ECO2_SOURCES)/rtl#' -e 's#^tb/#$(ECO2_SOURCES)/tb/#' \
+	  $(ECO2_SOURCES)/tb/reset_xcheck.f > $@
+
+ECO2_OWN_CHECKS := flat-timing check-levels scan-shift power reset-xcheck floorplan-checks spares clock-arrival \
+  lef-compare views-check partition-budgets scan-setup-proof nets
+.PHONY: eco2-checks $(addprefix eco2-check-,$(ECO2_OWN_CHECKS))
+eco2-check-flat-timing eco2-check-check-levels eco2-check-power eco2-check-clock-arrival \
+eco2-check-partition-budgets eco2-check-scan-setup-proof: eco2-check-%:
+	@$(call eco2_check,$*)
+eco2-check-reset-xcheck: $(ECO2_SOURCES)/reset_xcheck.f
+	@$(call eco2_check,reset-xcheck)
+eco2-check-scan-shift:
+	@$(call eco2_check,scan-shift-$(PARTITION) SCAN_NETLIST=$(ECO_PART_DIR)/final.v)
+	@$(call eco2_check,scan-shift-$(TOP) SCAN_NETLIST=$(ECO2_TOP_DIR)/final.v)
+eco2-check-floorplan-checks:
+	@status=0; for level in $(LEVELS); do \
+	  case $$level in $(PARTITION)) db=$(ECO_PART_DIR)/final.odb; dir=$(ECO2_DIR)/$(PARTITION);; *) db=$(ECO2_TOP_DIR)/final.odb; dir=$(ECO2_TOP_DIR);; esac; \
+	  mkdir -p $$dir; \
+	  LEVEL=$$level BUILD_DIR=$$dir NETLIST=$(BUILD)/synth/$$level/synth.v TECH_LEF=$(TECH_LEF) \
+	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$$(case $$level in $(PARTITION)) echo $(call macro_lefs,$(PARTITION));; \
+	    *) echo $(call macro_lefs,$(TOP)) $(ECO_BLOCK_VIEWS)/$(PARTITION).lef;; esac)" \
+	  CELL_LIBS="$(CELL_LIBS_SS)" MACRO_LIBS="$$(case $$level in $(PARTITION)) echo $(call macro_libs,$(PARTITION));; \
+	    *) echo $(call macro_libs,$(TOP));; esac)" DONT_USE="$(DONT_USE_PNR)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CONSTRAINTS_DIR=$(ECO_CONSTRAINTS) GRADE=$(GRADE) CHECK_DB=$$db \
+	  $(PNR_RUN) -log $$dir/check.log flow/check_floorplan.tcl > /dev/null || status=1; \
+	  grep -h "^check" $$dir/check.log; \
+	done; exit $$status
+eco2-check-spares: eco1-spares-$(PARTITION) eco2-spares
+eco2-check-nets: eco2-nets
+eco2-check-views-check:
+	@$(call eco2_check,views-check)
+eco2-check-lef-compare:
+	@$(call eco2_check,views)
+	@$(MAKE) --no-print-directory GRADE=1000 BUILD=$(RELEASE_BUILD) $(PARTITION) final-$(TOP) $(RELEASE_BUILD)/$(TOP)/final.gds views \
+	  > $(ECO2_DIR)/lef_compare_release_views.log 2>&1 || { tail -5 $(ECO2_DIR)/lef_compare_release_views.log; exit 1; }
+	@$(PYTHON) checks/lef_compare.py \
+	  $(foreach level,$(LEVELS),--pair $(level) $(RELEASE_BUILD)/views/$(level)/$(level).lef $(ECO2_DIR)/views/$(level)/$(level).lef)
+
+eco2-checks:
+	@failed=0; \
+	for check in $(ECO2_OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory eco2-check-$$check || failed=$$((failed + 1)); \
+	done; \
+	echo "eco2 checks: $$failed failed"; test $$failed -eq 0
+
+# Views of both levels for hand-off: release 1.2's partition, ECO 2's top
+.PHONY: eco2-views eco2-views-check
+eco2-views:
+	@$(call eco2_check,views)
+eco2-views-check:
+	@$(call eco2_check,views-check)
+
+# ---------------------------------------------------------------------------
+# Sign-off: release 1.2's partition run, whose report and views the top's
+# configuration reads, then the ECO 2 top's, then the own checks
+.PHONY: eco2-signoff eco2-signoff-$(TOP)
+eco2-signoff-$(TOP): $(ECO2_TOP_DIR)/final.gds $(ECO2_SYNTH)
+	@mkdir -p $(ECO2_DIR)/signoff-top
+	@signoff run signoff/$(TOP)$(GRADE_SUFFIX)_eco2.toml -j 6 $(SIGNOFF_ARGS) --out $(ECO2_DIR)/signoff-top > $(ECO2_DIR)/signoff-top.log 2>&1; \
+	  status=$$?; grep -h "^FAIL\|^ERROR\|^SIGNOFF" $(ECO2_DIR)/signoff-top.log; exit $$status
+eco2-signoff: $(ECO2_TOP_DIR)/final.gds $(ECO2_SYNTH) | $(ECO_PART_VIEWS)
+	@failed=0; \
+	for step in eco1-signoff-$(PARTITION) eco2-signoff-$(TOP) eco2-checks; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
+	done; \
+	echo "eco2 signoff: $$failed steps failed"; \
+	test $$failed -eq 0
