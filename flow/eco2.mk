@@ -49,35 +49,59 @@ $(ECO2_TOP_DIR)/start.odb: | $(ECO2_DIR)/start.checked
 	  cmp -s $(ECO_TOP_DIR)/$$file $(@D)/start.$${file#final.} || cp $(ECO_TOP_DIR)/$$file $(@D)/start.$${file#final.}; \
 	done
 
-# The change may use V1 to M4: spare pins, ties and the joined cells' pins
-# are on M1, and no joined net runs further than a cluster's reach
-ECO2_LAYERS := M2-M4
+# Layers that the change may use, decided from where the spare pins, ties
+# and joined nets lie. Pins are on M1 and reached by V1. On the 1.0 GHz grade
+# every joined net runs within M2 to M4. On the 1.1 GHz grade the descriptor
+# check's present tap (net19920) runs on M5, and the router draws a changed
+# net anew, so that grade's change takes V1 to M5.
+ECO2_LAYERS_1000 := M2-M4
+ECO2_LAYERS_1100 := M2-M5
+ECO2_LAYERS := $(ECO2_LAYERS_$(GRADE))
+ECO2_ALLOWED_1000 := V1 M2 V2 M3 V3 M4
+ECO2_ALLOWED_1100 := V1 M2 V2 M3 V3 M4 V4 M5
 ECO2_PLAN ?= flow/eco2_plan_$(GRADE).tcl
-ECO2_DESC_TAP_1100 := none
-eco2_top_env = $(top_env) BUILD_DIR=$(ECO2_TOP_DIR) CONSTRAINTS_DIR=$(ECO_CONSTRAINTS) ECO2_PLAN=$(ECO2_PLAN) \
-  ECO2_LAYERS=$(ECO2_LAYERS) ECO2_DESC_TAP=$(ECO2_DESC_TAP_$(GRADE)) \
+ECO2_DESC_TAP_1100 := port
+eco2_top_env = $(top_env) CONSTRAINTS_DIR=$(ECO_CONSTRAINTS) ECO2_PLAN=$(ECO2_PLAN) ECO2_LAYERS=$(ECO2_LAYERS) \
   BLOCK_LIB_SLOW=$(ECO_BLOCK_VIEWS)/$(PARTITION)_SS.lib BLOCK_LIB_FAST=$(ECO_BLOCK_VIEWS)/$(PARTITION)_FF.lib \
   MACRO_LEFS="$(call macro_lefs,$(TOP)) $(ECO_BLOCK_VIEWS)/$(PARTITION).lef"
+ECO2_SCRIPTS := flow/$(TOP).eco2.tcl flow/$(TOP).eco2_final.tcl flow/eco2_route.tcl flow/eco2_edit.tcl flow/eco1_edit.tcl \
+  flow/eco2_scratch.py
+
+# One ECO run in a folder that holds the start: the edits, the changed nets
+# routed alone in a scratch session, their wires spliced into the edited
+# DEF, and the final database with its extraction and timing
+define eco2_run
+	@$(eco2_top_env) BUILD_DIR=$(1) ECO2_DESC_TAP=$(2) $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit \
+	  -log $(1)/eco2.log flow/$(TOP).eco2.tcl > /dev/null || { tail -20 $(1)/eco2.log; exit 1; }
+	@grep -h "^eco2" $(1)/eco2.log
+	@$(PYTHON) flow/eco2_scratch.py hold --edited $(1)/edited.def --changes $(1)/eco2_changes.txt --tech $(TECH_LEF) \
+	  --out $(1)/scratch.def
+	@$(eco2_top_env) BUILD_DIR=$(1) ECO2_SCRATCH_DEF=$(1)/scratch.def ECO2_ROUTED_DEF=$(1)/scratch_routed.def \
+	  $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit -log $(1)/eco2_route.log flow/eco2_route.tcl > /dev/null \
+	  || { tail -20 $(1)/eco2_route.log; exit 1; }
+	@grep -h "^eco2 route" $(1)/eco2_route.log
+	@$(PYTHON) flow/eco2_scratch.py splice --edited $(1)/edited.def --routed $(1)/scratch_routed.def --out $(1)/spliced.def
+	@$(eco2_top_env) BUILD_DIR=$(1) $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit \
+	  -log $(1)/eco2_final.log flow/$(TOP).eco2_final.tcl > /dev/null || { tail -20 $(1)/eco2_final.log; exit 1; }
+	@grep -h "^eco2\|^final" $(1)/eco2_final.log
+endef
+
 .PHONY: eco2-$(TOP)
 eco2-$(TOP): $(ECO2_TOP_DIR)/final.odb
-$(ECO2_TOP_DIR)/final.odb: $(ECO2_TOP_DIR)/start.odb $(ECO2_PLAN) flow/$(TOP).eco2.tcl flow/eco2_edit.tcl flow/eco1_edit.tcl \
-  $(TOP_BACKEND) | $(ECO_BLOCK_VIEWS)/$(PARTITION)_SS.lib $(ECO_BLOCK_VIEWS)/$(PARTITION)_FF.lib
+$(ECO2_TOP_DIR)/final.odb: $(ECO2_TOP_DIR)/start.odb $(ECO2_PLAN) $(ECO2_SCRIPTS) $(TOP_BACKEND) \
+  | $(ECO_BLOCK_VIEWS)/$(PARTITION)_SS.lib $(ECO_BLOCK_VIEWS)/$(PARTITION)_FF.lib
 	@echo "eco2 $(TOP)"
-	@$(eco2_top_env) $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit -log $(ECO2_TOP_DIR)/eco2.log \
-	  flow/$(TOP).eco2.tcl > /dev/null || { tail -20 $(ECO2_TOP_DIR)/eco2.log; exit 1; }
-	@grep -h "^eco2\|^start\|^final" $(ECO2_TOP_DIR)/eco2.log | tail -40
+	$(call eco2_run,$(ECO2_TOP_DIR),$(ECO2_DESC_TAP_$(GRADE)))
 $(ECO2_TOP_DIR)/final.def $(ECO2_TOP_DIR)/final.v $(ECO2_TOP_DIR)/final.spef: $(ECO2_TOP_DIR)/final.odb ;
 
 # Candidate taps of the descriptor check on desc_valid's hold chain, each the
 # whole ECO in a folder of its own, timed as the ECO times itself
 ECO2_TAPS := none hold_cell port port_edge port2
 .PHONY: eco2-candidates $(addprefix eco2-candidate-,$(ECO2_TAPS))
-$(addprefix eco2-candidate-,$(ECO2_TAPS)): eco2-candidate-%: $(ECO2_TOP_DIR)/start.odb $(ECO2_PLAN) flow/$(TOP).eco2.tcl flow/eco2_edit.tcl
+$(addprefix eco2-candidate-,$(ECO2_TAPS)): eco2-candidate-%: | $(ECO2_TOP_DIR)/start.odb
 	@mkdir -p $(ECO2_DIR)/candidate_$*
 	@for file in $(ECO2_START_FILES); do cp $(ECO2_TOP_DIR)/start.$${file#final.} $(ECO2_DIR)/candidate_$*/; done
-	@$(eco2_top_env) BUILD_DIR=$(ECO2_DIR)/candidate_$* ECO2_DESC_TAP=$* $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit \
-	  -log $(ECO2_DIR)/candidate_$*/eco2.log flow/$(TOP).eco2.tcl > /dev/null || { tail -20 $(ECO2_DIR)/candidate_$*/eco2.log; exit 1; }
-	@grep -h "^final: \|^eco2: .*_tap\|^eco2: .*desc" $(ECO2_DIR)/candidate_$*/eco2.log | sed 's/^/$*: /'
+	$(call eco2_run,$(ECO2_DIR)/candidate_$*,$*)
 eco2-candidates: $(addprefix eco2-candidate-,$(ECO2_TAPS))
 
 # ---------------------------------------------------------------------------
@@ -122,7 +146,7 @@ eco2-picture: $(ECO2_TOP_DIR)/final.def flow/picture.tcl
 ECO2_NET_TARGET ?= 0.1
 eco2-nets: $(ECO2_TOP_DIR)/final.def flow/eco2_nets.py
 	@$(PYTHON) flow/eco2_nets.py --start $(ECO2_TOP_DIR)/start.def --final $< \
-	  --changes $(ECO2_TOP_DIR)/eco2_changes.txt --target $(ECO2_NET_TARGET) --allowed V1 M2 V2 M3 V3 M4
+	  --changes $(ECO2_TOP_DIR)/eco2_changes.txt --target $(ECO2_NET_TARGET) --allowed $(ECO2_ALLOWED_$(GRADE))
 
 # Spares of the top, the used ones read from the ECO's changes
 eco2-spares: $(ECO2_TOP_DIR)/final.def checks/spare_cells.py

@@ -66,26 +66,47 @@ proc eco2_connect {inst_name pin net_name} {
     puts "eco2: $inst_name/$pin from $old_name to $net_name"
 }
 
-# No cell added, removed, resized or moved against the start
-proc eco2_require_cells_unchanged {} {
-    set block [ord::get_db_block]
-    set problems {}
-    set count 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        incr count
-        if {![dict exists $::eco_start $name]} {
-            lappend problems "added $name"
-            continue
-        }
-        lassign [dict get $::eco_start $name] master x y status
-        if {[[$inst getMaster] getName] ne $master} { lappend problems "resized $name" }
-        if {[list {*}[$inst getLocation]] ne [list $x $y]} { lappend problems "moved $name" }
-        if {[$inst getPlacementStatus] ne $status} { lappend problems "status of $name" }
+# Cells with master, place and orientation, and the same of a later
+# database: no cell added, removed, resized or moved. The status is left out,
+# since a DEF holds no FIRM.
+proc eco2_cell_lines {} {
+    set lines {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        lappend lines [join [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+            [$inst getOrient]] "\t"]
     }
-    if {$count != [dict size $::eco_start]} { lappend problems "[expr {[dict size $::eco_start] - $count}] removed" }
-    if {[llength $problems]} { error "eco2: cells changed: [lrange $problems 0 9]" }
-    puts "eco2: all $count cells as the start has them"
+    lsort $lines
+}
+
+proc eco2_write_cells {file} {
+    set channel [open $file w]
+    puts $channel [join [eco2_cell_lines] "\n"]
+    close $channel
+}
+
+proc eco2_require_cells {file} {
+    set channel [open $file]
+    set start [split [string trimright [read $channel] "\n"] "\n"]
+    close $channel
+    set now [eco2_cell_lines]
+    if {$now ne $start} {
+        set differ {}
+        foreach line $now { if {[lsearch -exact -sorted $start $line] < 0} { lappend differ $line } }
+        error "eco2: cells differ from the start ([llength $start] and [llength $now]): [lrange $differ 0 4]"
+    }
+    puts "eco2: all [llength $now] cells as the start has them"
+}
+
+# Ends behind desc_valid's hold chain, the descriptor check and the error tag
+set eco2_ends {
+    u_desc_queue/count[0]$_SDFFE_PP0P_/D
+    u_desc_queue/count[1]$_SDFFE_PP0P_/D
+    u_desc_queue/count[2]$_SDFFE_PP0P_/D
+    u_desc_queue/write_index[0]$_SDFFE_PP0P_/D
+    u_desc_queue/bad_event$_SDFF_PP0_/D
+    u_regs/error_tag_valid$_SDFFE_PP0P_/D
+    u_regs/error_tag_overrun$_SDFFE_PP0P_/D
+    u_regs/error_tag[7]$_SDFFE_PP0P_/D
 }
 
 # Used spares, the connections made and the nets routed again
