@@ -387,6 +387,57 @@ path is moved in metal from its TIELOx1 to the nearest TIEHIx1 (bits 1 and 8
 have one each), and to 0 from its TIEHIx1 to a TIELOx1, such as a spare
 cluster's.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the top level in metal alone, on release 1.2's layouts of
+both grades. It uses release 1.2's spare cells and leaves every cell, its
+place, the fill, the ports, pins, port budgets, chains and clock tree as
+release 1.2 has them. The partitions are release 1.2's.
+
+Two registers change, as the interface description gives them:
+
+============= ================================ =====================================
+register      release 1.2                      release 1.3
+============= ================================ =====================================
+``ERROR_TAG`` cleared by any ring write to     write-one-to-clear on bit 15: a write
+(0x09)        0x09                             with bit 15 at 0 changes nothing
+``REVISION``  0x0102                           0x0103
+(0x0A)
+============= ================================ =====================================
+
+A driver that cleared ``ERROR_TAG`` by writing any value must now write bit
+15 at 1, for example by writing back the value it read while the register was
+valid. Writing a register image with 0 there at start-up keeps a captured
+error.
+
+The clear is gated at the write strobe's own AND gate beside the ring node:
+a spare AO22 (its B pair left on the tie) takes ``write_hold`` and
+``data_hold[15]`` of the ring node, and the strobe's long net to the error
+tag keeps its wires. On the 1.1 GHz grade a spare buffer next to the
+``desc_valid`` port also gives the bad-descriptor check its own tap, so the
+check no longer loads the port's first hold cell (the record of the run gives
+the timing). The page Duranta-TLE spare cells used by release 1.3 lists each
+spare used, its cluster and what it joins, with the spares left.
+
+The change costs these masks:
+
+============== ============== ===================================================
+grade          layers         reason
+============== ============== ===================================================
+1.0 GHz        V1 to M4       spare pins, ties and every joined net lie in M1 to
+                              M4
+1.1 GHz        V1 to M5       the descriptor check's old tap (``net19920``) runs
+                              on M5, and the router draws a changed net anew
+============== ============== ===================================================
+
+``REVISION`` bit 0 now reads bit 1's TIEHIx1 (``u_regs/revision_bit[1].u_tie``),
+and its own TIELOx1 drives nothing. A later release that sets bit 1 to 0 must
+therefore give bit 0 a source of its own again: a spare inverter on a
+cluster's tie-low, or bit 8's TIEHIx1 while bit 8 stays 1. A later change of
+bit 0 alone moves only its reader (``eco1_124`` on the 1.0 GHz grade,
+``eco1_96`` on the 1.1 GHz grade).
+
 Not checked
 -----------
 

@@ -137,7 +137,8 @@ $(ECO2_TOP_DIR)/final.gds: $(ECO2_TOP_DIR)/final.def flow/gds_merge.py | $(ECO_B
 eco2-picture: $(ECO2_TOP_DIR)/final.def flow/picture.tcl
 	@$(call pnr_env,$(TOP)) MACRO_LEFS="$(call macro_lefs,$(TOP)) $(ECO_BLOCK_VIEWS)/$(PARTITION).lef" \
 	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=runs/$(TOP)$(GRADE_SUFFIX)_eco2.png PICTURE_WIDTH=360 \
-	  PICTURE_NOTES="$$(awk '/^used / { printf "%s %s {x %s %s} ", $$(NF - 1), $$NF, $$3, $$4 }' $(ECO2_TOP_DIR)/eco2_changes.txt)" \
+	  PICTURE_NOTES="$$(awk '/^used / { printf "%s %s {+} %.1f %.1f {%s} ", $$(NF - 1), $$NF, \
+	    $$(NF - 1) + 4 + length($$2) * 1.9, $$NF + 8, $$2 }' $(ECO2_TOP_DIR)/eco2_changes.txt)" \
 	  openroad -no_splash -no_init -gui -exit flow/picture.tcl > $(ECO2_TOP_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(ECO2_TOP_DIR)/picture.log; exit 1; }
 
@@ -197,7 +198,7 @@ eco2-check-floorplan-checks:
 	  $(PNR_RUN) -log $$dir/check.log flow/check_floorplan.tcl > /dev/null || status=1; \
 	  grep -h "^check" $$dir/check.log; \
 	done; exit $$status
-eco2-check-spares: eco1-spares-$(PARTITION) eco2-spares
+eco2-check-spares: eco1-spares-$(PARTITION) eco2-spares eco2-spares-unlisted
 eco2-check-nets: eco2-nets
 eco2-check-views-check:
 	@$(call eco2_check,views-check)
@@ -239,3 +240,33 @@ eco2-signoff: $(ECO2_TOP_DIR)/final.gds $(ECO2_SYNTH) | $(ECO_PART_VIEWS)
 	done; \
 	echo "eco2 signoff: $$failed steps failed"; \
 	test $$failed -eq 0
+
+# The named ends and paths of the record, on the start and on the ECO's top
+.PHONY: eco2-paths
+eco2-paths: $(ECO2_TOP_DIR)/final.odb flow/eco2_report.tcl
+	@for stage in start final; do \
+	  $(eco2_top_env) BUILD_DIR=$(ECO2_TOP_DIR) ECO2_DB=$(ECO2_TOP_DIR)/$$stage.odb ECO2_SPEF=$(ECO2_TOP_DIR)/$$stage.spef \
+	    ECO2_NAME=$$stage ECO2_REPORT=$(ECO2_TOP_DIR)/$${stage}_paths.rpt $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit \
+	    -log $(ECO2_TOP_DIR)/$${stage}_paths.log flow/eco2_report.tcl > /dev/null || { tail -5 $(ECO2_TOP_DIR)/$${stage}_paths.log; exit 1; }; \
+	  grep -h "^$$stage" $(ECO2_TOP_DIR)/$${stage}_paths.log; \
+	done
+
+# The integration notes' page of used spares, from both grades' ECO 2 tops
+.PHONY: eco2-spare-table
+eco2-spare-table: flow/eco2_spare_table.py
+	@$(PYTHON) flow/eco2_spare_table.py --out doc/integration_spares_eco2.rst \
+	  --grade "1.0 GHz grade" $(RELEASE_BUILD)/eco2/$(TOP)/eco2_changes.txt $(RELEASE_BUILD)/eco2/$(TOP)/spare_check.txt \
+	  --grade "1.1 GHz grade" $(RELEASE_BUILD)/grade1100/eco2/$(TOP)/eco2_changes.txt $(RELEASE_BUILD)/grade1100/eco2/$(TOP)/spare_check.txt
+
+# The spare check must fail on the ECO's layout when a used spare is missing
+# from the list of changes
+.PHONY: eco2-spares-unlisted
+eco2-spares-unlisted: $(ECO2_TOP_DIR)/final.def checks/spare_cells.py
+	@awk '/^used / && !dropped { dropped = 1; print "spare check, unlisted: " $$2 > "/dev/stderr"; next } { print }' \
+	  $(ECO2_TOP_DIR)/eco2_changes.txt > $(ECO2_TOP_DIR)/eco2_changes_unlisted.txt
+	@if $(PYTHON) checks/spare_cells.py $< --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP)) \
+	  $(ECO_BLOCK_VIEWS)/$(PARTITION).lef --map $(ECO_TOP_DIR)/spare_map.tsv --share $(ECO_SPARE_SHARE) \
+	  --reach $(ECO_SPARE_REACH) --dont-use $(foreach pattern,$(DONT_USE_PNR),'$(pattern)') \
+	  --used $(ECO2_TOP_DIR)/eco2_changes_unlisted.txt > $(ECO2_TOP_DIR)/spare_check_unlisted.log 2>&1; then \
+	  echo "spare check, unlisted: FAIL, the check passed with a used spare missing from the list"; exit 1; \
+	else grep -h "FAIL" $(ECO2_TOP_DIR)/spare_check_unlisted.log | head -3; echo "spare check, unlisted: fails as it must"; fi
