@@ -281,3 +281,57 @@ events that arrive while it is valid, the clear as a write to 0x09, idle
 power measured again for the new flops' clock load and the spares'
 leakage, and the hold-cell cause fixed in the ECO or accepted with its
 cause, since release 1.2 is the last change of the base layers.
+
+Release 1.3 (ECO 2)
+-------------------
+
+The plan of release 1.3 (``ERROR_TAG`` write-one-to-clear and ``REVISION``
+0x0103 in metal alone, with the 1.1 GHz top's setup margin) was reviewed
+before the change was made, by reading the requirements, the plan, the
+released interface, integration notes, ECO 1 record, the top register and
+ring node RTL, ECO 1's patches and spare scripts, the spare check and
+sign-off's notes on frozen checks and equivalence.
+
+==== ======== ========================================= ========================================== =====================================
+id   severity failing case                              fix                                        covered by
+==== ======== ========================================= ========================================== =====================================
+M1   high     Release 1.2's scoreboard cleared          The ring access record carries the write   the bench on the patched RTL, and the
+              ``ERROR_TAG`` on every write to 0x09 and  data, the scoreboard models                same bench seen to fail on release
+              three cases cleared with bit 15 at 0, so  write-one-to-clear (the write cut by a     1.2's RTL and on a copy whose clear
+              a correct change failed the bench, and    ring reset included), and the cases tell   reads bit 7
+              every clearing value had bit 7 equal to   bit 15 from every other bit (0x8000,
+              bit 15, so a clear from bit 7 passed.     0x7FFF, 0x0080, a write-back with tag
+                                                        bit 7 clear, the race swept with 0x8000
+                                                        and 0x7FFF).
+M2   high     The timing fix aimed at one end, but four Each candidate tap was run as a whole ECO  sign-off's timing and ``make
+              ``u_desc_queue`` ends were under +10 ps   and timed on extracted wires before the    eco2-check-flat-timing`` of the 1.1
+              at SS in the 1.1 GHz grade, and a spare   choice (``make eco2-candidates``); the     GHz ECO 2 top, ``make eco2-paths``
+              buffer's wire can load the net as much    port-side spare buffer gives the check     with the four ends and the check's
+              as the check did.                         its own tap.                               path in the record
+M3   high     A ``layers`` list filled after the run    The layers were chosen from where the      the ``frozen`` check of both ECO 2
+              cannot fail, ``base_layers`` holds only   pins and nets lie, set as the router's     tops, ``make eco2-nets`` (other nets
+              cells and fill, and the router's repair   limits in a scratch session where every    rerouted, layers changed)
+              could rip up untouched nets.              other net is fixed, and listed in
+                                                        ``layers``; other nets touched are
+                                                        counted against 0.1%.
+M4   medium   The spare check failed every used spare,  The check reads the used spares from the   ``make eco2-check-spares`` on both
+              and the clusters hold tie-low cells only. ECO's list of changes and holds every      ECO 2 tops, and ``make
+                                                        other spare to the released rules;         eco2-spares-unlisted`` (fails with a
+                                                        ``REVISION`` bit 0 reads bit 1's           used spare left out of the list)
+                                                        tie-high.
+==== ======== ========================================= ========================================== =====================================
+
+Lesser points taken into the plan: the clear's data bit
+``u_ring_node/data_hold[15]`` is held in ``ring_clk`` and read through the
+released ``qualified`` crossing, so the record gives that path's slack and
+polarity; the partition budgets (0.4 ps least margin on the 1.0 GHz grade)
+are checked again on the ECO 2 layouts. Carried from the review of release
+1.2: mutant 15 (group 1's ``ring_idle`` stuck at 0, so the group never parks
+again after a ring reset) had no test, although the idle-power budget rests
+on parking.
+
+One decision changed after the first sign-off run of the 1.0 GHz top. Its
+``frozen`` check listed M1 as changed, since sign-off counts each new V1
+via on M1 for its pad on the cell's pin. The allowed layers now name those
+pads, M1 left the ``layers`` list of both grades, and ``make eco2-nets``
+still fails any M1 wire or patch.

@@ -270,3 +270,14 @@ eco2-spares-unlisted: $(ECO2_TOP_DIR)/final.def checks/spare_cells.py
 	  --used $(ECO2_TOP_DIR)/eco2_changes_unlisted.txt > $(ECO2_TOP_DIR)/spare_check_unlisted.log 2>&1; then \
 	  echo "spare check, unlisted: FAIL, the check passed with a used spare missing from the list"; exit 1; \
 	else grep -h "FAIL" $(ECO2_TOP_DIR)/spare_check_unlisted.log | head -3; echo "spare check, unlisted: fails as it must"; fi
+
+# Both grades' ECO 2 top configurations, from their ECO 1 configurations and
+# the layers that each grade's change may use
+.PHONY: eco2-configs
+eco2-configs: flow/eco2_config.py signoff/$(TOP)_eco1.toml signoff/$(TOP)_1100_eco1.toml
+	@$(PYTHON) flow/eco2_config.py --eco1 signoff/$(TOP)_eco1.toml --out signoff/$(TOP)_eco2.toml --build build \
+	  --design designs/$(TOP)_eco2.json --grade "1.0 GHz grade" --layers "V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9" \
+	  --allowed "V1 to M4 and the M1 pads of V1 vias"
+	@$(PYTHON) flow/eco2_config.py --eco1 signoff/$(TOP)_1100_eco1.toml --out signoff/$(TOP)_1100_eco2.toml --build build/grade1100 \
+	  --design designs/$(TOP)_1100_eco2.json --grade "1.1 GHz grade" --layers "V5 M6 V6 M7 V7 M8 V8 M9 V9" \
+	  --allowed "V1 to M5 and the M1 pads of V1 vias"

@@ -21,13 +21,14 @@ start = body.index("\n# ECO 1 on release")
 end = body.index("\n# Bump feeds")
 layers = ", ".join(f'"{layer}"' for layer in args.layers.split())
 frozen = f'''
-# ECO 2 on release 1.2's top: connections in {args.allowed} alone, so every
-# other layer, the cells, their places and the fill stay as the start has them
+# ECO 2 on release 1.2's top: connections in {args.allowed},
+# so every other layer, the cells, their places and the fill stay as the start
+# has them. Sign-off counts a V1 via on M1 too, for its pad on the cell's pin.
 [frozen]
 start = "{args.build}/eco2/duranta_tle/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
 layers = [{layers}]
-reason = "a change of the metal layers {args.allowed} alone: spare cells of release 1.2 connected, no cell added, removed, resized or moved"
+reason = "a change of the metal layers {args.allowed}: spare cells of release 1.2 connected, no cell added, removed, resized or moved"
 '''
 body = body[:start] + "\n" + frozen + body[end:]
 
