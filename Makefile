@@ -183,8 +183,8 @@ $(addprefix ci-checks-,$(LEVELS)): ci-checks-%: $(BUILD)/%/placed.odb flow/ci_ch
 	  grep -h "^FAIL\|^ci checks\|^macros" $(BUILD)/$*/ci_checks.log; exit $$status
 
 # Continuous integration: the README's test command
-CI_STEPS := bench-top bench-partition ci-flow ci-checks-$(PARTITION) equiv-$(PARTITION) early lock-1100 early-1100 bench-eco1
-.PHONY: ci bench-top bench-partition bench-eco1 $(CI_STEPS)
+CI_STEPS := bench-top bench-partition ci-flow ci-checks-$(PARTITION) equiv-$(PARTITION) early lock-1100 early-1100 bench-eco1 bench-eco2
+.PHONY: ci bench-top bench-partition bench-eco1 bench-eco2 $(CI_STEPS)
 bench-top:
 	signoff run $(call config,$(TOP)) --only $(CI_CHECKS) --out $(BUILD)/signoff-ci/$(TOP)
 bench-partition:
@@ -199,6 +199,15 @@ bench-eco1: eco-sources
 	  signoff run $$config --only lock --out $(BUILD)/signoff-ci/$$(basename $$config .toml) || status=1; \
 	done; \
 	signoff run signoff/$(TOP)_eco1.toml --only design,bench --out $(BUILD)/signoff-ci/$(TOP)_eco1_bench || status=1; \
+	exit $$status
+
+# Release 1.3's patched top: the lock of both ECO 2 configurations, and its
+# design and bench on the patched copies
+bench-eco2: eco2-sources
+	@status=0; for config in $(wildcard signoff/*_eco2.toml); do \
+	  signoff run $$config --only lock --out $(BUILD)/signoff-ci/$$(basename $$config .toml) || status=1; \
+	done; \
+	signoff run signoff/$(TOP)_eco2.toml --only design,bench --out $(BUILD)/signoff-ci/$(TOP)_eco2_bench || status=1; \
 	exit $$status
 
 # The 1.1 GHz grade: its lock, and the early checks on its placed partition
