@@ -1,6 +1,6 @@
 diff -ruN a/tb/duranta_tle_tb.f b/tb/duranta_tle_tb.f
---- a/tb/duranta_tle_tb.f	2026-12-25 12:57:31.193227174 +0000
-+++ b/tb/duranta_tle_tb.f	2026-12-25 12:57:31.198117873 +0000
+--- a/tb/duranta_tle_tb.f	2026-12-25 14:27:49.890441554 +0000
++++ b/tb/duranta_tle_tb.f	2026-12-25 14:27:49.894112347 +0000
 @@ -2,6 +2,7 @@
  -y rtl
  -y models
@@ -10,8 +10,8 @@ diff -ruN a/tb/duranta_tle_tb.f b/tb/duranta_tle_tb.f
  -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
  -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 diff -ruN a/tb/duranta_tle_tb.sv b/tb/duranta_tle_tb.sv
---- a/tb/duranta_tle_tb.sv	2026-12-25 12:57:31.193314411 +0000
-+++ b/tb/duranta_tle_tb.sv	2026-12-25 12:57:31.199270460 +0000
+--- a/tb/duranta_tle_tb.sv	2026-12-25 14:27:49.890512403 +0000
++++ b/tb/duranta_tle_tb.sv	2026-12-25 14:27:49.894971063 +0000
 @@ -159,15 +159,34 @@
          .edge_data    (edge_data)
      );
@@ -54,8 +54,8 @@ diff -ruN a/tb/duranta_tle_tb.sv b/tb/duranta_tle_tb.sv
      endtask
  
 +    // Parking: with the block idle and no ring access in flight, every group that PARK_CTRL allows to
-+    // park must have its clock stopped, and every other group must have it running. The specification
-+    // gives no time for the gate to close, so the bench allows PARK_SETTLE_CYCLES from the last access.
++    // park must have its clock stopped, and every other group must have it running. No time is given
++    // for the gate to close, so the bench allows PARK_SETTLE_CYCLES from the last access.
 +    localparam int PARK_SETTLE_CYCLES = 200;
 +    localparam int PARK_WINDOW_CYCLES = 100;
 +    int park_checks = 0;
@@ -403,14 +403,14 @@ diff -ruN a/tb/duranta_tle_tb.sv b/tb/duranta_tle_tb.sv
 +        if (park_checks > 0)
 +            $display("INFO parking checked %0d times", park_checks);
 +        if (park_checks_skipped > 0)
-+            $display("INFO parking NOT CHECKED in %0d places: the bench was built without TLE_TB_PARK_PROBE",
++            $display("INFO parking NOT CHECKED: %0d checks skipped, the bench was built without TLE_TB_PARK_PROBE",
 +                     park_checks_skipped);
          if (u_score.lane_errors > 0)
              $display("INFO lane cycles missing %0d, without a replay %0d, wrong data %0d, data while invalid %0d",
                       u_score.lanes_missing, u_score.lanes_extra, u_score.lanes_wrong, u_score.lanes_dirty);
 diff -ruN a/tb/tle_tb_pkg.sv b/tb/tle_tb_pkg.sv
---- a/tb/tle_tb_pkg.sv	2026-12-25 12:57:31.194294265 +0000
-+++ b/tb/tle_tb_pkg.sv	2026-12-25 12:57:31.198897784 +0000
+--- a/tb/tle_tb_pkg.sv	2026-12-25 14:27:49.890804432 +0000
++++ b/tb/tle_tb_pkg.sv	2026-12-25 14:27:49.894627489 +0000
 @@ -63,7 +63,7 @@
      localparam int FLAG_BAD_DESC = 3;
      localparam int FLAG_RRESP = 4;
@@ -429,8 +429,8 @@ diff -ruN a/tb/tle_tb_pkg.sv b/tb/tle_tb_pkg.sv
          bit ok;
      } access_note_t;
 diff -ruN a/tb/tle_tb_ring_master.sv b/tb/tle_tb_ring_master.sv
---- a/tb/tle_tb_ring_master.sv	2026-12-25 12:57:31.194509085 +0000
-+++ b/tb/tle_tb_ring_master.sv	2026-12-25 12:57:31.199146567 +0000
+--- a/tb/tle_tb_ring_master.sv	2026-12-25 14:27:49.890919622 +0000
++++ b/tb/tle_tb_ring_master.sv	2026-12-25 14:27:49.894843758 +0000
 @@ -34,8 +34,8 @@
      event noted;
  
@@ -479,8 +479,8 @@ diff -ruN a/tb/tle_tb_ring_master.sv b/tb/tle_tb_ring_master.sv
  
      // A write frame on ring_in while the ring is held in reset, which must be ignored
 diff -ruN a/tb/tle_tb_scoreboard.sv b/tb/tle_tb_scoreboard.sv
---- a/tb/tle_tb_scoreboard.sv	2026-12-25 12:57:31.194558287 +0000
-+++ b/tb/tle_tb_scoreboard.sv	2026-12-25 12:57:31.199195826 +0000
+--- a/tb/tle_tb_scoreboard.sv	2026-12-25 14:27:49.890960091 +0000
++++ b/tb/tle_tb_scoreboard.sv	2026-12-25 14:27:49.894892390 +0000
 @@ -88,9 +88,10 @@
      int group_tiles_replayed [GROUPS];
      logic [15:0] axi_ctrl = 16'h0003;
