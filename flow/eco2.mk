@@ -175,7 +175,7 @@ $(ECO2_SOURCES)/reset_xcheck.f: $(ECO2_SOURCES)/applied
 	  $(ECO2_SOURCES)/tb/reset_xcheck.f > $@
 
 ECO2_OWN_CHECKS := flat-timing check-levels scan-shift power reset-xcheck floorplan-checks spares clock-arrival \
-  lef-compare views-check partition-budgets scan-setup-proof nets
+  lef-compare views-check partition-budgets scan-setup-proof nets park-check
 .PHONY: eco2-checks $(addprefix eco2-check-,$(ECO2_OWN_CHECKS))
 eco2-check-flat-timing eco2-check-check-levels eco2-check-power eco2-check-clock-arrival \
 eco2-check-partition-budgets eco2-check-scan-setup-proof: eco2-check-%:
@@ -200,6 +200,7 @@ eco2-check-floorplan-checks:
 	done; exit $$status
 eco2-check-spares: eco1-spares-$(PARTITION) eco2-spares eco2-spares-unlisted
 eco2-check-nets: eco2-nets
+eco2-check-park-check: eco2-park-check eco2-park-mutant
 eco2-check-views-check:
 	@$(call eco2_check,views-check)
 eco2-check-lef-compare:
@@ -281,3 +282,40 @@ eco2-configs: flow/eco2_config.py signoff/$(TOP)_eco1.toml signoff/$(TOP)_1100_e
 	@$(PYTHON) flow/eco2_config.py --eco1 signoff/$(TOP)_1100_eco1.toml --out signoff/$(TOP)_1100_eco2.toml --build build/grade1100 \
 	  --design designs/$(TOP)_1100_eco2.json --grade "1.1 GHz grade" --layers "V5 M6 V6 M7 V7 M8 V8 M9 V9" \
 	  --allowed "V1 to M5 and the M1 pads of V1 vias"
+
+# The bench's parking check, which watches the partitions' clock pins and is
+# therefore built only from the simulator's file list (sign-off's bench may
+# not reach inside the design): the runs that hold it, at the grade's period
+ECO2_PARK_RUNS := ring reset_ring reset_both
+ECO2_PARK_DIR := $(ECO2_DIR)/park
+.PHONY: eco2-park-check
+eco2-park-check: $(ECO2_SOURCES)/applied
+	@mkdir -p $(ECO2_PARK_DIR)
+	@ln -sfn $(CURDIR)/models $(ECO2_SOURCES)/models
+	@failed=0; for run in $(ECO2_PARK_RUNS); do \
+	  log=$(CURDIR)/$(ECO2_PARK_DIR)/$$run.log; \
+	  ( cd $(ECO2_SOURCES) && $(subst {files},tb/duranta_tle_tb.f,$(subst {top},duranta_tle_tb,$(SIM_FOUR_STATE))) \
+	    +test=$$run +period_ns=$(PERIOD_NS) ) > $$log 2>&1; \
+	  checked=$$(grep -h "INFO parking checked" $$log); \
+	  if grep -q "^BENCH PASS" $$log && test -n "$$checked"; then echo "parking $$run: pass, $${checked#INFO }"; \
+	  else echo "parking $$run: FAIL ($$(grep -h '^BENCH\|parking' $$log | tail -2 | tr '\n' ' '))"; failed=1; fi; \
+	done; exit $$failed
+
+# The parking check must fail on mutant 15 of the mutation draw (group 1's
+# ring_idle stuck at 0): a copy of the patched RTL in which u_gate1 has a
+# module of its own, with the mutant's patch on it
+ECO2_MUTANT_DIR := $(ECO2_PARK_DIR)/mutant15
+.PHONY: eco2-park-mutant
+eco2-park-mutant: $(ECO2_SOURCES)/applied tests/mutants/mutant15_ring_idle.patch
+	@rm -rf $(ECO2_MUTANT_DIR) && mkdir -p $(ECO2_MUTANT_DIR)
+	@cp -r $(ECO2_SOURCES)/rtl $(ECO2_SOURCES)/tb $(ECO2_MUTANT_DIR)/ && ln -sfn $(CURDIR)/models $(ECO2_MUTANT_DIR)/models
+	@sed 's/^module tle_group_gate\b/module tle_group_gate_gate1/' $(ECO2_SOURCES)/rtl/tle_group_gate.v > $(ECO2_MUTANT_DIR)/rtl/tle_group_gate_gate1.v
+	@sed -i 's/^\(\s*\)tle_group_gate u_gate1 (/\1tle_group_gate_gate1 u_gate1 (/' $(ECO2_MUTANT_DIR)/rtl/duranta_tle.v
+	@grep -q "tle_group_gate_gate1 u_gate1" $(ECO2_MUTANT_DIR)/rtl/duranta_tle.v || { echo "parking mutant: u_gate1 not found"; exit 1; }
+	@patch --quiet -p1 -d $(ECO2_MUTANT_DIR)/rtl < tests/mutants/mutant15_ring_idle.patch || { echo "parking mutant: patch does not apply"; exit 1; }
+	@log=$(CURDIR)/$(ECO2_MUTANT_DIR)/ring.log; \
+	( cd $(ECO2_MUTANT_DIR) && $(subst {files},tb/duranta_tle_tb.f,$(subst {top},duranta_tle_tb,$(SIM_FOUR_STATE))) \
+	  +test=ring +period_ns=$(PERIOD_NS) ) > $$log 2>&1; \
+	if grep -q "not parked" $$log && ! grep -q "^BENCH PASS" $$log; then \
+	  echo "parking with mutant 15: fails as it must ($$(grep -h -m1 'not parked' $$log | sed 's/^.*ERROR *//'))"; \
+	else echo "parking with mutant 15: FAIL, the check did not catch the mutant"; exit 1; fi
