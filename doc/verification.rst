@@ -465,3 +465,231 @@ is modelled (performed at most once, within 200 cycles) but not exercised,
 and RRESP 1 (EXOKAY) is never driven. That a change of the metal layers alone
 can set ``REVISION`` is a property of the layout, outside the bench.
 Gate-level runs were not part of this check.
+
+Release 1.3: write-one-to-clear error tag
+-----------------------------------------
+
+Release 1.3 changes two things that the bench sees at node 0 of the ring.
+``ERROR_TAG`` (0x09) becomes write-one-to-clear, so a ring write clears the
+whole register only when its data bit 15 is 1 and any other write leaves it
+as it is. ``REVISION`` (0x0A) reads 0x0103. The testbench change is the patch
+eco/tb_eco2.patch, which make applies after release 1.2's patches and the
+RTL change of release 1.3. The released bench and release 1.2's patch stay
+as they are. It was written from the interface description (Top registers,
+Error tag), not from the RTL. Every run keeps its name and all its checks.
+The new cases sit in the ``errors`` and ``ring`` runs, and the parking check
+in the ``ring``, ``reset_ring`` and ``reset_both`` runs.
+
+Model
+~~~~~
+
+Release 1.2's scoreboard cleared ``ERROR_TAG`` on every write to 0x09, and
+three of its cases cleared it with bit 15 at 0 (0000, 0001 and the race
+sweep's 5A5A), so the release 1.3 RTL failed that bench. The note that the
+ring master hands to the scoreboard for each access now carries the write
+data. A write to 0x09 with bit 15 at 1 is modelled as before, with the clear
+on any edge of the access and a read keeping only the states that held its
+value. A write with bit 15 at 0 changes nothing in the model. A clearing
+write cut by a ring reset is still performed at most once, within 200 cycles,
+and a cut write with bit 15 at 0 can never clear the register, because it is
+performed with its own data. A read of 0x0A must return 0x0103.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+Every tag in the new cases has bit 7 clear. The write data therefore tells
+bit 15 from every other bit: 8000 has bit 15 alone, 7FFF every bit but 15,
+0080 only bit 7, and a value read back from the register has bit 15 set and
+bit 7 clear.
+
+=============== ====== ====================================================================
+case            run    what it checks
+=============== ====== ====================================================================
+causes          errors While the register is clear, writes of 7FFF and 0080 leave 0000.
+                       A bad descriptor is captured four times, each after ``rst_n``, and
+                       then written with 0000, 7FFF, 0080 or 8000. The first three leave
+                       it and 8000 clears it. An SLVERR value is read and written back,
+                       which clears it, and a DECERR value is cleared by C3A5. Two errored
+                       beats of one tile leave ``[14]`` set, and 7FFF keeps that value.
+                       Writes to other registers and a ring reset leave it, ``rst_n``
+                       clears it.
+write and event errors A write racing two bad descriptors taken one edge apart, the first
+                       from 4 edges before to 1 edge after the edge of the write, with
+                       8000 and two older descriptors captured (release 1.2's sweep), with
+                       7FFF and one older descriptor, and with 7FFF on a clear register
+                       (table below). 18 trials.
+cut write       errors A write of 8000 or 7FFF to a register holding a bad descriptor, cut
+                       by ``ring_rst_n`` at 12 points from 3.7 to 190.7 ns into the
+                       access. 7FFF must leave the register. After 250 cycles a second
+                       bad descriptor must find the register as the read after the cut
+                       left it, so the cut write was performed at most once and not late.
+ring access     ring   7FFF and FFFF on a clear register leave 0000. A bad descriptor is
+                       kept through a ring reset with a frame sent during it, kept by a
+                       write of 0001 and cleared by 8000.
+parking         three  Groups allowed to park by ``PARK_CTRL`` have no clock edge while
+                       idle, groups not allowed have one in every cycle (``ring``,
+                       ``reset_ring`` and ``reset_both``, section below).
+=============== ====== ====================================================================
+
+In the race the bench first finds the edge W at which a write to node 0 is
+performed, from a write to ``AXI_CTRL`` that shows at ``m_axi_arcache``, as
+in release 1.2. It now also notes the phase of ``clk`` at the ``ring_clk``
+edge that starts that write, and starts the write to 0x09 from a later
+``ring_clk`` edge with the same phase. At 1.0 ns the phase never changes. At
+0.909 ns it drifts by some picoseconds a ring cycle, and before this was
+added W moved by one edge in two of the six 8000 trials. Release 1.2's sweep
+passes at 0.909 ns, where its trials fall on other phases. W is 52 edges at
+1.0 ns and 57 at 0.909 ns.
+
+==================== ============================== ===================================
+first descriptor at  write of 8000, two older       write of 7FFF
+==================== ============================== ===================================
+W - 4 or W - 3       0000                           one older: that descriptor with
+                                                    ``[14]``
+W - 2                the second descriptor alone    register clear before: the first
+                                                    descriptor with ``[14]``
+W - 1, W or W + 1    the first descriptor with
+                     ``[14]``
+==================== ============================== ===================================
+
+With 7FFF the outcome does not depend on the lead, as if no write had come.
+
+Parking
+~~~~~~~
+
+Parking cannot be seen at the ports, and sign-off's bench may not look inside
+the design. The bench therefore counts rising edges at the ``clk`` pins of
+``u_group0`` to ``u_group3`` only when it is built with
+``TLE_TB_PARK_PROBE``. The simulator's file list ``tb/duranta_tle_tb.f``
+defines it, and the Verilator build of sign-off does not. A run built without
+it prints ``INFO parking NOT CHECKED`` with the number of checks skipped
+before its verdict. The partitions are macros of the top, so the instances and their
+``clk`` pins have the same names in the final netlists. A gate-level run
+with the probe was not made.
+
+The design description (Clock gating and parking) says when a group must be
+parked: no fill, prep or replay on the way, ``stat_busy`` low, no ring access
+to it in flight, its reset released, and after a ring reset once it reports
+its ring handshake idle. It gives no time for the gate to close, so the bench
+reads ``PARK_CTRL``, waits 200 cycles with no access in flight and then
+counts edges for 100 cycles. A group that ``PARK_CTRL`` allows to park must
+show none, and a group that it does not allow must show at least 99.
+
+======================================= ========== ===================================
+point                                   run        groups allowed to park
+======================================= ========== ===================================
+after reset, all groups idle            ring       all (0x000F)
+``PARK_CTRL`` 0x0005                    ring       0 and 2 (1 and 3 keep their clocks)
+after a ring reset                      ring       all
+after the ring reset sweep              reset_ring all
+after both resets and a stream          reset_both all
+======================================= ========== ===================================
+
+The bench reset itself holds ``ring_rst_n`` longer than ``rst_n``, so the
+first point already follows a ring reset.
+
+Results
+~~~~~~~
+
+``signoff run signoff/duranta_tle_eco2.toml --only
+design,bench,coverage,mutants -j 4`` on the patched sources passed all four
+checks in 15 minutes. The twelve runs took 17.0 s together in Verilator
+(16.7 s in release 1.2's record).
+
+================= ======== ================ ==============================
+run               time (s) simulated (us)   new or changed cases
+================= ======== ================ ==============================
+workload          0.12     8
+mixed             0.38     35
+masks             0.66     48
+layouts           0.21     11
+errors            0.73     87               causes, write and event, cut
+                                            write
+ring              0.79     47               ring access, parking
+reset_main        4.44     394
+reset_ring        7.31     631              parking
+reset_both        0.24     15               parking
+three_replays     1.01     55
+late              0.79     51
+random +seed=1    0.36     21
+================= ======== ================ ==============================
+
+The errors run now ends at 87 us instead of 48 us and the ring run at 47 us
+instead of 46 us. The other runs simulate as long as before, since the
+sign-off build skips the parking checks. Lines were covered to 99.5% (1,150
+of 1,156) and branches to 98.2% (490 of 499), with the same points left as
+in release 1.2. The mutation check caught 26 of 30 mutants and 20 of 20 in
+control logic (one proved equivalent). It left mutants 11, 15, 16 and 24
+alive, which are release 1.0's four survivors, as in release 1.2's draw. The
+one mutant of the error tag in the draw (mutant 10, a clear forced in the
+overrun logic) is caught by the errors run, and none falls on the new bit 15
+term.
+
+With the parking probe built, the twelve runs pass in Verilator at 1.0 ns
+and at 0.909 ns (21.1 s together at 1.0 ns, on a machine shared with other
+sign-off runs), and in the four-state simulator at both periods. In the
+errors run at 1.0 ns, eight of the twelve cut writes of 8000 cleared the
+register and four left it. No write ended before its reset.
+
+Seen to fail
+~~~~~~~~~~~~
+
+The new bench, built with the parking probe, fails on these RTL copies in
+Verilator and in the four-state simulator, with the same runs and messages in
+both.
+
+=============================== ========================= =========================================
+RTL                             failing runs              messages
+=============================== ========================= =========================================
+release 1.2                     all twelve                "REVISION reads 0102, expected 0103"
+                                                          in every run. In errors "ERROR_TAG
+                                                          after a write of 0000 ... reads 0000,
+                                                          expected 8159", the same for 7fff and
+                                                          0080, nine of the twelve race trials
+                                                          with 7FFF and the cut writes of 7FFF.
+                                                          In ring "ERROR_TAG after a write of
+                                                          0001 ... reads 0000, expected 8115".
+release 1.3 with the clear on   errors, ring              "ERROR_TAG after a write of 7fff ...
+data bit 7 instead of bit 15                              reads 0000, expected 815a", the same
+                                                          for 0080, "after a write of 8000 ...
+                                                          reads 815c, expected 0000", "after
+                                                          writing back 825d ... reads 825d,
+                                                          expected 0000" and 15 of the 18 race
+                                                          trials. In ring "after a write of 8000
+                                                          ... reads 8115, expected 0000".
+release 1.3 with mutant 15      ring, reset_ring,         "group 1 not parked after reset: 100
+(``u_gate1.ring_idle`` stuck    reset_both                clock edges in 100 idle cycles,
+at 0)                                                     PARK_CTRL 000f", and the same after a
+                                                          ring reset, after the ring reset sweep
+                                                          and after both resets and a stream
+=============================== ========================= =========================================
+
+The three race trials that pass on the bit 7 copy are those with 7FFF on a
+clear register and the first descriptor at W - 1 or later, where a clear at
+W changes nothing. The same trials pass on release 1.2. The mutant was
+applied as its patch to a copy of the release 1.3 RTL in which ``u_gate1``
+has a module of its own. The bit 7 copy and the mutant copy are not kept.
+
+``make eco2-park-check`` runs the three runs that hold the parking check
+with the probe, at the grade's period, and ``make eco2-park-mutant`` applies
+mutant 15 to a copy in the same way and must see the ring run fail; both are
+part of ``make eco2-checks``. Mutant 15 is caught only where the probe is
+built. Sign-off's bench is built
+without it, and sign-off simulates its mutants on a flattened netlist of the
+RTL, in which ``u_group1`` no longer stands as an instance. A trial with the
+probed ring run added as a second bench of the sign-off configuration did
+not build there for that reason. Sign-off's mutation check therefore still
+leaves mutant 15 alive.
+
+Not tested
+~~~~~~~~~~
+
+The parking check does not run in sign-off, neither on the RTL nor at gate
+level, and its limit of 200 cycles is the bench's own, since the design
+description gives none. The race still relies on a write to 0x09 being
+performed at the edge of a write to ``AXI_CTRL`` sent at the same phase. The
+response data of a write to 0x09 or 0x0A is not checked. The cut write case
+takes a write that was not performed by the next read as never performed,
+as the ring reset cases of release 1.2 do for ``PARK_CTRL`` and
+``SCRATCH``. Writes to 0x09 in the cycle of an errored beat (rather than a
+bad descriptor) are not raced.

@@ -190,6 +190,29 @@ f8b18e8) are release 1.2's: the release run of 5026355 rebuilt them byte
 for byte in a fresh clone and signed them off (record Release 1.2 run,
 ``runs/release_1.2.rst``).
 
+ECO 2 (release 1.3)
+-------------------
+
+Both grades' tops in metal alone, on release 1.2's layouts; the record is
+ECO 2 (``runs/eco2.rst``). Slack is the flow's, on wires extracted as
+sign-off extracts, setup at SS and hold at FF in ps; nets are the other nets
+rerouted.
+
+===== ======================================= ======== ============= ===== ==== ==============
+grade run                                     routing  setup         hold  nets layers changed
+===== ======================================= ======== ============= ===== ==== ==============
+1.0   start (release 1.2)                     -        +31.5         +10.2 -    -
+1.0   first flow version, in place            M2 to M7 +31.4         +10.2 1    V1 to M6
+1.0   scratch session (ce9fe0a)               M2 to M4 +31.4         +10.2 0    V1 to M4
+1.1   start (release 1.2)                     -        +3.5          +10.2 -    -
+1.1   four candidate taps, first flow version M2 to M7 -1.0 to +10.6 +10.2 1    V1 to M7
+1.1   scratch session, port tap (ce9fe0a)     M2 to M5 +11.6         +10.2 0    V1 to M5
+===== ======================================= ======== ============= ===== ==== ==============
+
+The scratch-session layouts are unchanged since ce9fe0a; the release run's
+clone rebuilt them byte for byte (record Release 1.3 run,
+``runs/release_1.3.rst``).
+
 RTL freeze
 ----------
 

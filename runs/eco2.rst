@@ -159,3 +159,28 @@ with no inversion from the bit to the clear, so bit 15 at 1 clears. Against
 the 1,000 ps clock-to-clock bound of the constraints it has 460.6 ps (1.0
 GHz) and 556.5 ps (1.1 GHz) of slack at SS, 735.7 and 775.6 ps at FF. Sign-off's crossing check passed
 on both tops with it.
+
+Verification
+------------
+
+The testbench patch changes the model as well as the cases (verification
+notes, Release 1.3). On the patched sources sign-off's design, bench,
+coverage and mutants pass: twelve runs, lines 99.5% and branches 98.2%,
+mutants 26 of 30 and 20 of 20 in control logic. The new bench fails on
+release 1.2's RTL (``REVISION reads 0102, expected 0103`` in every run, and
+the clears with bit 15 at 0) and on a copy whose clear reads bit 7 (the
+writes of 7FFF, 0080 and 8000 and 15 of 18 races). The first committed
+patch (ea9bad6) failed two of the six races with 0x8000 at 0.909 ns, since
+the phase between the clocks drifts at that period; fe864b6 starts the write
+from a ``ring_clk`` edge of the same phase, and the 1.0 GHz top's function
+checks ran again on it in the release run.
+
+The parking check (``make eco2-park-check``) passes on both grades and
+fails on mutant 15 (``make eco2-park-mutant``: ``group 1 not parked after
+reset: 100 clock edges in 100 idle cycles``). It watches the partitions'
+clock pins and so runs only from the simulator's file list; sign-off's
+mutation check still leaves its mutant 15 alive.
+
+Equivalence: sign-off's ``equiv`` proves both ECO 2 netlists against the
+patched RTL's synthesis and ``rtl`` against the patched RTL; gate-level
+simulation (sign-off's ``gatesim``) runs the bench on both ECO 2 netlists.

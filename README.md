@@ -12,9 +12,12 @@ parent's NoC router, in two speed grades that the parent can swap: 1.0 GHz
 (release 1.0) and 1.1 GHz (release 1.1, `make GRADE=1100`), with the same
 function, outline, pins, bumps, port budgets and clock arrival. Release 1.2
 is an ECO on both grades' released layouts: two top registers
-(`ERROR_TAG`, `REVISION`) and spare cells at both levels.
+(`ERROR_TAG`, `REVISION`) and spare cells at both levels. Release 1.3
+changes the top of both grades in metal alone, with release 1.2's spare
+cells: `ERROR_TAG` becomes write-one-to-clear on bit 15 and `REVISION`
+reads 0x0103.
 
-<img src="runs/duranta_tle_eco1.png" width="360" alt="routed top level of release 1.2 (1.0 GHz grade): four partitions in the east column, landing SRAMs and spine west of them, notch in the south-west, spare clusters marked">
+<img src="runs/duranta_tle_eco2.png" width="360" alt="routed top level of release 1.3 (1.0 GHz grade): four partitions in the east column, landing SRAMs and spine west of them, notch in the south-west, the used spare cell marked">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the floorplan, budgets and flow
@@ -26,7 +29,169 @@ each step are listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-Release 1.2 is commit 5026355. It holds both speed grades, each as ECO 1
+Release 1.3 is not released yet: its release run stopped at the tops'
+sign-off. Its candidate is commit 39323c2 (layouts and flow as ea9bad6, the
+testbench patch fixed for 0.909 ns in fe864b6, the parking check targets in
+39323c2; later commits change only documents, records and CI). Releases 1.0,
+1.1 and 1.2 below stay released.
+
+The release run so far, in a fresh clone with `build/` linked to an empty
+cache folder (record [runs/release_1.3.rst](runs/release_1.3.rst)): make
+rebuilt release 1.2 of both grades from RTL to GDS, `make release-compare`
+passed for releases 1.0, 1.1 and 1.2 of both grades (16 files byte for
+byte), and both partitions signed off with their release 1.2
+configurations and `--release`:
+
+    SIGNOFF PASS tle_lane_group_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tle_lane_group_1100_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both grades' ECO 2 tops then built in the clone equal to the working
+tree's byte for byte (netlists, DEFs, the patched RTL's synthesis; SPEF
+but for its date). The 1.0 GHz top's sign-off with `--release` passed every
+check but the record:
+
+    SIGNOFF FAIL duranta_tle_eco2 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+A new configuration has no row in `runs/signoff.csv`, and a release only
+compares with the record, which has to be written first in a run of its
+own; the release run did not do that first. Its figures: setup at SS +31.1
+ps, hold at FF +10.2 ps, shift +40.0 ps, IR 1.62% at 273.9 mW, DRC clean,
+`frozen` 0 cells added, removed, resized or moved and 6 nets rerouted.
+Its function checks ran again on fe864b6's testbench (design, bench,
+coverage, gatesim, mutants: 5 passed). The record runs (`--record`, one
+grade after the other in the working tree), then the release run's top
+sign-offs of both grades and its own checks, are what is left of release
+1.3; the ECO's own record is [runs/eco2.rst](runs/eco2.rst).
+
+RECORD_RUNS
+
+Every own check of both grades passed on the ECO 2 layouts in the working
+tree (`make eco2-checks`, layouts equal to the clone's: flat timing,
+levels, scan shift, power, reset check, floorplan and chain checks, spares
+with the used ones read from the ECO's changes, clock arrival, LEF compare,
+views and views check, partition budgets, scan setup proof, nets and
+layers), before the parking check joined the list; `make eco2-park-check`
+and `make eco2-park-mutant` passed on both grades on their own. The release
+run's own checks of the 1.0 GHz grade were still running at this writing.
+CI (`.ci/run`) passed on a fresh clone of 924460d with no `HOME` set: 10
+passed, 0 failed, in 25 minutes. DRC: the 1.0 GHz top's release run drew
+clean; the extra draws (seeds 2 and 3) of both ECO 2 tops had not ended.
+The pending list (`tb/pending`) holds three items (below).
+
+Releases 1.0 (commit b45eb03), 1.1 (commit 17f8d04) and 1.2 (commit
+5026355) stay buildable: their RTL, testbench, constraints, flow and ECO 1's
+patches are unchanged, and make rebuilds their final netlists and DEFs byte
+for byte. `make release-compare` checks all three for both grades against
+[runs/release_1.0.sha256](runs/release_1.0.sha256),
+[runs/release_1.1.sha256](runs/release_1.1.sha256) and
+[runs/release_1.2.sha256](runs/release_1.2.sha256), the last written from
+two equal rebuilds of 5026355 and equal to release 1.2's hand-off netlists.
+Their run records are [runs/release.rst](runs/release.rst),
+[runs/release_1.1.rst](runs/release_1.1.rst) and
+[runs/release_1.2.rst](runs/release_1.2.rst).
+
+## Release 1.3 (ECO 2)
+
+Release 1.3 is the block's first change in the metal layers alone. At the
+top of both grades, `ERROR_TAG` (0x09) clears only on a write with data bit
+15 at 1, as `FLAGS` does, so that a driver's write-back or a register
+image at start-up keeps a captured error, and `REVISION` (0x0A) reads
+0x0103. On the 1.1 GHz grade a spare buffer also gives the bad-descriptor
+check its own tap on `desc_valid`, which brings back the setup margin that
+ECO 1 took. No cell is added, removed, resized or moved, the fill stays,
+and the partitions, chains, clock tree, ports, pins and port budgets are
+release 1.2's. The change lives beside the released flow: the patches
+`eco/rtl_eco2.patch` and `eco/tb_eco2.patch` (applied after ECO 1's to a
+copy in `build/eco2/src`), `flow/eco2.mk` with its scripts and the plans
+`flow/eco2_plan_1000.tcl` and `flow/eco2_plan_1100.tcl`, and the top
+configurations `signoff/duranta_tle_eco2.toml` and
+`signoff/duranta_tle_1100_eco2.toml`, which include the grade's locked
+limits and keep ports, pins, pin order, outline, placement and base layers
+frozen with no exception.
+
+The changed nets are routed alone, in a scratch session where every other
+net is held as fixed shapes, within the layers chosen before the run from
+where the pins and nets lie. The integration notes give the register
+change, the masks and the revision tie; the page of used spares lists what
+each spare joins.
+
+| figure | 1.0 GHz grade | 1.1 GHz grade |
+|---|---|---|
+| spares used (cluster, distance) | AO22x1 (r11c2, 9.0 um) | AO22x1 (r11c2, 5.5 um), BUFx2 (r10c0, 26.0 um) |
+| spares left at the top | 2,067 | 2,132 |
+| layers the change may use and uses (masks) | V1 to M4 | V1 to M5 |
+| nets changed, other nets rerouted (target 0.1%) | 6, 0 of 33,381 | 10, 0 of 37,639 |
+| sign-off's `frozen`: cells added, removed, resized, moved | 0, 0, 0, 0 (6 nets rerouted) | FROZEN_1100 |
+| `u_desc_queue/count[1]` setup at SS (flow) | +82.4 ps, as release 1.2 | +3.5 -> +11.6 ps (four ends +11.6 to +17.8 ps) |
+| flat timing, func setup at SS | +37.4 ps, as release 1.2 | +0.4 -> +8.5 ps (target +10, open) |
+| hold at FF, top (flow) | +10.2 ps, as release 1.2 | +10.2 ps, as release 1.2 |
+| clear from `data_hold[15]`, slack to the 1,000 ps bound at SS | +460.6 ps | +556.5 ps |
+
+Open or weak in release 1.3:
+
+- 1.1 GHz grade: flat timing reads the worst `desc_valid` end at +8.5 ps of
+  setup at SS, under the +10 ps target (sign-off's and the flow's figures
+  are above it). The tap's spare buffer is the nearest to the port, 26 um
+  away, and its wire adds 6.1 ps at the port in flat timing's driver model;
+  metal alone cannot bring a spare closer. Listed in `tb/pending`.
+- 1.1 GHz grade: the change costs V1 to M5, two masks more than the 1.0 GHz
+  grade, because the check's old tap runs on M5 and the flow draws a changed
+  net anew rather than cutting it at the pin.
+- Sign-off counts each new V1 via on M1 for its pad, so M1 is not on the
+  frozen list; no M1 wire or patch changed, but no check shows that each new
+  pad lies inside its pin's M1 shape.
+- Mutant 15 (group 1 never parks again after a ring reset): the bench's new
+  parking check watches the partitions' clock pins, passes on both grades
+  (`make eco2-park-check`) and fails on the mutant (`make
+  eco2-park-mutant`), but it is built only from the simulator's file list,
+  since sign-off's bench may not reach inside the design, and sign-off
+  mutates a flattened netlist in which `u_group1` is no instance. Sign-off's
+  mutation check still leaves its mutant 15 of `u_gate1.ring_idle` alive
+  (26 of 30 and 20 of 20 caught); parking shows at no port. Listed in
+  `tb/pending`. Sign-off's other survivors, 11 (release 1.0's mutant 10),
+  16 and 24, stay listed with release 1.2's reasons.
+- Release 1.2's open items hold for release 1.3 where the change did not
+  touch them (the 1.1 GHz ECO 1's 1.05% rerouted nets, 3,380 hold cells,
+  the flow's pessimistic output readings, release 1.0's and 1.1's items).
+
+## Targets
+
+Sign-off's readings of the partitions (release 1.2's, signed off again)
+and of the 1.0 GHz top come from release 1.3's release run, whose top
+sign-off passed every check but the record; the 1.1 GHz top's come from
+its record run in the working tree (see Status). The project's own checks
+ran on the same layouts in the working tree. Limits that differ between the
+grades are given as 1.0 GHz / 1.1 GHz. Powers are estimates: they rest on
+the SRAM figures and on typical-only SRAM views. Release 1.2's and 1.1's
+figures are in their sections below.
+
+| target | limit, 1.0 GHz / 1.1 GHz | release 1.3, 1.0 GHz grade | release 1.3, 1.1 GHz grade |
+|---|---|---|---|
+| setup at SS, 30 ps uncertainty | 0 ps or more at 1.0 ns / 909 ps | partition +37.6 ps; top +31.1 ps; flat +37.4 ps | partition +37.4 ps; top T_SETUP_1100; flat +8.5 ps |
+| hold at FF, 8 ps uncertainty | 0 ps or more | partition +9.7 ps; top +10.2 ps; flat +9.8 ps (+13.5 ps at SS) | partition +8.9 ps; top T_HOLD_1100; flat +9.0 ps (+21.2 ps at SS) |
+| scan shift at 100 MHz, setup at SS | 0 ps or more | top +40.0 ps; flat +51.6 ps | top T_SHIFT_1100; flat +114.9 ps |
+| scan shift through every chain | every bit out after exactly its chain's length | 13 and 61 chains pass (top chains 0 to 7: 641 or 642) | 13 and 61 chains pass (the same lengths) |
+| ring clock 100 MHz, asynchronous | listed crossings | both levels passed, the clear's new path included | both levels passed, the clear's new path included |
+| SLVT share | 32% of cells at most | partition 0.1%; top 7.5% | partition 3.5%; top 18.4% |
+| utilization | partition 40% to 58%, top 45% to 65% | 52.4% and 55.5% | 52.1% and 55.8% |
+| channels between partitions | 12 um at most | 10.8 um | 10.8 um |
+| static IR drop, worst rail, at full load | 0.5% / 0.6% partition, 1.9% / 1.8% top | partition 0.47%; top 1.62% (273.9 mW) | partition 0.31%; top T_IR_1100 |
+| mean clk arrival at the top's registers | within 10 ps of release 1.0's 498.5 ps (SS) and 283.1 ps (FF) | 499.9 ps and 284.8 ps | 505.2 ps and 286.7 ps |
+| pins and abstracts | release 1.0's | both levels' LEF abstracts equal to release 1.0's, 604 and 1,928 pins | the same |
+| partition budgets in place | the partition's constraints at every pin of every copy | every pin within | every pin within |
+| functional setup exception on the chain inputs | proved with scan_en at 0 | proved at both levels | proved at both levels |
+| `[frozen]`: ports, pins, pin order, outline, placement, base layers and the layers above the change | unchanged, no exception | top passes, 0 cells changed, 6 nets rerouted | FROZEN_1100 |
+| masks of the change, other nets rerouted | layers chosen before the run; 0.1% | V1 to M4; 0 of 33,381 | V1 to M5; 0 of 37,639 |
+| spare cells | 1% of placed cells, every cell within 25 um of a cluster | partition 1.37%, top 6.21% (2,067 left, 1 used); 22.3 um | partition 1.39%, top 5.62% (2,132 left, 2 used); 22.2 um |
+| idle cell power | 15% of full load | 2.4% (4.31 of 178.8 mW) | 2.4% (4.73 of 196.9 mW) |
+| one group streaming, three parked | 40% of full load | 28.2% (50.4 mW) | 28.0% (55.2 mW) |
+| edge busy at full load, replay latency | 100%, 10 cycles at most | 100%, 8 cycles in every run | 100%, 8 cycles in every run |
+| size | about 112,000 placed instances, 36 SRAMs | 4 x 23,754 + 32,305 = 127,321 placed cells, 36 SRAMs | 4 x 23,379 + 36,624 = 130,140 placed cells, 36 SRAMs |
+| outline | 13,908 um2 partition, 162,590 um2 top (bounding box) | 13,907 and 162,590 um2 | 13,907 and 162,590 um2 |
+
+## Release 1.2 (ECO 1): closed and open
+
+Release 1.2 was commit 5026355. It holds both speed grades, each as ECO 1
 on its release's final layouts (release 1.0 for the 1.0 GHz grade, release
 1.1 for the 1.1 GHz grade). The release run made every figure of release
 1.2 below: a fresh clone of 5026355 with `build/` linked to an empty
@@ -56,18 +221,9 @@ views, which a fresh clone lacks, so they were built in the clone with
 the target do it. CI (`.ci/run`) passed on a fresh clone of 5026355 with no
 `HOME` set: 9 passed, 0 failed, in 37 minutes (beside the release run). Three draws
 of sign-off's DRC deck on each ECO level are clean (the release run's and
-seeds 2 and 3 on layouts equal to it). The pending list (`tb/pending`) holds
+seeds 2 and 3 on layouts equal to it). The pending list (`tb/pending`) held
 one item, the 1.1 GHz grade's rerouted nets (below).
 
-Releases 1.0 (commit b45eb03) and 1.1 (commit 17f8d04) stay buildable:
-their RTL, testbench, constraints and flow are unchanged, and make rebuilds
-their final netlists and DEFs byte for byte (`make release-compare` against
-[runs/release_1.0.sha256](runs/release_1.0.sha256), `make GRADE=1100
-release-compare` against [runs/release_1.1.sha256](runs/release_1.1.sha256)).
-Their run records are [runs/release.rst](runs/release.rst) and
-[runs/release_1.1.rst](runs/release_1.1.rst).
-
-## Release 1.2 (ECO 1)
 
 Release 1.2 adds the top registers `ERROR_TAG` (0x09: tag and cause of the
 first error event since the last clear, with an overrun bit) and `REVISION`
@@ -132,7 +288,7 @@ Open or weak in release 1.2:
 - Release 1.0's and 1.1's open items below, where the ECO did not touch
   them, hold for release 1.2.
 
-## Targets
+### Targets of release 1.2
 
 Sign-off's own readings for both levels and the project's own checks on
 the same layouts, from release 1.2's release run. Limits that differ
@@ -339,6 +495,17 @@ Release 1.2's ECO has targets of its own, which leave the released builds as the
 | `make eco1-duranta_tle` | the top's ECO: patched synthesis, plan, edits, spares, routing, repair, extraction |
 | `make eco1-signoff` | both ECO levels, sign-off of each with its ECO configuration, and `make eco1-checks`, every own check on the ECO layouts |
 | `make eco1-nets-duranta_tle`, `make eco1-frozen-list`, `make eco1-spare-table` | the nets rerouted beyond the ECO's own against its 1% target, the removed cells into the frozen exceptions, the spare map of the integration notes |
+
+Release 1.3's ECO 2 has targets of its own in the same way:
+
+| command | what it does |
+|---|---|
+| `make eco2-sources`, `make release-compare-1.2` | the copies of the RTL and testbench with ECO 1's and ECO 2's patches; the grade's release 1.2 files against `runs/release_1.2.sha256` |
+| `make eco2-duranta_tle` | the top's metal-only change: edits, the changed nets routed alone, the final database, its extraction and timing |
+| `make eco2-candidates` | each candidate tap of the 1.1 GHz descriptor check as a whole ECO run in a folder of its own |
+| `make eco2-signoff` | the partition's release 1.2 sign-off, the ECO 2 top's sign-off, and `make eco2-checks`, every own check on the ECO 2 layouts |
+| `make eco2-nets`, `make eco2-paths`, `make eco2-spares-unlisted` | nets and layers changed against the start, the named ends and paths on start and final, the spare check seen to fail with a used spare left out of the list |
+| `make eco2-configs`, `make eco2-spare-table`, `make eco2-picture` | the ECO 2 configurations, the page of used spares, the picture with the used spares |
 
 Every target takes `GRADE=1100` for the 1.1 GHz grade, which builds into
 `build/grade1100/`; without it they build release 1.0.
