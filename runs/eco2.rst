@@ -184,3 +184,14 @@ mutation check still leaves its mutant 15 alive.
 Equivalence: sign-off's ``equiv`` proves both ECO 2 netlists against the
 patched RTL's synthesis and ``rtl`` against the patched RTL; gate-level
 simulation (sign-off's ``gatesim``) runs the bench on both ECO 2 netlists.
+
+Sign-off
+--------
+
+The 1.0 GHz top's sign-off with ``--release`` in the release run passed
+every check but the record (no row yet for the new configuration):
+``frozen`` 17 of 17 with 0 cells added, removed, resized or moved and 6 nets
+rerouted, setup at SS +31.1 ps, hold at FF +10.2 ps, shift +40.0 ps, IR drop
+1.62% at 273.9 mW, DRC and LVS clean, crossings 10 of 10 with the clear's
+new path. Excerpt: ``runs/duranta_tle_eco2_signoff.txt``. The 1.1 GHz top's
+figures come from its record run (below, when it ends).
