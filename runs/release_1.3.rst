@@ -60,7 +60,14 @@ ns (it passes at 1.0 ns), which the 1.1 GHz top's bench would have met;
 fe864b6 fixes it. The clone moved to 39323c2 at 14:36, and the 1.0 GHz
 top's function checks ran again on the fixed testbench (``--only
 design,bench,coverage,mutants,gatesim``): 5 passed. The 1.0 GHz grade's own
-checks (``make eco2-checks``) started in the clone after its sign-off.
+checks (``make eco2-checks``) ran in the clone after its sign-off and ended
+with ``eco2 checks: 0 failed``, with the working tree's figures (flat +37.4
+/ +13.5 / FF +9.8 ps, scan shift 13 and 61 chains, idle 2.4%, partial 28.2%
+of 178.84 mW, clock arrival 499.94 and 284.76 ps, LEF compare 604 and 1,928
+pins, partition budgets at every pin, scan setup proof, spares with the
+unlisted case failing as it must, 0 other nets rerouted, parking check
+passing and failing on mutant 15). The 1.1 GHz grade's own checks started
+in the clone at 15:21.
 
 Left of the release run: the record runs of both tops (``--record``, in the
 working tree, one after the other), then both tops' sign-off with

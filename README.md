@@ -73,8 +73,10 @@ levels, scan shift, power, reset check, floorplan and chain checks, spares
 with the used ones read from the ECO's changes, clock arrival, LEF compare,
 views and views check, partition budgets, scan setup proof, nets and
 layers), before the parking check joined the list; `make eco2-park-check`
-and `make eco2-park-mutant` passed on both grades on their own. The release
-run's own checks of the 1.0 GHz grade were still running at this writing.
+and `make eco2-park-mutant` passed on both grades on their own. In the
+release clone the 1.0 GHz grade's own checks, the parking check included,
+ended with 0 failed and the same figures; the 1.1 GHz grade's ran after
+it.
 CI (`.ci/run`) passed on a fresh clone of 924460d with no `HOME` set: 10
 passed, 0 failed, in 25 minutes. DRC: the 1.0 GHz top's release run drew
 clean; the extra draws (seeds 2 and 3) of both ECO 2 tops had not ended.
