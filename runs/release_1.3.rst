@@ -66,10 +66,19 @@ with ``eco2 checks: 0 failed``, with the working tree's figures (flat +37.4
 of 178.84 mW, clock arrival 499.94 and 284.76 ps, LEF compare 604 and 1,928
 pins, partition budgets at every pin, scan setup proof, spares with the
 unlisted case failing as it must, 0 other nets rerouted, parking check
-passing and failing on mutant 15). The 1.1 GHz grade's own checks started
-in the clone at 15:21.
+passing and failing on mutant 15). The 1.1 GHz grade's own checks ran in the
+clone from 15:21 to 15:37 and ended with ``eco2 checks: 0 failed`` (flat
++8.5 / +21.2 / FF +9.0 ps, scan shift 13 and 61 chains, idle 2.4%, partial
+28.0% of 196.91 mW, clock arrival 505.16 and 286.72 ps, LEF compare,
+views check, partition budgets at every pin, scan setup proof, spares with
+2 used and 2,132 left, 0 of 37,639 other nets rerouted, layers V1 to M5,
+parking check passing and failing on mutant 15).
+
+DRC, besides the 1.0 GHz top's draw in its release sign-off: the draw of
+seed 2 on both ECO 2 tops (``--only drc --seed 2`` in the working tree on
+equal layouts) found no violation on 340 of 1,696 windows each; the draws
+of seed 3 were still running at this writing.
 
 Left of the release run: the record runs of both tops (``--record``, in the
 working tree, one after the other), then both tops' sign-off with
-``--release`` and the 1.1 GHz grade's own checks in this clone, and the
-extra DRC draws.
+``--release`` in this clone, and the DRC draws of seed 3.

@@ -74,12 +74,12 @@ with the used ones read from the ECO's changes, clock arrival, LEF compare,
 views and views check, partition budgets, scan setup proof, nets and
 layers), before the parking check joined the list; `make eco2-park-check`
 and `make eco2-park-mutant` passed on both grades on their own. In the
-release clone the 1.0 GHz grade's own checks, the parking check included,
-ended with 0 failed and the same figures; the 1.1 GHz grade's ran after
-it.
+release clone both grades' own checks, the parking check included, ended
+with 0 failed and the same figures.
 CI (`.ci/run`) passed on a fresh clone of 924460d with no `HOME` set: 10
 passed, 0 failed, in 25 minutes. DRC: the 1.0 GHz top's release run drew
-clean; the extra draws (seeds 2 and 3) of both ECO 2 tops had not ended.
+clean, and so did seed 2 on both ECO 2 tops (340 of 1,696 windows each);
+the draws of seed 3 had not ended.
 The pending list (`tb/pending`) holds three items (below).
 
 Releases 1.0 (commit b45eb03), 1.1 (commit 17f8d04) and 1.2 (commit
