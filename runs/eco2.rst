@@ -193,5 +193,15 @@ every check but the record (no row yet for the new configuration):
 ``frozen`` 17 of 17 with 0 cells added, removed, resized or moved and 6 nets
 rerouted, setup at SS +31.1 ps, hold at FF +10.2 ps, shift +40.0 ps, IR drop
 1.62% at 273.9 mW, DRC and LVS clean, crossings 10 of 10 with the clear's
-new path. Excerpt: ``runs/duranta_tle_eco2_signoff.txt``. The 1.1 GHz top's
-figures come from its record run (below, when it ends).
+new path. Excerpt: ``runs/duranta_tle_eco2_signoff.txt``.
+
+The 1.1 GHz top's record run (``--record``, the whole sign-off in the working
+tree at 39323c2) passed: ``SIGNOFF PASS duranta_tle_1100_eco2: 30 passed;
+not applicable: antenna, rebuilt, faults, record``. ``frozen`` 15 of 15 with
+0 cells added, removed, resized or moved and 10 nets rerouted, setup at SS
++11.2 ps (release 1.2's sign-off: +3.1 ps), hold at FF +10.2 ps (release
+1.2: +10.2 ps), shift +117.3 ps, IR drop 1.52% at 300.9 mW, DRC and LVS
+clean, bench 16 of 16 at 909 ps, mutants 26 of 30 and 20 of 20. Excerpt:
+``runs/duranta_tle_1100_eco2_signoff.txt``. So the four ``u_desc_queue``
+ends clear +10 ps in sign-off and in the flow, and miss it in flat timing
+(+8.5 ps), which stays listed.

@@ -53,6 +53,24 @@ duranta_tle_1100_eco1,setup_slack_ns,0.003063
 duranta_tle_1100_eco1,synth_cells,16502
 duranta_tle_1100_eco1,timed_endpoints,27686
 duranta_tle_1100_eco1,wire_length_um,497466
+duranta_tle_1100_eco2,bench_cycles,2631
+duranta_tle_1100_eco2,bench_edge_busy_pct,100
+duranta_tle_1100_eco2,bench_replay_latency_cycles,8
+duranta_tle_1100_eco2,bench_workload_end_ns,3067
+duranta_tle_1100_eco2,bench_workload_start_ns,675
+duranta_tle_1100_eco2,cell_area_um2,4729.66
+duranta_tle_1100_eco2,core_area_um2,160794
+duranta_tle_1100_eco2,die_area_um2,162590
+duranta_tle_1100_eco2,excepted_endpoints,5340
+duranta_tle_1100_eco2,exceptions,19
+duranta_tle_1100_eco2,hold_slack_ns,0.01021
+duranta_tle_1100_eco2,max_delays_ns,13
+duranta_tle_1100_eco2,period_ns,0.909
+duranta_tle_1100_eco2,power_mw,300.871
+duranta_tle_1100_eco2,setup_slack_ns,0.011216
+duranta_tle_1100_eco2,synth_cells,16530
+duranta_tle_1100_eco2,timed_endpoints,27686
+duranta_tle_1100_eco2,wire_length_um,497517
 duranta_tle_eco1,bench_cycles,2631
 duranta_tle_eco1,bench_edge_busy_pct,100
 duranta_tle_eco1,bench_replay_latency_cycles,8

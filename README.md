@@ -64,8 +64,14 @@ sign-offs of both grades and its own checks, are what is left of release
 1.3; the ECO's own record is [runs/eco2.rst](runs/eco2.rst).
 
 The 1.1 GHz top's record run (`--record`, the whole sign-off in the working
-tree at 39323c2) started at 14:58 and had not ended at this writing; its
-verdict and figures are not in this README yet.
+tree at 39323c2, 14:58 to 16:24) wrote its row of `runs/signoff.csv`:
+
+    SIGNOFF PASS duranta_tle_1100_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup at SS +11.2 ps (release 1.2: +3.1 ps), hold at FF +10.2 ps, shift
++117.3 ps, IR 1.52% at 300.9 mW, DRC clean, `frozen` 0 cells changed and 10
+nets rerouted, bench 16 of 16 at 909 ps. The 1.0 GHz top's record run
+followed it.
 
 Every own check of both grades passed on the ECO 2 layouts in the working
 tree (`make eco2-checks`, layouts equal to the clone's: flat timing,
@@ -125,8 +131,9 @@ each spare joins.
 | spares left at the top | 2,067 | 2,132 |
 | layers the change may use and uses (masks) | V1 to M4 | V1 to M5 |
 | nets changed, other nets rerouted (target 0.1%) | 6, 0 of 33,381 | 10, 0 of 37,639 |
-| sign-off's `frozen`: cells added, removed, resized, moved | 0, 0, 0, 0 (6 nets rerouted) | not yet signed off (`make eco2-nets`: layers and nets as above) |
+| sign-off's `frozen`: cells added, removed, resized, moved | 0, 0, 0, 0 (6 nets rerouted) | 0, 0, 0, 0 (10 nets rerouted) |
 | `u_desc_queue/count[1]` setup at SS (flow) | +82.4 ps, as release 1.2 | +3.5 -> +11.6 ps (four ends +11.6 to +17.8 ps) |
+| top setup at SS, sign-off | +31.1 ps (release 1.2: +31.1) | +11.2 ps (release 1.2: +3.1) |
 | flat timing, func setup at SS | +37.4 ps, as release 1.2 | +0.4 -> +8.5 ps (target +10, open) |
 | hold at FF, top (flow) | +10.2 ps, as release 1.2 | +10.2 ps, as release 1.2 |
 | clear from `data_hold[15]`, slack to the 1,000 ps bound at SS | +460.6 ps | +556.5 ps |
@@ -134,8 +141,8 @@ each spare joins.
 Open or weak in release 1.3:
 
 - 1.1 GHz grade: flat timing reads the worst `desc_valid` end at +8.5 ps of
-  setup at SS, under the +10 ps target (sign-off's and the flow's figures
-  are above it). The tap's spare buffer is the nearest to the port, 26 um
+  setup at SS, under the +10 ps target (sign-off reads the top at +11.2 ps
+  and the flow at +11.6 ps, both above it). The tap's spare buffer is the nearest to the port, 26 um
   away, and its wire adds 6.1 ps at the port in flat timing's driver model;
   metal alone cannot bring a spare closer. Listed in `tb/pending`.
 - 1.1 GHz grade: the change costs V1 to M5, two masks more than the 1.0 GHz
@@ -171,20 +178,20 @@ figures are in their sections below.
 
 | target | limit, 1.0 GHz / 1.1 GHz | release 1.3, 1.0 GHz grade | release 1.3, 1.1 GHz grade |
 |---|---|---|---|
-| setup at SS, 30 ps uncertainty | 0 ps or more at 1.0 ns / 909 ps | partition +37.6 ps; top +31.1 ps; flat +37.4 ps | partition +37.4 ps; top top not yet signed off; flat +8.5 ps |
-| hold at FF, 8 ps uncertainty | 0 ps or more | partition +9.7 ps; top +10.2 ps; flat +9.8 ps (+13.5 ps at SS) | partition +8.9 ps; top top not yet signed off; flat +9.0 ps (+21.2 ps at SS) |
-| scan shift at 100 MHz, setup at SS | 0 ps or more | top +40.0 ps; flat +51.6 ps | top top not yet signed off; flat +114.9 ps |
+| setup at SS, 30 ps uncertainty | 0 ps or more at 1.0 ns / 909 ps | partition +37.6 ps; top +31.1 ps; flat +37.4 ps | partition +37.4 ps; top +11.2 ps (record run); flat +8.5 ps |
+| hold at FF, 8 ps uncertainty | 0 ps or more | partition +9.7 ps; top +10.2 ps; flat +9.8 ps (+13.5 ps at SS) | partition +8.9 ps; top +10.2 ps (record run); flat +9.0 ps (+21.2 ps at SS) |
+| scan shift at 100 MHz, setup at SS | 0 ps or more | top +40.0 ps; flat +51.6 ps | top +117.3 ps (record run); flat +114.9 ps |
 | scan shift through every chain | every bit out after exactly its chain's length | 13 and 61 chains pass (top chains 0 to 7: 641 or 642) | 13 and 61 chains pass (the same lengths) |
 | ring clock 100 MHz, asynchronous | listed crossings | both levels passed, the clear's new path included | both levels passed, the clear's new path included |
 | SLVT share | 32% of cells at most | partition 0.1%; top 7.5% | partition 3.5%; top 18.4% |
 | utilization | partition 40% to 58%, top 45% to 65% | 52.4% and 55.5% | 52.1% and 55.8% |
 | channels between partitions | 12 um at most | 10.8 um | 10.8 um |
-| static IR drop, worst rail, at full load | 0.5% / 0.6% partition, 1.9% / 1.8% top | partition 0.47%; top 1.62% (273.9 mW) | partition 0.31%; top top not yet signed off |
+| static IR drop, worst rail, at full load | 0.5% / 0.6% partition, 1.9% / 1.8% top | partition 0.47%; top 1.62% (273.9 mW) | partition 0.31%; top 1.52% (300.9 mW, record run) |
 | mean clk arrival at the top's registers | within 10 ps of release 1.0's 498.5 ps (SS) and 283.1 ps (FF) | 499.9 ps and 284.8 ps | 505.2 ps and 286.7 ps |
 | pins and abstracts | release 1.0's | both levels' LEF abstracts equal to release 1.0's, 604 and 1,928 pins | the same |
 | partition budgets in place | the partition's constraints at every pin of every copy | every pin within | every pin within |
 | functional setup exception on the chain inputs | proved with scan_en at 0 | proved at both levels | proved at both levels |
-| `[frozen]`: ports, pins, pin order, outline, placement, base layers and the layers above the change | unchanged, no exception | top passes, 0 cells changed, 6 nets rerouted | not yet signed off (`make eco2-nets`: layers and nets as above) |
+| `[frozen]`: ports, pins, pin order, outline, placement, base layers and the layers above the change | unchanged, no exception | top passes, 0 cells changed, 6 nets rerouted | top passes (record run), 0 cells changed, 10 nets rerouted |
 | masks of the change, other nets rerouted | layers chosen before the run; 0.1% | V1 to M4; 0 of 33,381 | V1 to M5; 0 of 37,639 |
 | spare cells | 1% of placed cells, every cell within 25 um of a cluster | partition 1.37%, top 6.21% (2,067 left, 1 used); 22.3 um | partition 1.39%, top 5.62% (2,132 left, 2 used); 22.2 um |
 | idle cell power | 15% of full load | 2.4% (4.31 of 178.8 mW) | 2.4% (4.73 of 196.9 mW) |
