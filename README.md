@@ -58,10 +58,10 @@ own; the release run did not do that first. Its figures: setup at SS +31.1
 ps, hold at FF +10.2 ps, shift +40.0 ps, IR 1.62% at 273.9 mW, DRC clean,
 `frozen` 0 cells added, removed, resized or moved and 6 nets rerouted.
 Its function checks ran again on fe864b6's testbench (design, bench,
-coverage, gatesim, mutants: 5 passed). The record runs (`--record`, one
-grade after the other in the working tree), then the release run's top
-sign-offs of both grades and its own checks, are what is left of release
-1.3; the ECO's own record is [runs/eco2.rst](runs/eco2.rst).
+coverage, gatesim, mutants: 5 passed). What is left of release 1.3: the 1.0
+GHz top's record row (its `--record` run followed the 1.1 GHz one), then
+both tops' sign-off with `--release` in a release clone, and the DRC draws
+of seed 3. The ECO's own record is [runs/eco2.rst](runs/eco2.rst).
 
 The 1.1 GHz top's record run (`--record`, the whole sign-off in the working
 tree at 39323c2, 14:58 to 16:24) wrote its row of `runs/signoff.csv`:
