@@ -676,3 +676,34 @@ cell held in place and left at its size: new flops keep 25 ps more setup in
 hand, since flat timing launches the inputs from a later reference register
 than the top's own, and a second setup round keeps the hold cells. The run
 record ECO 1 gives the figures and what the first runs got wrong.
+
+Release 1.3: ECO 2 in metal alone
+---------------------------------
+
+Release 1.3 changes the top of both grades in metal alone, on release 1.2's
+final layouts, and leaves the partitions as they are. ``flow/eco2.mk``
+patches a copy of the sources with ECO 1's patches and then ECO 2's, checks
+the grade's release 1.2 files against ``runs/release_1.2.sha256``, and copies
+the final top into ``build/eco2/`` (or ``build/grade1100/eco2/``).
+
+We write the change by hand, as connection edits on the start's names
+(``flow/eco2_plan_1000.tcl``, ``flow/eco2_plan_1100.tcl``), since no tool
+maps a function change onto spare cells. The write strobe of the top
+registers is read by the error tag's clear alone, so the clear gets data
+bit 15 through a spare AO22 on one input of the strobe's own AND, beside the
+ring node, where the strobe's long net need not move. ``REVISION`` bit 0
+moves to bit 1's tie-high. ``flow/duranta_tle.eco2.tcl`` takes the nearest
+free spare of each kind, releases it from dont_touch, moves its pins off the
+tie, and checks that every cell keeps its master, place and orientation.
+
+The router of the level redraws a net in whole and routes anew every net
+with wire above its top layer, so the changed nets are routed in a scratch
+session instead. ``flow/eco2_scratch.py`` writes the edited DEF again with
+every other net as a special net whose wires, patches and vias are fixed
+shapes; ``flow/eco2_route.tcl`` routes the changed nets alone within the
+grade's layers (M2 to M4, or M2 to M5 on the 1.1 GHz grade); their wires go
+back into the edited DEF, which becomes the final database. Extraction and
+timing then run as for ECO 1, with the port budgets counted from the
+register that the mean arrival gives on the extracted wires.
+``make eco2-nets`` compares every net's wires and vias with the start, and
+the run record ECO 2 gives the figures.
