@@ -76,8 +76,8 @@ parking check passing and failing on mutant 15).
 
 DRC, besides the 1.0 GHz top's draw in its release sign-off: the draw of
 seed 2 on both ECO 2 tops (``--only drc --seed 2`` in the working tree on
-equal layouts) found no violation on 340 of 1,696 windows each; the draws
-of seed 3 were still running at this writing.
+equal layouts) found no violation on 340 of 1,696 windows each, and so did the draws of
+seed 3 (ended 17:40).
 
 The 1.1 GHz top's record run then ran in the working tree (14:58 to 16:24):
 ``SIGNOFF PASS duranta_tle_1100_eco2: 30 passed; not applicable: antenna,
@@ -85,4 +85,4 @@ rebuilt, faults, record``, and its row of ``runs/signoff.csv`` was committed.
 The 1.0 GHz top's record run followed it.
 
 Left of the release run: the 1.0 GHz top's record row, then both tops' sign-off with
-``--release`` in this clone, and the DRC draws of seed 3.
+``--release`` in this clone.

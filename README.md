@@ -60,8 +60,7 @@ ps, hold at FF +10.2 ps, shift +40.0 ps, IR 1.62% at 273.9 mW, DRC clean,
 Its function checks ran again on fe864b6's testbench (design, bench,
 coverage, gatesim, mutants: 5 passed). What is left of release 1.3: the 1.0
 GHz top's record row (its `--record` run followed the 1.1 GHz one), then
-both tops' sign-off with `--release` in a release clone, and the DRC draws
-of seed 3. The ECO's own record is [runs/eco2.rst](runs/eco2.rst).
+both tops' sign-off with `--release` in a release clone. The ECO's own record is [runs/eco2.rst](runs/eco2.rst).
 
 The 1.1 GHz top's record run (`--record`, the whole sign-off in the working
 tree at 39323c2, 14:58 to 16:24) wrote its row of `runs/signoff.csv`:
@@ -83,9 +82,10 @@ and `make eco2-park-mutant` passed on both grades on their own. In the
 release clone both grades' own checks, the parking check included, ended
 with 0 failed and the same figures.
 CI (`.ci/run`) passed on a fresh clone of 924460d with no `HOME` set: 10
-passed, 0 failed, in 25 minutes. DRC: the 1.0 GHz top's release run drew
-clean, and so did seed 2 on both ECO 2 tops (340 of 1,696 windows each);
-the draws of seed 3 had not ended.
+passed, 0 failed, in 25 minutes. DRC: three draws of each ECO 2 top are
+clean (340 of 1,696 windows each): the 1.0 GHz top's release run and the
+1.1 GHz top's record run, and seeds 2 and 3 of both in the working tree on
+equal layouts.
 The pending list (`tb/pending`) holds three items (below).
 
 Releases 1.0 (commit b45eb03), 1.1 (commit 17f8d04) and 1.2 (commit
