@@ -82,7 +82,9 @@ seed 3 (ended 17:40).
 The 1.1 GHz top's record run then ran in the working tree (14:58 to 16:24):
 ``SIGNOFF PASS duranta_tle_1100_eco2: 30 passed; not applicable: antenna,
 rebuilt, faults, record``, and its row of ``runs/signoff.csv`` was committed.
-The 1.0 GHz top's record run followed it.
+The 1.0 GHz top's record run followed it (16:31 to 18:04): ``SIGNOFF PASS
+duranta_tle_eco2: 30 passed; not applicable: antenna, rebuilt, faults,
+record``, and its row was committed.
 
-Left of the release run: the 1.0 GHz top's record row, then both tops' sign-off with
-``--release`` in this clone.
+Left of the release run: both tops' sign-off with ``--release`` in this
+clone.

@@ -89,6 +89,24 @@ duranta_tle_eco1,setup_slack_ns,0.031145
 duranta_tle_eco1,synth_cells,16481
 duranta_tle_eco1,timed_endpoints,27686
 duranta_tle_eco1,wire_length_um,475112
+duranta_tle_eco2,bench_cycles,2631
+duranta_tle_eco2,bench_edge_busy_pct,100
+duranta_tle_eco2,bench_replay_latency_cycles,8
+duranta_tle_eco2,bench_workload_end_ns,3370
+duranta_tle_eco2,bench_workload_start_ns,739
+duranta_tle_eco2,cell_area_um2,4381.19
+duranta_tle_eco2,core_area_um2,160794
+duranta_tle_eco2,die_area_um2,162590
+duranta_tle_eco2,excepted_endpoints,5340
+duranta_tle_eco2,exceptions,19
+duranta_tle_eco2,hold_slack_ns,0.010167
+duranta_tle_eco2,max_delays_ns,13
+duranta_tle_eco2,period_ns,1
+duranta_tle_eco2,power_mw,273.943
+duranta_tle_eco2,setup_slack_ns,0.031132
+duranta_tle_eco2,synth_cells,16483
+duranta_tle_eco2,timed_endpoints,27686
+duranta_tle_eco2,wire_length_um,475145
 tle_lane_group,bench_cycles,2631
 tle_lane_group,bench_edge_busy_pct,100
 tle_lane_group,bench_replay_latency_cycles,8

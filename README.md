@@ -58,9 +58,9 @@ own; the release run did not do that first. Its figures: setup at SS +31.1
 ps, hold at FF +10.2 ps, shift +40.0 ps, IR 1.62% at 273.9 mW, DRC clean,
 `frozen` 0 cells added, removed, resized or moved and 6 nets rerouted.
 Its function checks ran again on fe864b6's testbench (design, bench,
-coverage, gatesim, mutants: 5 passed). What is left of release 1.3: the 1.0
-GHz top's record row (its `--record` run followed the 1.1 GHz one), then
-both tops' sign-off with `--release` in a release clone. The ECO's own record is [runs/eco2.rst](runs/eco2.rst).
+coverage, gatesim, mutants: 5 passed). What is left of release 1.3: both
+tops' sign-off with `--release` in a release clone, now that both record
+rows are committed. The ECO's own record is [runs/eco2.rst](runs/eco2.rst).
 
 The 1.1 GHz top's record run (`--record`, the whole sign-off in the working
 tree at 39323c2, 14:58 to 16:24) wrote its row of `runs/signoff.csv`:
@@ -70,7 +70,9 @@ tree at 39323c2, 14:58 to 16:24) wrote its row of `runs/signoff.csv`:
 Setup at SS +11.2 ps (release 1.2: +3.1 ps), hold at FF +10.2 ps, shift
 +117.3 ps, IR 1.52% at 300.9 mW, DRC clean, `frozen` 0 cells changed and 10
 nets rerouted, bench 16 of 16 at 909 ps. The 1.0 GHz top's record run
-followed it.
+(16:31 to 18:04) wrote its row too:
+
+    SIGNOFF PASS duranta_tle_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Every own check of both grades passed on the ECO 2 layouts in the working
 tree (`make eco2-checks`, layouts equal to the clone's: flat timing,
