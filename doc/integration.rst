@@ -38,8 +38,7 @@ groups, two replays a tile) the port is busy in every cycle, so the global
 buffer must answer within 56 cycles, and a stall of R longer than about 17
 cycles costs the first replay of the tiles after it. ``ARADDR[8:0]``,
 ``ARLEN``, ``ARSIZE``, ``ARBURST``, ``ARID`` and ``ARLOCK`` are constant, and
-``RID``, ``RLAST`` and ``RRESP[0]`` are not read, so these ports have no
-timed path.
+``RID`` and ``RLAST`` are not read, so these ports have no timed path.
 
 Outline and pins
 ----------------
@@ -156,10 +155,10 @@ reset is asserted, because every flop but the synchronizers resets
 synchronously. While ``rst_n`` is asserted ``desc_ready``, ``replay_ready``,
 ``m_axi_arvalid`` and ``m_axi_rready`` are low from the first moment and every
 clock gate is open. After ``ring_rst_n`` rises, the ring nodes take bytes from
-the third ``ring_clk`` edge, so the ring master leaves two ``ring_clk`` cycles
-before its first byte. The first replay request after ``rst_n`` is released
-finds no tile and counts as ``NO_TILE``. Both resets are bounded to 2 ns from
-their ports in the functional mode, with no hold check.
+the third or fourth ``ring_clk`` edge, so the ring master leaves three
+``ring_clk`` cycles before its first byte. The first replay request after
+``rst_n`` is released finds no tile and counts as ``NO_TILE``. Both resets are
+bounded to 2 ns from their ports in the functional mode, with no hold check.
 
 Configuration ring
 ------------------

@@ -117,7 +117,8 @@ Top registers (ring node 0)
 ---------------------------
 
 Registers are 16 bits. Unknown addresses read as zero and ignore writes.
-Counters saturate at 0xFFFF and clear when written.
+Bits outside the listed fields read as zero and ignore writes. Counters
+saturate at 0xFFFF and clear when written.
 
 ====== =================== ====== =========== ==========================================
 addr   name                access reset       description
@@ -125,12 +126,14 @@ addr   name                access reset       description
 0x00   ``ID``              ro     0x7E10      block identity
 0x01   ``AXI_CTRL``        rw     0x0003      [3:0] ARCACHE, [6:4] ARPROT, [11:8] ARQOS
 0x02   ``FLAGS``           w1c    0x0000      [0] UNDERRUN, [1] ERROR, [2] NO_TILE,
-                                              [3] BAD_DESC, [4] RRESP
+                                              [3] BAD_DESC (set when the descriptor
+                                              enters the tile table), [4] RRESP
 0x03   ``UNDERRUN_COUNT``  ro     0x0000      requests for tiles not staged
 0x04   ``ERROR_COUNT``     ro     0x0000      requests charged to bad or errored tiles
 0x05   ``NO_TILE_COUNT``   ro     0x0000      requests with no tile left
 0x06   ``REPLAY_COUNT``    ro     0x0000      requests replayed (wraps, no saturation)
-0x07   ``LAST_TAG``        ro     0x0000      [7:0] tag of the tile of the last request
+0x07   ``LAST_TAG``        ro     0x0000      [7:0] tag of the tile charged by the last
+                                              request that found one
 0x08   ``PARK_CTRL``       rw     0x000F      [g] lets group g park
 0x09   ``ERROR_TAG``       w1c    0x0000      from release 1.2: [7:0] tag of the first
                                               error event since the last clear, [9:8]
@@ -211,15 +214,19 @@ metal layers alone can set a later release's number.
 Group registers (ring nodes 1 to 4)
 -----------------------------------
 
-====== ================ ====== =========== ========================================
+Bits outside the listed fields read as zero and ignore writes.
+``REPLAY_COUNT`` and ``FILL_COUNT`` ignore writes.
+
+====== ================ ====== =========== ==========================================
 addr   name             access reset       description
-====== ================ ====== =========== ========================================
+====== ================ ====== =========== ==========================================
 0x00   ``ID``           ro     0x7E11      partition identity
 0x01   ``SCRATCH``      rw     0x0000      free for software
 0x02   ``STATUS``       ro     0x0000      [0] head ready, [1] head set, [2] busy
+                                           (the access that reads it does not count)
 0x03   ``REPLAY_COUNT`` ro     0x0000      replays started (wraps)
 0x04   ``FILL_COUNT``   ro     0x0000      half-beats written (wraps)
-====== ================ ====== =========== ========================================
+====== ================ ====== =========== ==========================================
 
 Requests that meet
 ------------------

@@ -100,8 +100,9 @@ Replay requests
 ---------------
 
 ``replay_req`` is accepted in a cycle in which ``replay_ready`` is high.
-``replay_ready`` is low while ``rst_n`` is asserted and for the 127 cycles that
-follow an accepted request, so requests are at least 128 cycles apart. Each
+``replay_ready`` is low while ``rst_n`` is asserted and for the
+127 cycles that follow an accepted request (``rst_n`` ends that
+wait), so requests are at least 128 cycles apart. Each
 accepted request is charged to the oldest tile in the table that has replays
 left, and takes one of them whatever happens next.
 
@@ -356,9 +357,9 @@ buffer and every skew register are cleared. Ring frames keep passing, and an
 access to a ``clk`` register waits until ``rst_n`` is released and then
 completes. Where ``rst_n`` asserts after the ``clk`` side performed an access
 but before the ring side saw its acknowledge, the access is performed again
-after release, with the same address and data, and the response carries the
-value after reset. The first request after release finds no tile and counts as
-``NO_TILE``.
+after release, with the same address and data, and the response of a read
+carries the value after reset. The first request after release finds no tile
+and counts as ``NO_TILE``.
 
 From the first ``ring_clk`` edge after ``ring_rst_n`` asserts until its
 release, ``ring_out_valid`` is low and ``ring_in`` is ignored. The ring bytes
@@ -369,10 +370,11 @@ response is lost. Traffic on the ``clk`` side is not disturbed.
 Both together clear everything above. After both have been released, the
 first frame and the first descriptor are accepted in the first cycle in which
 their ready conditions hold. The ring has no ready, so its condition is fixed
-in time: the nodes take bytes from the third ``ring_clk`` edge after
-``ring_rst_n`` rises, once the reset synchronizer has released, and a ring
-master sends its first byte no earlier. Bytes sent before that are dropped and
-leave the frame boundaries out of step until the next ring reset.
+in time: the nodes take bytes from the third or fourth ``ring_clk`` edge after
+``ring_rst_n`` rises, as the synchronizer resolves the release, so a ring
+master sends its first byte no earlier than the fourth. Bytes sent before
+that are dropped and leave the frame boundaries out of step until the next
+ring reset.
 
 Configuration ring
 ------------------
@@ -392,11 +394,15 @@ byte   content
 
 A node that receives a request with hop count zero performs it and sends a
 response frame with bit 7 set and the register's value (after a write, the
-written value). Any other request leaves with its hop count less one, and
-responses pass unchanged. A node delays each byte by one ``ring_clk`` cycle and
-holds the frame while it performs its own access. Only one frame may be in
-flight: the master sends the next request after the last response has left
-``ring_out``.
+data written, whatever the register keeps). A response keeps the request's
+write bit and address, with hop count zero. Any other request leaves with its
+hop count less one, and responses pass unchanged. A request with hop count 5
+to 7 reaches no node and leaves ``ring_out`` as a request with its hop count
+less five. A node delays each byte by one ``ring_clk`` cycle and holds the
+frame while it performs its own access. ``ring_in_valid`` may be low between
+the bytes of a frame. Only one frame may be in flight: the master sends the
+next request after the last response has left ``ring_out``. ``ring_clk`` may
+stop between frames, once the last response has left ``ring_out``.
 
 Each ring register lives in the ``clk`` domain. The ring side holds address
 and data stable and raises a request level, which crosses through a
