@@ -458,10 +458,9 @@ Not tested
 
 The clearing write case relies on a write to 0x09 being performed at the same
 edge as a write to ``AXI_CTRL`` sent from the same phase, because only the
-second shows at the ports. The response data of a ring write to 0x09 or 0x0A
-is not checked. A write to 0x09 cut by a ring reset is modelled (performed
-at most once, within 200 cycles) but not exercised, and RRESP 1 (EXOKAY) is
-never driven. That a change of the metal layers alone can set ``REVISION`` is
+second shows at the ports. A write to 0x09 cut by a ring reset is modelled
+(performed at most once, within 200 cycles) but not exercised, and RRESP 1
+(EXOKAY) is never driven. That a change of the metal layers alone can set ``REVISION`` is
 a property of the layout, outside the bench.
 Gate-level runs were not part of this check.
 
