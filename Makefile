@@ -7,10 +7,9 @@ SHELL := /bin/bash
 TOOLS_DIR := tools
 include $(TOOLS_DIR)/tools.mk
 
-# Speed grade: 1000 is the 1.0 GHz grade of release 1.0, 1100 the 1.1 GHz
-# one. A grade other than 1000 builds into a folder of its own, with its own
-# constraints, flow settings (flow/gradeNNNN/) and sign-off configurations
-# (signoff/LEVEL_NNNN.toml); the 1.0 GHz grade keeps release 1.0's.
+# Speed grade: 1000 is the 1.0 GHz grade, 1100 the 1.1 GHz one. A grade other
+# than 1000 builds into a folder of its own, with its own flow settings
+# (flow/gradeNNNN/) and sign-off configurations (signoff/LEVEL_NNNN.toml).
 GRADES := 1000 1100
 GRADE ?= 1000
 ifeq ($(filter $(GRADE),$(GRADES)),)
@@ -25,7 +24,12 @@ GRADE_TITLE_1100 := 1.1 GHz grade
 grade_flow = $(if $(GRADE_FOLDER),$(wildcard flow/$(GRADE_FOLDER)/$(1).tcl flow/$(GRADE_FOLDER)/$(1).*.tcl))
 
 BUILD ?= build$(if $(GRADE_FOLDER),/$(GRADE_FOLDER))
-CONSTRAINTS ?= constraints$(if $(GRADE_FOLDER),/$(GRADE_FOLDER))
+CONSTRAINTS ?= constraints/grade$(GRADE)
+# The partition's base layout is release 1.0's (1.1's in the 1.1 GHz grade),
+# built with that release's constraints; its spare clusters, the top and every
+# check use the grade's own
+BASE_CONSTRAINTS := $(if $(GRADE_FOLDER),$(CONSTRAINTS),constraints)
+level_constraints = $(if $(filter $(PARTITION),$(1)),$(BASE_CONSTRAINTS),$(CONSTRAINTS))
 RTL_DIR ?= rtl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
@@ -54,8 +58,13 @@ MACROS_duranta_tle := fakeram7_64x256
 macro_libs = $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib)
 macro_lefs = $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef)
 
+# The partition as the top uses it: the base layout with spare clusters
+SPARE_DIR := $(BUILD)/eco1
+SPARE_PART_DIR := $(SPARE_DIR)/tle_lane_group
+BLOCK_VIEWS ?= $(SPARE_PART_DIR)/views
+
 # Hardened blocks of each level, by their abstracts
-BLOCK_LEFS_duranta_tle := $(BUILD)/tle_lane_group/views/tle_lane_group.lef
+BLOCK_LEFS_duranta_tle := $(BLOCK_VIEWS)/tle_lane_group.lef
 
 # Cells that synthesis and repair leave alone: the platform's small cells,
 # DFFHQx4 (no scan twin), scan flops and clock gates (placed by hand)
@@ -79,7 +88,9 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/synth/%/synth.v
 # make removed the partition's netlist as an intermediate file at the end of a
 # clean run, after which sign-off's size and equiv checks found none
 .PRECIOUS: $(BUILD)/synth/%/synth.v
-$(BUILD)/synth/%/synth.v: $(RTL_FILES) $(CONSTRAINTS)/%.func.sdc $(TOOLS_DIR)/synth.tcl
+$(BUILD)/synth/tle_lane_group/synth.v: $(BASE_CONSTRAINTS)/tle_lane_group.func.sdc
+$(BUILD)/synth/duranta_tle/synth.v: $(CONSTRAINTS)/duranta_tle.func.sdc
+$(BUILD)/synth/%/synth.v: $(RTL_FILES) $(TOOLS_DIR)/synth.tcl
 	@mkdir -p $(@D)
 	@echo "synthesis $*"
 	@SYNTH_TOP=$* SYNTH_OUT=$(@D) THREADS=$(THREADS) \
@@ -87,7 +98,7 @@ $(BUILD)/synth/%/synth.v: $(RTL_FILES) $(CONSTRAINTS)/%.func.sdc $(TOOLS_DIR)/sy
 	TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(call macro_lefs,$*)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_INCLUDES="$(RTL_DIR)" SYNTH_DEFINES="$(DEFINES)" \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_FILES="$(RTL_FILES)" \
-	SYNTH_SDC=$(CONSTRAINTS)/$*.func.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	SYNTH_SDC=$(call level_constraints,$*)/$*.func.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(PYTHON) flow/cell_counts.py $@ --top $* > $(@D)/counts.txt
 	@tail -2 $(@D)/counts.txt
@@ -96,7 +107,7 @@ $(BUILD)/synth/%/synth.v: $(RTL_FILES) $(CONSTRAINTS)/%.func.sdc $(TOOLS_DIR)/sy
 pnr_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/synth/$(1)/synth.v \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$(1)) $(BLOCK_LEFS_$(1))" \
   CELL_LIBS="$(CELL_LIBS_SS)" MACRO_LIBS="$(call macro_libs,$(1))" DONT_USE="$(DONT_USE_PNR)" \
-  PLATFORM_DIR=$(PLATFORM_DIR) CONSTRAINTS_DIR=$(CONSTRAINTS) GRADE=$(GRADE)
+  PLATFORM_DIR=$(PLATFORM_DIR) CONSTRAINTS_DIR=$(call level_constraints,$(1)) GRADE=$(GRADE)
 
 floorplan-$(PARTITION): $(BUILD)/$(PARTITION)/floorplan.odb
 place-$(PARTITION): $(BUILD)/$(PARTITION)/placed.odb
@@ -104,8 +115,10 @@ abstract-$(PARTITION): $(BUILD)/$(PARTITION)/$(PARTITION).lef
 floorplan-$(TOP): $(BUILD)/$(TOP)/floorplan.odb
 place-$(TOP): $(BUILD)/$(TOP)/placed.odb
 
+$(BUILD)/tle_lane_group/floorplan.odb: $(BASE_CONSTRAINTS)/tle_lane_group.func.sdc
+$(BUILD)/duranta_tle/floorplan.odb: $(CONSTRAINTS)/duranta_tle.func.sdc
 $(BUILD)/%/floorplan.odb: $(BUILD)/synth/%/synth.v flow/common.tcl flow/%.tcl flow/floorplan.tcl \
-                          flow/power.tcl flow/power_top.tcl flow/scan.tcl $(CONSTRAINTS)/%.func.sdc
+                          flow/power.tcl flow/power_top.tcl flow/scan.tcl
 	@mkdir -p $(@D)
 	@echo "floorplan $*"
 	@$(call pnr_env,$*) $(PNR_RUN) -log $(@D)/floorplan.log flow/floorplan.tcl > /dev/null \
@@ -183,8 +196,8 @@ $(addprefix ci-checks-,$(LEVELS)): ci-checks-%: $(BUILD)/%/placed.odb flow/ci_ch
 	  grep -h "^FAIL\|^ci checks\|^macros" $(BUILD)/$*/ci_checks.log; exit $$status
 
 # Continuous integration: the README's test command
-CI_STEPS := bench-top bench-partition ci-flow ci-checks-$(PARTITION) equiv-$(PARTITION) early lock-1100 early-1100 bench-eco1 bench-eco2
-.PHONY: ci bench-top bench-partition bench-eco1 bench-eco2 $(CI_STEPS)
+CI_STEPS := bench-top bench-partition ci-flow ci-checks-$(PARTITION) equiv-$(PARTITION) early lock-1100 early-1100
+.PHONY: ci bench-top bench-partition $(CI_STEPS)
 bench-top:
 	signoff run $(call config,$(TOP)) --only $(CI_CHECKS) --out $(BUILD)/signoff-ci/$(TOP)
 bench-partition:
@@ -192,29 +205,12 @@ bench-partition:
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-# Release 1.2's patched top: the lock of all four ECO configurations, and its
-# design and bench on the patched copies
-bench-eco1: eco-sources
-	@status=0; for config in $(wildcard signoff/*_eco1.toml); do \
-	  signoff run $$config --only lock --out $(BUILD)/signoff-ci/$$(basename $$config .toml) || status=1; \
-	done; \
-	signoff run signoff/$(TOP)_eco1.toml --only design,bench --out $(BUILD)/signoff-ci/$(TOP)_eco1_bench || status=1; \
-	exit $$status
-
-# Release 1.3's patched top: the lock of both ECO 2 configurations, and its
-# design and bench on the patched copies
-bench-eco2: eco2-sources
-	@status=0; for config in $(wildcard signoff/*_eco2.toml); do \
-	  signoff run $$config --only lock --out $(BUILD)/signoff-ci/$$(basename $$config .toml) || status=1; \
-	done; \
-	signoff run signoff/$(TOP)_eco2.toml --only design,bench --out $(BUILD)/signoff-ci/$(TOP)_eco2_bench || status=1; \
-	exit $$status
-
-# The 1.1 GHz grade: its lock, and the early checks on its placed partition
-# and synthesized top
+# The lock of the 1.1 GHz grade's configurations and of both partitions with
+# spare clusters, and the early checks on the 1.1 GHz grade's placed
+# partition and synthesized top
 lock-1100:
-	@status=0; for level in $(PARTITION) $(TOP); do \
-	  signoff run signoff/$${level}_1100.toml --only lock --out $(BUILD)/signoff-ci/$${level}_1100 || status=1; \
+	@status=0; for config in $(PARTITION)_1100 $(TOP)_1100 $(PARTITION)_eco1 $(PARTITION)_1100_eco1; do \
+	  signoff run signoff/$$config.toml --only lock --out $(BUILD)/signoff-ci/$$config || status=1; \
 	done; exit $$status
 early-1100:
 	$(MAKE) --no-print-directory early GRADE=1100
@@ -251,7 +247,6 @@ TOP_THREADS ?= 6
 TOP_DIR := $(BUILD)/$(TOP)
 
 # Views of the hardened partition by corner
-BLOCK_VIEWS ?= $(BUILD)/$(PARTITION)/views
 BLOCK_LIB_SLOW ?= $(BLOCK_VIEWS)/$(PARTITION)_SS.lib
 BLOCK_LIB_FAST ?= $(BLOCK_VIEWS)/$(PARTITION)_FF.lib
 BLOCK_GDS ?= $(BLOCK_VIEWS)/$(PARTITION).gds
@@ -334,9 +329,26 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(BLOCK_GDS) flow/gds_merge.py
 	  --gds $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(BLOCK_GDS) \
 	  --allow-empty 'fakeram.*'
 
-picture-$(TOP): $(TOP_DIR)/final.def flow/picture.tcl
+# Spare cells of the top against the partition's bars, and the integration
+# notes' table of both levels' clusters in both grades
+.PHONY: spares spares-$(TOP) spare-table
+$(TOP_DIR)/spare_map.tsv: $(TOP_DIR)/eco.odb ;
+spares-$(TOP): $(TOP_DIR)/final.def $(TOP_DIR)/spare_map.tsv checks/spare_cells.py
+	@$(PYTHON) checks/spare_cells.py $< --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP)) \
+	  $(BLOCK_LEFS_$(TOP)) --map $(TOP_DIR)/spare_map.tsv --share $(ECO_SPARE_SHARE) \
+	  --reach $(ECO_SPARE_REACH) --dont-use $(foreach pattern,$(DONT_USE_PNR),'$(pattern)') \
+	  --report $(TOP_DIR)/spare_check.txt
+spares: eco1-spares-$(PARTITION) spares-$(TOP)
+spare-table: flow/eco1_spare_table.py
+	@$(PYTHON) flow/eco1_spare_table.py --out doc/integration_spares.rst \
+	  --map "Partition, 1.0 GHz grade" $(RELEASE_BUILD)/eco1/$(PARTITION)/spare_map.tsv \
+	  --map "Top level, 1.0 GHz grade" $(RELEASE_BUILD)/$(TOP)/spare_map.tsv \
+	  --map "Partition, 1.1 GHz grade" $(RELEASE_BUILD)/grade1100/eco1/$(PARTITION)/spare_map.tsv \
+	  --map "Top level, 1.1 GHz grade" $(RELEASE_BUILD)/grade1100/$(TOP)/spare_map.tsv
+
+picture-$(TOP): $(TOP_DIR)/final.def $(TOP_DIR)/spare_map.tsv flow/picture.tcl
 	@$(call pnr_env,$(TOP)) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=runs/$(TOP)$(GRADE_SUFFIX).png \
-	  PICTURE_WIDTH=360 openroad -no_splash -no_init -gui -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
+	  PICTURE_WIDTH=360 PICTURE_NOTES="$$(awk -F '\t' 'NR > 1 { printf "%s %s + ", $$2, $$3 }' $(TOP_DIR)/spare_map.tsv)" openroad -no_splash -no_init -gui -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
 # ---------------------------------------------------------------------------
@@ -346,7 +358,7 @@ picture-$(TOP): $(TOP_DIR)/final.def flow/picture.tcl
 # is already built from the same content.
 PART_DIR := $(BUILD)/$(PARTITION)
 PART_FLOW := flow/common.tcl flow/backend.tcl flow/scan.tcl flow/$(PARTITION).tcl \
-  flow/$(PARTITION).backend.tcl $(PNR_HOOKS) $(CONSTRAINTS)/$(PARTITION).func.sdc $(call grade_flow,$(PARTITION))
+  flow/$(PARTITION).backend.tcl $(PNR_HOOKS) $(BASE_CONSTRAINTS)/$(PARTITION).func.sdc $(call grade_flow,$(PARTITION))
 part_env = $(call pnr_env,$(PARTITION)) FAST_CELL_LIBS="$(call cell_libs,FF)" PNR_HOOKS=$(PNR_HOOKS)
 part_run = $(part_env) $(PNR_RUN) -log $(PART_DIR)/$(1).log $(2) > /dev/null \
   || { tail -20 $(PART_DIR)/$(1).log; exit 1; }; grep -ah "^$(1):\|^cts:\|^scan:\|^grt_first:" $(PART_DIR)/$(1).log
@@ -422,13 +434,39 @@ picture-$(PARTITION): $(PART_DIR)/final.def flow/picture.tcl
 	  PICTURE_WIDTH=480 openroad -no_splash -no_init -gui -exit flow/picture.tcl > $(PART_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(PART_DIR)/picture.log; exit 1; }
 
-# The whole sign-off of the partition, one at a time on a machine;
+# ---------------------------------------------------------------------------
+# Spare clusters in the partition's base layout, which is then the partition
+# that the top uses. The base layout must equal its release's byte for byte
+# before the clusters go in.
+ECO_DIR := $(SPARE_DIR)
+ECO_PART_DIR := $(SPARE_PART_DIR)
+ECO_CONSTRAINTS := $(CONSTRAINTS)
+PARTITION_RELEASE := $(RELEASE_OF_GRADE_$(GRADE))
+PARTITION_SUMS := $(SPARE_DIR)/partition_release.sha256
+$(PARTITION_SUMS): runs/release_$(PARTITION_RELEASE).sha256 FORCE
+	@mkdir -p $(@D)
+	@grep "  $(PARTITION)/final\." $< > $@.new
+	@test $$(wc -l < $@.new) -eq 2 || { echo "partition: no two lines for $(PARTITION) in $<"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(SPARE_DIR)/start.checked: $(PARTITION_SUMS) FORCE $(filter-out $(wildcard $(PART_DIR)/final.v $(PART_DIR)/final.def),$(PART_DIR)/final.v $(PART_DIR)/final.def)
+	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(PARTITION_SUMS) > $(CURDIR)/$@.new \
+	  || { cat $(CURDIR)/$@.new; rm -f $(CURDIR)/$@; echo "partition: the base layout is not release $(PARTITION_RELEASE)'s"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(SPARE_PART_DIR)/start.odb: | $(SPARE_DIR)/start.checked
+	@mkdir -p $(@D)
+	@for file in final.odb final.def final.v final.spef; do \
+	  cmp -s $(PART_DIR)/$$file $(@D)/start.$${file#final.} || cp $(PART_DIR)/$$file $(@D)/start.$${file#final.}; \
+	done
+include flow/eco1_partition.mk
+
+# The whole sign-off of each level, one at a time on a machine;
 # SIGNOFF_ARGS may add --record or --release to both levels' runs
 SIGNOFF_ARGS ?=
-signoff-$(PARTITION): $(PART_DIR)/final.gds
-	@mkdir -p $(BUILD)/signoff-part
-	@signoff run $(call config,$(PARTITION)) -j 6 $(SIGNOFF_ARGS) --out $(BUILD)/signoff-part > $(BUILD)/signoff-part.log 2>&1; \
-	  status=$$?; grep -h "^FAIL\|^SIGNOFF" $(BUILD)/signoff-part.log; exit $$status
+PARTITION_CONFIG := signoff/$(PARTITION)$(GRADE_SUFFIX)_eco1.toml
+signoff-$(PARTITION): $(SPARE_PART_DIR)/final.gds $(foreach corner,$(VIEW_CORNERS),$(BLOCK_VIEWS)/$(PARTITION)_$(corner).lib)
+	@mkdir -p $(SPARE_DIR)/signoff-part
+	@signoff run $(PARTITION_CONFIG) -j 6 $(SIGNOFF_ARGS) --out $(SPARE_DIR)/signoff-part > $(SPARE_DIR)/signoff-part.log 2>&1; \
+	  status=$$?; grep -h "^FAIL\|^SIGNOFF" $(SPARE_DIR)/signoff-part.log; exit $$status
 
 # Flat timing across both levels: the top's final netlist and wires with the
 # partition's under each copy, a session for each corner and mode
@@ -453,7 +491,7 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) flow/flat_timing.tcl
 
 # Channels, utilization and SLVT share of both levels from their final DEFs
 CHECK_TOP_DEF ?= $(TOP_DIR)/final.def
-CHECK_PARTITION_DEF ?= $(BUILD)/$(PARTITION)/final.def
+CHECK_PARTITION_DEF ?= $(SPARE_PART_DIR)/final.def
 check-levels: $(CHECK_TOP_DEF) flow/check_levels.py
 	@$(PYTHON) flow/check_levels.py --lef $(CELL_LEFS) $(call macro_lefs,$(TOP)) $(call macro_lefs,$(PARTITION)) \
 	  $(BLOCK_LEFS_$(TOP)) --partition $(PARTITION) --level $(TOP) $(CHECK_TOP_DEF) 45 65 \
@@ -476,8 +514,11 @@ PERIOD_NS_1100 := 0.909
 PERIOD_NS := $(PERIOD_NS_$(GRADE))
 SRAM_MW_1000 := fakeram7_128x64=2.5 fakeram7_64x256=6.0
 SRAM_MW_1100 := fakeram7_128x64=2.75 fakeram7_64x256=6.6
-SCAN_BLOCKS_duranta_tle = $(BUILD)/$(PARTITION)/$(SCAN_STAGE).v
-scan_netlist = $(or $(SCAN_NETLIST),$(BUILD)/$(1)/$(SCAN_STAGE).v)
+SCAN_BLOCKS_duranta_tle = $(SPARE_PART_DIR)/$(SCAN_STAGE).v
+# A level's folder at a stage: the partition's final layout is the one with
+# spare clusters
+stage_dir = $(if $(and $(filter $(PARTITION),$(1)),$(filter final,$(2))),$(SPARE_PART_DIR),$(BUILD)/$(1))
+scan_netlist = $(or $(SCAN_NETLIST),$(call stage_dir,$(1),$(SCAN_STAGE))/$(SCAN_STAGE).v)
 check_sources = $(subst {top},$(2),$(subst {files},$(1),$(SIM_SOURCES)))
 check_tools = test -n "$(SIM_NETLIST)" -a -n "$(SIM_SOURCES)" -a -n "$(SIM_ACTIVITY)" \
   || { echo "checks: tools/tools.mk sets no SIM_NETLIST, SIM_SOURCES or SIM_ACTIVITY"; exit 1; }
@@ -521,7 +562,7 @@ POWER_BLOCK_LIB ?= $(wildcard $(BLOCK_LIB_SLOW))
 # Mean clock slew at the flops of the routed partition at the typical corner: 19 ps
 POWER_TREE_SLEW := 20
 power_stage = $(or $(POWER_STAGE_$(1)),$(POWER_STAGE))
-power_file = $(BUILD)/$(1)/$(call power_stage,$(1)).$(2)
+power_file = $(call stage_dir,$(1),$(call power_stage,$(1)))/$(call power_stage,$(1)).$(2)
 power_netlist = $(or $(POWER_NETLIST_$(1)),$(call power_file,$(1),v))
 power_env = $(call pnr_env,$(1)) CELL_LIBS="$(CELL_LIBS_TT)" POWER_DB=$(POWER_DIR)/inputs/$(1).odb \
   POWER_SPEF=$(if $(wildcard $(call power_file,$(1),spef)),$(POWER_DIR)/inputs/$(1).spef) \
@@ -627,14 +668,15 @@ wsa-search: $(CHECKS)/cells.f
 # command on each level, one at a time, and the project's own checks. Every
 # step runs; the target fails if any of them failed.
 SIGNOFF_OWN_CHECKS := flat-timing check-levels scan-shift-$(PARTITION) scan-shift-$(TOP) power \
-  reset-xcheck check-$(PARTITION) check-$(TOP) clock-arrival $(if $(GRADE_SUFFIX),lef-compare scan-setup-proof partition-budgets,release-compare-start)
+  reset-xcheck check-$(PARTITION) check-$(TOP) clock-arrival spares views-check partition-budgets scan-setup-proof \
+  release-compare-grade $(if $(GRADE_SUFFIX),lef-compare)
 .PHONY: signoff signoff-$(TOP)
 signoff-$(TOP): $(TOP_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff-top
 	@signoff run $(call config,$(TOP)) -j 6 $(SIGNOFF_ARGS) --out $(BUILD)/signoff-top > $(BUILD)/signoff-top.log 2>&1; \
 	  status=$$?; grep -h "^FAIL\|^ERROR\|^SIGNOFF" $(BUILD)/signoff-top.log; exit $$status
 
-signoff: $(PARTITION) final-$(TOP)
+signoff: $(foreach corner,$(VIEW_CORNERS),$(BLOCK_VIEWS)/$(PARTITION)_$(corner).lib) final-$(TOP)
 	@failed=0; \
 	for step in signoff-$(PARTITION) signoff-$(TOP) $(SIGNOFF_OWN_CHECKS); do \
 	  echo "== $$step"; \
@@ -646,8 +688,6 @@ signoff: $(PARTITION) final-$(TOP)
 # Hand-off views of both levels
 include flow/views.mk
 include flow/integration.mk
-include flow/eco1.mk
-include flow/eco2.mk
 
 # ---------------------------------------------------------------------------
 # Failing endpoints by class: the partition alone, the top with the
@@ -655,7 +695,7 @@ include flow/eco2.mk
 # CLASSES_TOP_DIR, CLASSES_PARTITION_DIR and CLASSES_VIEWS may name another
 # layout, such as release 1.0's, to time it with this grade's constraints.
 CLASSES_TOP_DIR ?= $(TOP_DIR)
-CLASSES_PARTITION_DIR ?= $(PART_DIR)
+CLASSES_PARTITION_DIR ?= $(SPARE_PART_DIR)
 CLASSES_VIEWS ?= $(BLOCK_VIEWS)
 CLASSES_DIR ?= $(BUILD)/classes
 CLASSES_TITLE ?= Failing endpoints, grade $(GRADE)
@@ -737,25 +777,28 @@ clock-arrival: checks/clock_arrival.tcl
 	  else echo "arrival $$corner: FAIL, $$value ps against release 1.0's $$release ps (over $(ARRIVAL_TOLERANCE) ps apart)"; failed=1; fi; \
 	done; exit $$failed
 
-# Each grade's final netlists and DEFs against its release's, byte for byte:
-# release 1.0 for the 1.0 GHz grade, release 1.1 for the 1.1 GHz grade, and
-# release 1.2's ECO of each (runs/release_N.sha256 hold the checksums of the
-# release builds). release-compare runs all of them for both grades.
-.PHONY: release-compare release-compare-start release-compare-grade
-release-compare-start: $(PART_DIR)/final.v $(PART_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.def
-	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/runs/release_$(RELEASE_OF_GRADE_$(GRADE)).sha256
-release-compare-grade: release-compare-start release-compare-1.2
+# The partition of each grade against its releases, byte for byte: the base
+# layout against release 1.0's (1.1's), and with its spare clusters against
+# release 1.2's (runs/release_N.sha256 hold the checksums of the release
+# builds). release-compare runs both grades.
+.PHONY: release-compare release-compare-grade
+PARTITION_12_SUMS := $(SPARE_DIR)/partition_release_1.2.sha256
+release-compare-grade: $(SPARE_DIR)/start.checked $(SPARE_PART_DIR)/final.v $(SPARE_PART_DIR)/final.def
+	@grep "  $(if $(GRADE_FOLDER),$(GRADE_FOLDER)/)eco1/$(PARTITION)/final\." runs/release_1.2.sha256 > $(PARTITION_12_SUMS)
+	@test $$(wc -l < $(PARTITION_12_SUMS)) -eq 2 || { echo "partition: no two lines in runs/release_1.2.sha256"; exit 1; }
+	@cat $(SPARE_DIR)/start.checked
+	@cd $(RELEASE_BUILD) && sha256sum --check --strict $(CURDIR)/$(PARTITION_12_SUMS)
 release-compare:
 	@failed=0; for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory GRADE=$$grade release-compare-grade || failed=1; \
 	done; exit $$failed
 
-# Both levels' abstracts against release 1.0's, pin for pin and shape for
-# shape, from the views of each grade. Release 1.0's layouts are built first,
-# since a checkout may hold only this grade's.
+# Both levels' abstracts against the 1.0 GHz grade's, pin for pin and shape
+# for shape, from the views of each grade. The 1.0 GHz grade's layouts are
+# built first, since a checkout may hold only this grade's.
 .PHONY: lef-compare
 lef-compare: views checks/lef_compare.py
-	@test "$(GRADE)" != 1000 || { echo "lef compare: the 1.0 GHz grade is release 1.0 itself"; exit 1; }
+	@test "$(GRADE)" != 1000 || { echo "lef compare: the 1.0 GHz grade is the reference itself"; exit 1; }
 	@$(MAKE) --no-print-directory GRADE=1000 BUILD=$(RELEASE_BUILD) $(PARTITION) final-$(TOP) $(RELEASE_BUILD)/$(TOP)/final.gds views > $(BUILD)/lef_compare_release_views.log 2>&1 \
 	  || { tail -5 $(BUILD)/lef_compare_release_views.log; exit 1; }
 	@$(PYTHON) checks/lef_compare.py \
@@ -771,7 +814,7 @@ SCAN_PROOF_BITS_$(PARTITION) := 0-11
 SCAN_PROOF_BITS_$(TOP) := 9-20,22-33,35-46,48-59
 SCAN_PROOF_SHARED_$(PARTITION) :=
 SCAN_PROOF_SHARED_$(TOP) = $(realpath $(BLOCK_VIEWS)/$(PARTITION).v)
-PROOF_DIR_$(PARTITION) ?= $(PART_DIR)
+PROOF_DIR_$(PARTITION) ?= $(SPARE_PART_DIR)
 PROOF_DIR_$(TOP) ?= $(TOP_DIR)
 scan_proof_netlist = $(realpath $(PROOF_DIR_$(1)))/final.v
 scan_proof_run = PROOF_DIR=$(PROOF_DIR)/$(1)_$(2) PROOF_TOP=$(1) PROOF_GOLDEN_FILES=$(PROOF_DIR)/$(1)_cut.v \

@@ -8,6 +8,7 @@
     "rtl/tle_landing.v",
     "rtl/tle_spine.v",
     "rtl/tle_top_regs.v",
+    "rtl/tle_tie.v",
     "rtl/tle_group_gate.v",
     "rtl/tle_sram_64x256.v",
     "rtl/tle_lane_group.v",
@@ -92,7 +93,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/duranta_tle.func.sdc"
+      "constraints/grade1000/duranta_tle.func.sdc"
     ]
   },
   "goal": {

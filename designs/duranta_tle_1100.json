@@ -8,6 +8,7 @@
     "rtl/tle_landing.v",
     "rtl/tle_spine.v",
     "rtl/tle_top_regs.v",
+    "rtl/tle_tie.v",
     "rtl/tle_group_gate.v",
     "rtl/tle_sram_64x256.v",
     "rtl/tle_lane_group.v",

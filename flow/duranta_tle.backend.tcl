@@ -52,6 +52,16 @@ set hold_buffer_percent 40
 set eco_setup_margin 20
 set eco_hold_margin 10
 
+# The last repair removes hold cells whose paths keep the hold margin at SS
+# and at FF without them
+set hold_spare_removal 1
+
+# Extraction gives the vias the platform's resistance, as sign-off's does,
+# and the last one runs on the final DEF in OpenROAD. The layout tool's own
+# extraction read the clock at the far partitions up to 10 ps early.
+set extraction_via_resistance 1
+set final_extraction_from_def 1
+
 # Routing: signals on M2 to M7, the clock from M4 up
 set clock_layers M4-M7
 set routing_adjustments {}

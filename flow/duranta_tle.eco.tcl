@@ -43,6 +43,26 @@ if {[info exists clock_arrival_targets]} {
     hold_clock_arrival $clock_arrival_targets $clock_delay_cells
 }
 detailed_placement
+
+# Spare clusters in the free rows, for later changes of the metal layers
+# alone: each cluster's inputs are tied low and its flops are on no chain
+source flow/spare_cells.tcl
+set spare_mix {
+    inv   INVx1_ASAP7_75t_R   4
+    buf   BUFx2_ASAP7_75t_R   4
+    nand2 NAND2x1_ASAP7_75t_R 3
+    nor2  NOR2x1_ASAP7_75t_R  3
+    aoi22 AOI22x1_ASAP7_75t_R 1
+    oai22 OAI22x1_ASAP7_75t_R 1
+    xor2  XOR2x1_ASAP7_75t_R  1
+    mux2  AO22x1_ASAP7_75t_R  1
+    sdfh  SDFHx1_ASAP7_75t_R  2
+}
+set spare_plan [spare_plan $spare_mix TIELOx1_ASAP7_75t_R 30.0 25.0]
+spare_add_clusters $spare_plan
+global_connect
+detailed_placement
+spare_write_map $build/spare_map.tsv
 global_route -end_incremental
 
 lassign [split $signal_layers -] bottom_layer top_layer

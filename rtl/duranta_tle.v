@@ -168,6 +168,11 @@ module duranta_tle (
     wire        error_valid;
     wire [1:0]  error_entry;
     wire [3:0]  park_allow;
+    wire        bad_event;
+    wire [7:0]  bad_tag;
+    wire        beat_event;
+    wire [7:0]  beat_tag;
+    wire        beat_decerr;
 
     tle_top_regs u_regs (
         .clk            (clk),
@@ -185,6 +190,11 @@ module duranta_tle (
         .tag            (tag),
         .bad_descriptor (bad_descriptor),
         .read_error     (error_valid),
+        .bad_event      (bad_event),
+        .bad_tag        (bad_tag),
+        .beat_event     (beat_event),
+        .beat_tag       (beat_tag),
+        .beat_decerr    (beat_decerr),
         .axi_cache      (m_axi_arcache),
         .axi_prot       (m_axi_arprot),
         .axi_qos        (m_axi_arqos),
@@ -219,7 +229,9 @@ module duranta_tle (
         .head_replays   (head_replays),
         .head_tag       (head_tag),
         .head_stride    (head_stride),
-        .head_bad       (head_bad)
+        .head_bad       (head_bad),
+        .bad_event      (bad_event),
+        .bad_tag        (bad_tag)
     );
 
     // Scheduler
@@ -268,6 +280,7 @@ module duranta_tle (
         .admit_entry           (admit_entry),
         .error_valid           (error_valid),
         .error_entry           (error_entry),
+        .error_decerr          (m_axi_rresp[0]),
         .tile_live             (tile_live),
         .skip_valid            (skip_valid),
         .skip_entry            (skip_entry),
@@ -299,7 +312,10 @@ module duranta_tle (
         .count_replay          (count_replay),
         .tag_valid             (tag_valid),
         .tag                   (tag),
-        .bad_descriptor        (bad_descriptor)
+        .bad_descriptor        (bad_descriptor),
+        .beat_event            (beat_event),
+        .beat_tag              (beat_tag),
+        .beat_decerr           (beat_decerr)
     );
 
     // Fetch

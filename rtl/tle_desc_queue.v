@@ -18,7 +18,11 @@ module tle_desc_queue #(
     output wire [3:0]  head_replays,
     output wire [7:0]  head_tag,
     output wire [15:0] head_stride,
-    output wire        head_bad
+    output wire        head_bad,
+
+    // Bad descriptor taken at the handshake
+    output reg         bad_event,
+    output reg  [7:0]  bad_tag
 );
 
     reg  [68:0] entry [0:3];
@@ -66,6 +70,19 @@ module tle_desc_queue #(
                 room <= 1'b1;
             end
         end
+    end
+
+    // Bad descriptor event. The tag loads in every cycle, which keeps the
+    // late desc_valid off its enables.
+    always @(posedge clk) begin
+        if (!rst_n)
+            bad_event <= 1'b0;
+        else
+            bad_event <= push & bad;
+    end
+
+    always @(posedge clk) begin
+        bad_tag <= desc_data[60:53];
     end
 
     assign desc_ready = room & rst_n;

@@ -27,6 +27,7 @@ module tle_scheduler (
     // Fetch: read errors, tiles with replays left, tiles given up
     input  wire        error_valid,
     input  wire [1:0]  error_entry,
+    input  wire        error_decerr,
     output wire [3:0]  tile_live,
     input  wire        skip_valid,
     input  wire [1:0]  skip_entry,
@@ -64,7 +65,12 @@ module tle_scheduler (
     output reg         count_replay,
     output reg         tag_valid,
     output reg  [7:0]  tag,
-    output reg         bad_descriptor
+    output reg         bad_descriptor,
+
+    // Errored beat, with its tile's tag and DECERR rather than SLVERR
+    output reg         beat_event,
+    output reg  [7:0]  beat_tag,
+    output reg         beat_decerr
 );
 
     // A set is read until partition edge S + 126, and the drain may read
@@ -280,6 +286,20 @@ module tle_scheduler (
             tag <= charged_tag;
             bad_descriptor <= admit & head_bad;
         end
+    end
+
+    // Errored beat event. Tag and response load in every cycle, which keeps
+    // the late rvalid off their enables.
+    always @(posedge clk) begin
+        if (!rst_n)
+            beat_event <= 1'b0;
+        else
+            beat_event <= error_valid;
+    end
+
+    always @(posedge clk) begin
+        beat_tag <= tile_tag[error_entry];
+        beat_decerr <= error_decerr;
     end
 
     // Group starts, 16 cycles apart

@@ -22,6 +22,13 @@ module tle_top_regs (
     input  wire        bad_descriptor,
     input  wire        read_error,
 
+    // Error events, registered where they are taken
+    input  wire        bad_event,
+    input  wire [7:0]  bad_tag,
+    input  wire        beat_event,
+    input  wire [7:0]  beat_tag,
+    input  wire        beat_decerr,
+
     // Settings
     output reg  [3:0]  axi_cache,
     output reg  [2:0]  axi_prot,
@@ -38,6 +45,8 @@ module tle_top_regs (
     localparam ADDRESS_REPLAY   = 8'h06;
     localparam ADDRESS_LAST_TAG = 8'h07;
     localparam ADDRESS_PARK     = 8'h08;
+    localparam ADDRESS_ERROR_TAG = 8'h09;
+    localparam ADDRESS_REVISION = 8'h0A;
 
     reg  [4:0]  flags;
     reg  [15:0] underrun_count;
@@ -45,6 +54,10 @@ module tle_top_regs (
     reg  [15:0] no_tile_count;
     reg  [15:0] replay_count;
     reg  [7:0]  last_tag;
+    reg         error_tag_valid;
+    reg         error_tag_overrun;
+    reg  [1:0]  error_cause;
+    reg  [7:0]  error_tag;
 
     wire write = reg_access & reg_write;
     wire write_flags = write & (reg_address == ADDRESS_FLAGS);
@@ -60,6 +73,16 @@ module tle_top_regs (
     wire [15:0] no_tile_base = clear_no_tile ? 16'd0 : no_tile_count;
     wire [15:0] replay_base = clear_replay ? 16'd0 : replay_count;
 
+    // Error tag. Write one to clear, as FLAGS: a write clears the register
+    // only with its data bit 15 (the valid bit) at 1, so that writing back
+    // a value read, or a register image with 0 there, keeps a captured
+    // error. An event in the cycle of a clearing write is taken after the
+    // clear. Of two events in one cycle the errored beat is loaded, because
+    // its tile is the older one.
+    wire clear_error_tag = write & (reg_address == ADDRESS_ERROR_TAG) & reg_write_data[15];
+    wire error_any = bad_event | beat_event;
+    wire error_load = error_any & (clear_error_tag | !error_tag_valid);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             axi_cache <= 4'd3;
@@ -72,6 +95,10 @@ module tle_top_regs (
             no_tile_count <= 16'd0;
             replay_count <= 16'd0;
             last_tag <= 8'd0;
+            error_tag_valid <= 1'b0;
+            error_tag_overrun <= 1'b0;
+            error_cause <= 2'd0;
+            error_tag <= 8'd0;
         end else begin
             if (write & (reg_address == ADDRESS_AXI_CTRL)) begin
                 axi_cache <= reg_write_data[3:0];
@@ -104,8 +131,38 @@ module tle_top_regs (
 
             if (tag_valid)
                 last_tag <= tag;
+
+            if (error_load) begin
+                error_tag_valid <= 1'b1;
+                error_tag_overrun <= bad_event & beat_event;
+                error_cause <= beat_event ? {1'b1, beat_decerr} : 2'd1;
+                error_tag <= beat_event ? beat_tag : bad_tag;
+            end else if (clear_error_tag) begin
+                error_tag_valid <= 1'b0;
+                error_tag_overrun <= 1'b0;
+                error_cause <= 2'd0;
+                error_tag <= 8'd0;
+            end else if (error_any)
+                error_tag_overrun <= 1'b1;
         end
     end
+
+    // Revision. Each bit comes from a tie cell of its own, which lets a
+    // change of the metal layers alone set a later release number.
+    localparam [15:0] REVISION = 16'h0103;
+
+    wire [15:0] revision;
+
+    genvar b;
+    generate
+        for (b = 0; b < 16; b = b + 1) begin : revision_bit
+            tle_tie #(
+                .VALUE (REVISION[b])
+            ) u_tie (
+                .value (revision[b])
+            );
+        end
+    endgenerate
 
     // Read data, from the address alone
     always @(*) begin
@@ -119,6 +176,8 @@ module tle_top_regs (
             ADDRESS_REPLAY:   reg_read_data = replay_count;
             ADDRESS_LAST_TAG: reg_read_data = {8'd0, last_tag};
             ADDRESS_PARK:     reg_read_data = {12'd0, park_allow};
+            ADDRESS_ERROR_TAG: reg_read_data = {error_tag_valid, error_tag_overrun, 4'd0, error_cause, error_tag};
+            ADDRESS_REVISION: reg_read_data = revision;
             default:          reg_read_data = 16'd0;
         endcase
     end

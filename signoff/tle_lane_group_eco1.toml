@@ -6,7 +6,7 @@ design = "designs/tle_lane_group.json"
 # Constraints of the ECO: the chain inputs' proven setup exception and the
 # budgets derived from release 1.0's top, which -D constraints=FOLDER can replace
 [vars]
-constraints = "constraints/eco1"
+constraints = "constraints/grade1000"
 
 [files]
 synth = "build/synth/tle_lane_group/synth.v"

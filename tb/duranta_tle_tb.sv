@@ -159,6 +159,36 @@ module duranta_tle_tb;
         .edge_data    (edge_data)
     );
 
+    // Group clocks at the partitions' clk pins. Parking shows at no port, and sign-off's bench may not
+    // look inside the design, so the probe is built only with TLE_TB_PARK_PROBE (the simulator's file
+    // list defines it). A run without it reports the parking checks that it skipped. The partitions are
+    // macros of the top, so u_group0 to u_group3 and their clk pins keep these names in the netlists.
+`ifdef TLE_TB_PARK_PROBE
+    localparam bit PARK_PROBE = 1;
+    wire [3:0] group_clk = {dut.u_group3.clk, dut.u_group2.clk, dut.u_group1.clk, dut.u_group0.clk};
+`else
+    localparam bit PARK_PROBE = 0;
+    wire [3:0] group_clk = 4'd0;
+`endif
+    int group_clk_edges [GROUPS];
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group_clk
+        initial group_clk_edges[g] = 0;
+        always @(posedge group_clk[g])
+            group_clk_edges[g]++;
+    end
+
+    // Every access to node 0 reaches the ERROR_TAG and REVISION checks
+    always @(u_ring.noted)
+        while (u_ring.notes.size() > 0) begin
+            access_note_t note;
+            note = u_ring.notes.pop_front();
+            if (note.node == 0 && !note.finished)
+                u_score.top_access_started(note.write, note.address, note.write_data);
+            else if (note.node == 0)
+                u_score.top_access_finished(note.write, note.address, note.write_data, note.read_data, note.ok);
+        end
+
     // Run settings
     string test_name = "workload";
     int seed = 1;
@@ -341,6 +371,8 @@ module duranta_tle_tb;
             fail($sformatf("%s FLAGS reads %h, expected %h", when, flags, u_score.flags));
         if (u_score.last_tag_known)
             ring_expect(0, TOP_LAST_TAG, {8'd0, u_score.last_tag}, {when, " LAST_TAG"});
+        ring_read(0, TOP_ERROR_TAG, value);
+        ring_read(0, TOP_REVISION, value);
         for (int g = 0; g < GROUPS; g++) begin
             ring_expect(g + 1, GROUP_REPLAY_COUNT, 16'(u_score.group_replays[g]),
                         $sformatf("%s group %0d REPLAY_COUNT", when, g));
@@ -357,6 +389,7 @@ module duranta_tle_tb;
 
     // Every register at its reset value
     task automatic check_reset_values(string when);
+        logic [15:0] value;
         ring_expect(0, TOP_ID, 16'h7E10, {when, " ID"});
         ring_expect(0, TOP_AXI_CTRL, 16'h0003, {when, " AXI_CTRL"});
         ring_expect(0, TOP_FLAGS, 16'h0000, {when, " FLAGS"});
@@ -366,6 +399,8 @@ module duranta_tle_tb;
         ring_expect(0, TOP_REPLAY_COUNT, 16'h0000, {when, " REPLAY_COUNT"});
         ring_expect(0, TOP_LAST_TAG, 16'h0000, {when, " LAST_TAG"});
         ring_expect(0, TOP_PARK_CTRL, 16'h000F, {when, " PARK_CTRL"});
+        ring_expect(0, TOP_ERROR_TAG, 16'h0000, {when, " ERROR_TAG"});
+        ring_read(0, TOP_REVISION, value);
         for (int g = 0; g < GROUPS; g++) begin
             ring_expect(g + 1, GROUP_ID, 16'h7E11, $sformatf("%s group %0d ID", when, g));
             ring_expect(g + 1, GROUP_SCRATCH, 16'h0000, $sformatf("%s group %0d SCRATCH", when, g));
@@ -373,6 +408,38 @@ module duranta_tle_tb;
             ring_expect(g + 1, GROUP_REPLAY_COUNT, 16'h0000, $sformatf("%s group %0d REPLAY_COUNT", when, g));
             ring_expect(g + 1, GROUP_FILL_COUNT, 16'h0000, $sformatf("%s group %0d FILL_COUNT", when, g));
         end
+    endtask
+
+    // Parking: with the block idle and no ring access in flight, every group that PARK_CTRL allows to
+    // park must have its clock stopped, and every other group must have it running. No time is given
+    // for the gate to close, so the bench allows PARK_SETTLE_CYCLES from the last access.
+    localparam int PARK_SETTLE_CYCLES = 200;
+    localparam int PARK_WINDOW_CYCLES = 100;
+    int park_checks = 0;
+    int park_checks_skipped = 0;
+
+    task automatic check_parking(string when);
+        logic [15:0] allowed;
+        int counted [GROUPS];
+        int edges;
+        if (!PARK_PROBE) begin
+            park_checks_skipped++;
+            return;
+        end
+        ring_read(0, TOP_PARK_CTRL, allowed);
+        wait_cycles(PARK_SETTLE_CYCLES);
+        counted = group_clk_edges;
+        wait_cycles(PARK_WINDOW_CYCLES);
+        for (int g = 0; g < GROUPS; g++) begin
+            edges = group_clk_edges[g] - counted[g];
+            if (allowed[g] && edges != 0)
+                fail($sformatf("group %0d not parked %s: %0d clock edges in %0d idle cycles, PARK_CTRL %h",
+                               g, when, edges, PARK_WINDOW_CYCLES, allowed));
+            else if (!allowed[g] && edges < PARK_WINDOW_CYCLES - 1)
+                fail($sformatf("group %0d parked %s although PARK_CTRL %h does not allow it: %0d clock edges in %0d cycles",
+                               g, when, allowed, edges, PARK_WINDOW_CYCLES));
+        end
+        park_checks++;
     endtask
 
     // Edge quiet and every fill drained
@@ -814,6 +881,7 @@ module duranta_tle_tb;
             fail("bench: the fetch never had two bursts outstanding");
 
         r_stalls_at_full_load();
+        error_tag_cases();
     endtask
 
     // R stalls of 16, 17, 60 and 150 cycles in one full-load stream, each started at a request so that
@@ -882,6 +950,340 @@ module duranta_tle_tb;
         check_registers("after the R stalls at full load");
     endtask
 
+    // ERROR_TAG cases use tiles of group 0 with one replay each, fetched without a request
+    function automatic descriptor_t tag_tile(int index);
+        return tile(index, index % `TLE_LAYOUTS, 4'b0001, index % 2, 1);
+    endfunction
+
+    // A bad descriptor of each kind in turn
+    function automatic descriptor_t bad_tile(int index);
+        descriptor_t d;
+        d = tag_tile(index);
+        case (index % 5)
+            0: d.base[8:0] = 9'h040;
+            1: d.reserved_low = 3'b001;
+            2: d.mask = 4'h0;
+            3: d.reserved_high = 16'h8000;
+            default: if (`TLE_LAYOUTS < 16) d.layout = 4'(`TLE_LAYOUTS); else d.mask = 4'h0;
+        endcase
+        return d;
+    endfunction
+
+    // Each cause, two errored beats of one tile, writes with and without bit 15, and the resets. Every
+    // tag here has bit 7 clear, so a write-back of a value read has bit 15 set and bit 7 clear. Each
+    // write meets a fresh capture, so that a wrong clear shows at that write.
+    task automatic error_tag_causes();
+        logic [15:0] writes [4] = '{16'h0000, 16'h7FFF, 16'h0080, 16'h8000};
+        descriptor_t d;
+        logic [15:0] held;
+        logic [15:0] value;
+        int index;
+
+        restart();
+        ring_expect(0, TOP_ERROR_TAG, 16'h0000, "ERROR_TAG after rst_n");
+        ring_write(0, TOP_ERROR_TAG, 16'h7FFF);
+        ring_expect(0, TOP_ERROR_TAG, 16'h0000, "ERROR_TAG after a write of 7FFF while clear");
+        ring_write(0, TOP_ERROR_TAG, 16'h0080);
+        ring_expect(0, TOP_ERROR_TAG, 16'h0000, "ERROR_TAG after a write of 0080 while clear");
+
+        // Bit 15 at 0 keeps a captured bad descriptor, bit 15 alone clears it
+        foreach (writes[k]) begin
+            if (k > 0)
+                restart();
+            d = bad_tile(600 + k);
+            void'(push_descriptor(d));
+            wait_cycles(20);
+            held = error_tag_value(CAUSE_BAD_DESC, d.tag, 1'b0);
+            ring_expect(0, TOP_ERROR_TAG, held, "ERROR_TAG after a bad descriptor");
+            ring_write(0, TOP_ERROR_TAG, writes[k]);
+            ring_expect(0, TOP_ERROR_TAG, writes[k][TAG_VALID] ? 16'h0000 : held,
+                        $sformatf("ERROR_TAG after a write of %h", writes[k]));
+        end
+
+        // A driver's write-back of the value that it read
+        restart();
+        d = tag_tile(604);
+        u_axi.add_error(fetch_address(d, 3, 0), 6, 2'b10);
+        index = push_descriptor(d);
+        wait_landed(index);
+        ring_read(0, TOP_ERROR_TAG, value);
+        if (value !== error_tag_value(CAUSE_SLVERR, d.tag, 1'b0))
+            fail($sformatf("ERROR_TAG after an SLVERR beat reads %h, expected %h", value,
+                           error_tag_value(CAUSE_SLVERR, d.tag, 1'b0)));
+        if (value[7] !== 1'b0)
+            fail($sformatf("bench: ERROR_TAG %h to write back has tag bit 7 set", value));
+        ring_write(0, TOP_ERROR_TAG, value);
+        ring_expect(0, TOP_ERROR_TAG, 16'h0000, $sformatf("ERROR_TAG after writing back %h", value));
+
+        d = tag_tile(602);
+        u_axi.add_error(fetch_address(d, 7, 0), 1, 2'b11);
+        index = push_descriptor(d);
+        wait_landed(index);
+        ring_expect(0, TOP_ERROR_TAG, error_tag_value(CAUSE_DECERR, d.tag, 1'b0), "ERROR_TAG after a DECERR beat");
+        ring_write(0, TOP_ERROR_TAG, 16'hC3A5);
+        ring_expect(0, TOP_ERROR_TAG, 16'h0000, "ERROR_TAG after a write of C3A5");
+
+        d = tag_tile(603);
+        u_axi.add_error(fetch_address(d, 2, 0), 4, 2'b11);
+        u_axi.add_error(fetch_address(d, 5, 0), 0, 2'b10);
+        index = push_descriptor(d);
+        wait_landed(index);
+        held = error_tag_value(CAUSE_DECERR, d.tag, 1'b1);
+        ring_expect(0, TOP_ERROR_TAG, held, "ERROR_TAG after two errored beats of one tile");
+        ring_write(0, TOP_ERROR_TAG, 16'h7FFF);
+        ring_expect(0, TOP_ERROR_TAG, held, "ERROR_TAG with [14] after a write of 7FFF");
+
+        // Writes to other registers and ring_rst_n leave it, rst_n clears it
+        ring_write(0, TOP_REVISION, 16'h0000);
+        ring_expect(0, TOP_REVISION, REVISION, "REVISION after a write");
+        ring_write(0, TOP_FLAGS, 16'h001F);
+        u_score.flags = 5'd0;
+        ring_write(0, TOP_ERROR_COUNT, 16'h0000);
+        ring_expect(0, TOP_ERROR_TAG, held, "ERROR_TAG after writes to REVISION, FLAGS and ERROR_COUNT");
+        reset_ring(1'b0);
+        ring_expect(0, TOP_ERROR_TAG, held, "ERROR_TAG after ring_rst_n");
+        restart();
+        ring_expect(0, TOP_ERROR_TAG, 16'h0000, "ERROR_TAG after rst_n");
+    endtask
+
+    // A bad descriptor behind a full tile table waits in the queue, but it is captured at its handshake,
+    // ahead of an errored beat of an older tile whose data R holds back for 200 cycles
+    task automatic error_tag_behind_full_table();
+        descriptor_t d;
+        descriptor_t bad;
+        int first;
+        longint accepted;
+        restart();
+        u_axi.hold_until = cycle + 200;
+        first = u_score.tile_count;
+        for (int k = 0; k < 4; k++) begin
+            d = tag_tile(610 + k);
+            if (k == 1)
+                u_axi.add_error(fetch_address(d, 4, 0), 2, 2'b10);
+            void'(push_descriptor(d));
+        end
+        bad = bad_tile(614);
+        void'(push_descriptor(bad));
+        wait_landed(first + 1);
+        if (u_score.tile_count != first + 5 || u_score.last_bad_event >= u_score.last_beat_event)
+            fail("bench: the bad descriptor was not taken ahead of the errored beat");
+        ring_expect(0, TOP_ERROR_TAG, error_tag_value(CAUSE_BAD_DESC, bad.tag, 1'b1),
+                    "ERROR_TAG with a bad descriptor behind a full table");
+
+        // The table then drains in order
+        wait_cycles(400);
+        request_held(HINT_AUTO, accepted);
+        for (int k = 1; k < 5; k++)
+            request_at(accepted + REQUEST_SPACING * k, HINT_AUTO);
+        wait_quiet();
+        check_registers("after a bad descriptor behind a full table");
+    endtask
+
+    // A bad descriptor and an errored beat at one edge or one edge apart (beat_after: edges from the
+    // descriptor's handshake to the beat's). R is held until all eight bursts of a one-group tile are out,
+    // and then the first beat, which carries the error, is taken at the second rising edge after the
+    // release. A descriptor pushed at a falling edge is taken at the next rising one.
+    task automatic error_tag_meeting(int beat_after, bit loaded, logic [1:0] response, int base_index);
+        descriptor_t d;
+        descriptor_t bad;
+        descriptor_t older;
+        logic [15:0] expected;
+        restart();
+        older = bad_tile(base_index + 2);
+        if (loaded) begin
+            void'(push_descriptor(older));
+            wait_cycles(10);
+        end
+        d = tag_tile(base_index);
+        bad = bad_tile(base_index + 1);
+        u_axi.add_error(fetch_address(d, 0, 0), 0, response);
+        u_axi.hold_until = cycle + 1000000;
+        void'(push_descriptor(d));
+        wait_cycles(100);
+        if (m_axi_rready !== 1'b1 || desc_ready !== 1'b1 || u_axi.outstanding() != 8)
+            fail("bench: R or the descriptor port not ready for the meeting events");
+
+        u_axi.hold_until = 0;
+        repeat (1 - beat_after) @(negedge clk);
+        desc_queue.push_back(pack_descriptor(bad));
+        wait_cycles(20);
+        if (u_score.last_beat_event - u_score.last_bad_event != longint'(beat_after))
+            fail($sformatf("bench: errored beat %0d edges after the bad descriptor, expected %0d",
+                           u_score.last_beat_event - u_score.last_bad_event, beat_after));
+        if (loaded)
+            expected = error_tag_value(CAUSE_BAD_DESC, older.tag, 1'b1);
+        else if (beat_after > 0)
+            expected = error_tag_value(CAUSE_BAD_DESC, bad.tag, 1'b1);
+        else
+            expected = error_tag_value(response, d.tag, 1'b1);
+        ring_expect(0, TOP_ERROR_TAG, expected, $sformatf("ERROR_TAG with the beat %0d edges after the bad descriptor%s",
+                                                        beat_after, loaded ? ", register loaded before" : ""));
+    endtask
+
+    // Time of the last rising clk edge, which gives the phase of the two clocks at a ring_clk edge
+    realtime clk_rise_time = 0;
+
+    always @(posedge clk)
+        clk_rise_time = $realtime;
+
+    // Waits for a rising ring_clk edge at which clk has the given phase. Where the clk period does not
+    // divide the ring period (0.909 ns) the phase drifts by some picoseconds a ring cycle, and the clk
+    // edge at which an access is performed may then move by one between two accesses sent from ring
+    // edges a few hundred nanoseconds apart.
+    task automatic wait_ring_phase(realtime phase);
+        realtime now;
+        for (int k = 0; k < 2000; k++) begin
+            @(posedge ring_clk);
+            now = $realtime - clk_rise_time;
+            if (now - phase < 0.0005 && phase - now < 0.0005)
+                return;
+        end
+        fail($sformatf("bench: no ring_clk edge with clk %0.3f ns after its rising edge", phase));
+    endtask
+
+    // Edges from a falling clk edge just after a ring_clk edge to the edge at which a write to node 0 sent
+    // from there is performed, found from ARCACHE, which shows AXI_CTRL[3:0] at the port, and the phase of
+    // the clocks at that ring_clk edge. The ring handshake does not depend on the address, so a write to
+    // ERROR_TAG sent at the same phase is performed at the same edge.
+    task automatic node0_write_edge(output int write_edge, output realtime phase);
+        logic [3:0] old_cache;
+        old_cache = m_axi_arcache;
+        u_score.axi_ctrl = {12'd0, ~old_cache};
+        @(posedge ring_clk);
+        phase = $realtime - clk_rise_time;
+        @(negedge clk);
+        write_edge = 0;
+        fork
+            ring_write(0, TOP_AXI_CTRL, {12'd0, ~old_cache});
+            while (m_axi_arcache === old_cache && write_edge < 1000) begin
+                @(negedge clk);
+                write_edge++;
+            end
+        join
+    endtask
+
+    // A write of data racing two bad descriptors taken one edge apart, the first lead edges after the
+    // edge of the write, with older bad descriptors already captured (two leave [14] set). An event
+    // reaches the register one edge after its handshake and is taken after a clear of that edge, so with
+    // bit 15 at 1 a lead of -3 or less leaves the register cleared, -2 loads the second descriptor alone,
+    // and -1 or more loads the first with [14]. With bit 15 at 0 every lead ends as if no write came.
+    task automatic error_tag_race(int lead, logic [15:0] data, int older);
+        descriptor_t first;
+        descriptor_t second;
+        descriptor_t oldest;
+        logic [15:0] expected;
+        int write_edge;
+        realtime phase;
+        restart();
+        oldest = bad_tile(640);
+        for (int k = 0; k < older; k++)
+            void'(push_descriptor(bad_tile(640 + k)));
+        first = bad_tile(642);
+        second = bad_tile(643);
+        wait_cycles(10);
+        node0_write_edge(write_edge, phase);
+        if (write_edge + lead < 1 || write_edge >= 1000) begin
+            fail($sformatf("bench: a node 0 write performed %0d edges after it was sent", write_edge));
+            return;
+        end
+        if (lead == 1 && data == 16'h8000)
+            $display("INFO node 0 writes performed %0d edges after the ring phase", write_edge);
+
+        wait_cycles(10);
+        wait_ring_phase(phase);
+        @(negedge clk);
+        fork
+            ring_write(0, TOP_ERROR_TAG, data);
+            begin
+                repeat (write_edge + lead - 1) @(negedge clk);
+                desc_queue.push_back(pack_descriptor(first));
+                desc_queue.push_back(pack_descriptor(second));
+            end
+        join
+        wait_cycles(10);
+        if (data[TAG_VALID] !== 1'b1 && older == 0)
+            expected = error_tag_value(CAUSE_BAD_DESC, first.tag, 1'b1);
+        else if (data[TAG_VALID] !== 1'b1)
+            expected = error_tag_value(CAUSE_BAD_DESC, oldest.tag, 1'b1);
+        else if (lead <= -3)
+            expected = 16'h0000;
+        else if (lead == -2)
+            expected = error_tag_value(CAUSE_BAD_DESC, second.tag, 1'b0);
+        else
+            expected = error_tag_value(CAUSE_BAD_DESC, first.tag, 1'b1);
+        ring_expect(0, TOP_ERROR_TAG, expected,
+                    $sformatf("ERROR_TAG with descriptors %0d and %0d edges from a write of %h, %0d older",
+                              lead, lead + 1, data, older));
+    endtask
+
+    // Writes cut by a ring reset at offset ns into the access. Each is performed at most once and with
+    // its own data, so 7FFF leaves a captured descriptor and 8000 may clear it. Once the cut write can
+    // no longer arrive, a later descriptor must find the register as the read after the cut left it.
+    int tag_cut_cleared = 0;
+    int tag_cut_kept = 0;
+    int tag_cut_whole = 0;
+
+    task automatic error_tag_cut_write(logic [15:0] data, real offset, int base_index);
+        descriptor_t bad;
+        descriptor_t later;
+        logic [15:0] held;
+        logic [15:0] value;
+        bit ok;
+        restart();
+        bad = bad_tile(base_index);
+        later = bad_tile(base_index + 1);
+        void'(push_descriptor(bad));
+        wait_cycles(20);
+        held = error_tag_value(CAUSE_BAD_DESC, bad.tag, 1'b0);
+        ring_expect(0, TOP_ERROR_TAG, held, "ERROR_TAG before a cut write");
+        ok = 0;
+        fork
+            u_ring.access(0, 1'b1, TOP_ERROR_TAG, data, value, ok, 0);
+            begin
+                #(offset);
+                reset_ring(1'b0);
+            end
+        join
+        ring_read(0, TOP_ERROR_TAG, value);
+        if (data[TAG_VALID] !== 1'b1 && value !== held)
+            fail($sformatf("ERROR_TAG reads %h after a write of %h cut %0.1f ns in, expected %h", value, data,
+                           offset, held));
+        if (!ok && data[TAG_VALID] === 1'b1 && value === 16'h0000)
+            tag_cut_cleared++;
+        else if (!ok && data[TAG_VALID] === 1'b1)
+            tag_cut_kept++;
+        else if (ok)
+            tag_cut_whole++;
+
+        wait_cycles(u_score.TAG_CUT_WRITE_CYCLES + 50);
+        void'(push_descriptor(later));
+        wait_cycles(20);
+        ring_expect(0, TOP_ERROR_TAG, value === 16'h0000 ? error_tag_value(CAUSE_BAD_DESC, later.tag, 1'b0)
+                                                         : held | 16'h4000,
+                    $sformatf("ERROR_TAG after a write of %h cut %0.1f ns in and a later descriptor", data, offset));
+    endtask
+
+    task automatic error_tag_cases();
+        error_tag_causes();
+        error_tag_behind_full_table();
+        error_tag_meeting(0, 1'b0, 2'b10, 620);
+        error_tag_meeting(0, 1'b1, 2'b11, 624);
+        error_tag_meeting(1, 1'b0, 2'b11, 628);
+        error_tag_meeting(-1, 1'b0, 2'b10, 632);
+        for (int lead = -4; lead <= 1; lead++) begin
+            error_tag_race(lead, 16'h8000, 2);
+            error_tag_race(lead, 16'h7FFF, 1);
+            error_tag_race(lead, 16'h7FFF, 0);
+        end
+        for (int k = 0; k < 12; k++) begin
+            error_tag_cut_write(16'h8000, 3.7 + 17.0 * k, 650 + 2 * k);
+            error_tag_cut_write(16'h7FFF, 3.7 + 17.0 * k, 650 + 2 * k);
+        end
+        $display("INFO writes of 8000 cut by ring_rst_n: %0d cleared ERROR_TAG, %0d left it; %0d writes ended before the reset",
+                 tag_cut_cleared, tag_cut_kept, tag_cut_whole);
+        check_registers("after the ERROR_TAG cases");
+    endtask
+
     task automatic write_read(int node, logic [7:0] address, logic [15:0] data, string name);
         ring_write(node, address, data);
         ring_expect(node, address, data, name);
@@ -890,8 +1292,10 @@ module duranta_tle_tb;
     // Ring access to parked groups and to one while another streams (R3)
     task automatic test_ring();
         descriptor_t tiles [$];
+        descriptor_t bad;
         longint first;
         longint last;
+        longint accepted;
         logic [15:0] value;
 
         // Parked since reset
@@ -908,10 +1312,32 @@ module duranta_tle_tb;
         ring_expect(0, 8'h40, 16'h0000, "top unknown address");
         ring_write(0, TOP_ID, 16'h1234);
         ring_expect(0, TOP_ID, 16'h7E10, "top ID after a write");
+        check_parking("after reset");
         write_read(0, TOP_PARK_CTRL, 16'h0005, "PARK_CTRL");
+        check_parking("with PARK_CTRL 0005");
         write_read(0, TOP_PARK_CTRL, 16'h000F, "PARK_CTRL");
         write_read(0, TOP_AXI_CTRL, 16'h0A5C, "AXI_CTRL");
         u_score.axi_ctrl = 16'h0A5C;
+
+        // REVISION ignores writes, ERROR_TAG keeps a bad descriptor through a ring reset
+        ring_write(0, TOP_REVISION, 16'hA5A5);
+        ring_expect(0, TOP_REVISION, REVISION, "REVISION after a write");
+        ring_write(0, TOP_ERROR_TAG, 16'hFFFF);
+        ring_expect(0, TOP_ERROR_TAG, 16'h0000, "ERROR_TAG after a write of FFFF while clear");
+        ring_write(0, TOP_ERROR_TAG, 16'h7FFF);
+        ring_expect(0, TOP_ERROR_TAG, 16'h0000, "ERROR_TAG after a write of 7FFF while clear");
+        bad = tile(20, 0, 4'h0, 1'b0, 1);
+        void'(push_descriptor(bad));
+        wait_cycles(20);
+        ring_expect(0, TOP_ERROR_TAG, error_tag_value(CAUSE_BAD_DESC, bad.tag, 1'b0), "ERROR_TAG after a bad descriptor");
+        reset_ring(1'b1);
+        ring_expect(0, TOP_ERROR_TAG, error_tag_value(CAUSE_BAD_DESC, bad.tag, 1'b0), "ERROR_TAG after ring_rst_n");
+        check_parking("after a ring reset");
+        request_held(HINT_AUTO, accepted);
+        ring_write(0, TOP_ERROR_TAG, 16'h0001);
+        ring_expect(0, TOP_ERROR_TAG, error_tag_value(CAUSE_BAD_DESC, bad.tag, 1'b0), "ERROR_TAG after a write of 0001");
+        ring_write(0, TOP_ERROR_TAG, 16'h8000);
+        ring_expect(0, TOP_ERROR_TAG, 16'h0000, "ERROR_TAG after a write of 8000");
         $display("INFO parked ring accesses took at most %0d ring cycles", u_ring.longest);
 
         // Group 1 streams while every node is accessed
@@ -921,13 +1347,16 @@ module duranta_tle_tb;
             full_rate_stream(tiles, first, last, HINT_REPLAY);
             begin
                 wait_cycles(700);
-                for (int round = 0; round < 6; round++)
+                for (int round = 0; round < 6; round++) begin
                     for (int g = 0; g < GROUPS; g++) begin
                         write_read(g + 1, GROUP_SCRATCH, 16'hC000 + 16'(16 * round + g),
                                    $sformatf("group %0d SCRATCH with group 1 streaming", g));
                         ring_read(g + 1, GROUP_STATUS, value);
                         ring_read(0, TOP_REPLAY_COUNT, value);
                     end
+                    ring_read(0, TOP_ERROR_TAG, value);
+                    ring_read(0, TOP_REVISION, value);
+                end
             end
         join
         wait_quiet();
@@ -1323,6 +1752,7 @@ module duranta_tle_tb;
         end
         ring_write(0, TOP_PARK_CTRL, 16'h000F);
         check_registers("after the ring reset sweep");
+        check_parking("after the ring reset sweep");
     endtask
 
     // Both resets together at their minimum lengths, mid-traffic
@@ -1386,6 +1816,7 @@ module duranta_tle_tb;
         request_stream(accepted + REQUEST_SPACING, 3, HINT_AUTO, last);
         wait_quiet();
         check_registers("after both resets");
+        check_parking("after both resets and a stream");
     endtask
 
     // Release before the start: A, B and C of one group, C landed and waiting for A's set while A's last
@@ -1665,6 +2096,13 @@ module duranta_tle_tb;
                  u_score.underruns_seen, u_score.decided_by_edge, u_score.ar_count);
         if (u_score.rready_low_cycles > 0)
             $display("INFO m_axi_rready low in %0d cycles outside reset", u_score.rready_low_cycles);
+        $display("INFO %0d reads of ERROR_TAG and %0d of REVISION checked, %0d writes to ERROR_TAG with bit 15 and %0d without",
+                 u_score.tag_reads, u_score.revision_reads, u_score.tag_clearing_writes, u_score.tag_other_writes);
+        if (park_checks > 0)
+            $display("INFO parking checked %0d times", park_checks);
+        if (park_checks_skipped > 0)
+            $display("INFO parking NOT CHECKED: %0d checks skipped, the bench was built without TLE_TB_PARK_PROBE",
+                     park_checks_skipped);
         if (u_score.lane_errors > 0)
             $display("INFO lane cycles missing %0d, without a replay %0d, wrong data %0d, data while invalid %0d",
                      u_score.lanes_missing, u_score.lanes_extra, u_score.lanes_wrong, u_score.lanes_dirty);

@@ -49,6 +49,8 @@ package tle_tb_pkg;
     localparam logic [7:0] TOP_REPLAY_COUNT = 8'h06;
     localparam logic [7:0] TOP_LAST_TAG = 8'h07;
     localparam logic [7:0] TOP_PARK_CTRL = 8'h08;
+    localparam logic [7:0] TOP_ERROR_TAG = 8'h09;
+    localparam logic [7:0] TOP_REVISION = 8'h0A;
     localparam logic [7:0] GROUP_ID = 8'h00;
     localparam logic [7:0] GROUP_SCRATCH = 8'h01;
     localparam logic [7:0] GROUP_STATUS = 8'h02;
@@ -60,6 +62,44 @@ package tle_tb_pkg;
     localparam int FLAG_NO_TILE = 2;
     localparam int FLAG_BAD_DESC = 3;
     localparam int FLAG_RRESP = 4;
+
+    localparam logic [15:0] REVISION = 16'h0103;
+
+    // ERROR_TAG causes and bits
+    localparam logic [1:0] CAUSE_BAD_DESC = 2'd1;
+    localparam logic [1:0] CAUSE_SLVERR = 2'd2;
+    localparam logic [1:0] CAUSE_DECERR = 2'd3;
+    localparam int TAG_OVERRUN = 14;
+    localparam int TAG_VALID = 15;
+
+    function automatic logic [15:0] error_tag_value(logic [1:0] cause, logic [7:0] tag, bit overrun);
+        return {1'b1, overrun, 4'd0, cause, tag};
+    endfunction
+
+    // ERROR_TAG after the events that reach it at one edge: the first event since a clear loads
+    // the register, an errored beat ahead of a bad descriptor of the same edge, and every other
+    // event sets the overrun bit
+    function automatic logic [15:0] error_tag_after(logic [15:0] value, bit bad, logic [7:0] bad_tag,
+                                                    bit beat, logic [1:0] beat_cause, logic [7:0] beat_tag);
+        if (!bad && !beat)
+            return value;
+        if (value[TAG_VALID])
+            return value | (16'd1 << TAG_OVERRUN);
+        if (beat)
+            return error_tag_value(beat_cause, beat_tag, bad);
+        return error_tag_value(CAUSE_BAD_DESC, bad_tag, 1'b0);
+    endfunction
+
+    // A ring access as the ring master starts or ends it
+    typedef struct {
+        bit finished;
+        int node;
+        bit write;
+        logic [7:0] address;
+        logic [15:0] write_data;
+        logic [15:0] read_data;
+        bit ok;
+    } access_note_t;
 
     typedef struct {
         logic [39:0] base;

@@ -10,6 +10,8 @@ module tle_tb_ring_master (
     input  logic [7:0] out_data
 );
 
+    import tle_tb_pkg::*;
+
     // Ring cycles from the first request byte to the last response byte
     int bound = 40;
     int longest = 0;
@@ -25,6 +27,17 @@ module tle_tb_ring_master (
 
     always @(negedge ring_rst_n)
         reset_start_cycle = ring_cycle;
+
+    // Each access as it starts and ends, for the bench's register models. Notes are queued because
+    // one access may end and the next start in the same time step.
+    access_note_t notes [$];
+    event noted;
+
+    function automatic void note(bit finished, int node, bit write, logic [7:0] address,
+                                 logic [15:0] write_data, logic [15:0] read_data, bit ok);
+        notes.push_back('{finished, node, write, address, write_data, read_data, ok});
+        -> noted;
+    endfunction
 
     initial begin
         in_valid = 1'b0;
@@ -85,6 +98,7 @@ module tle_tb_ring_master (
         received.delete();
         aborted = 0;
         waiting = 1;
+        note(0, node, write, address, data, 16'h0000, 0);
         send_byte({1'b0, write, 3'b000, 3'(node)});
         start = ring_cycle + 1;
         send_byte(address);
@@ -103,6 +117,7 @@ module tle_tb_ring_master (
 
         if (aborted) begin
             received.delete();
+            note(1, node, write, address, data, 16'h0000, 0);
             return;
         end
         if (received.size() < 4) begin
@@ -110,6 +125,7 @@ module tle_tb_ring_master (
                              node, address, allowed));
             // A lost frame would stall the ring, so stop judging further accesses
             received.delete();
+            note(1, node, write, address, data, 16'h0000, 0);
             return;
         end
 
@@ -126,6 +142,7 @@ module tle_tb_ring_master (
             report($sformatf("unknown response data from node %0d address 0x%02h", node, address));
         received.delete();
         ok = 1;
+        note(1, node, write, address, data, read_data, 1);
     endtask
 
     // A write frame on ring_in while the ring is held in reset, which must be ignored

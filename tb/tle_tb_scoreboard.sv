@@ -88,6 +88,41 @@ module tle_tb_scoreboard (
     int group_tiles_replayed [GROUPS];
     logic [15:0] axi_ctrl = 16'h0003;
 
+    // ERROR_TAG as the set of values it may hold. Only a write with data bit 15 at 1 clears it, and it
+    // may be performed in any cycle of its ring access, so while one is open every state not yet
+    // cleared forks a cleared copy at each edge. A read keeps the states that held its value in some
+    // cycle of the read.
+    localparam int TAG_STATES = 16;
+    localparam int TAG_SEEN = 16;
+    localparam int TAG_CUT_WRITE_CYCLES = 200;
+    logic [15:0] tag_state [TAG_STATES];
+    bit tag_cleared [TAG_STATES];
+    logic [15:0] tag_seen [TAG_STATES][TAG_SEEN];
+    int tag_seen_count [TAG_STATES];
+    int tag_states = 1;
+    bit tag_write_open = 0;
+    longint tag_write_until = -1;
+    bit tag_read_open = 0;
+    int tag_reads = 0;
+    int tag_clearing_writes = 0;
+    int tag_other_writes = 0;
+    int revision_reads = 0;
+
+    // Events taken at the last edge, which reach the register at this one
+    bit tag_bad = 0;
+    logic [7:0] tag_bad_tag = 8'd0;
+    bit tag_beat = 0;
+    logic [1:0] tag_beat_cause = 2'd0;
+    logic [7:0] tag_beat_tag = 8'd0;
+    longint last_bad_event = -1;
+    longint last_beat_event = -1;
+
+    initial begin
+        tag_state[0] = 16'h0000;
+        tag_cleared[0] = 0;
+        tag_seen_count[0] = 0;
+    end
+
     // Fetch order and bursts in flight
     logic [39:0] fetch_address_queue [$];
     int fetch_tile_queue [$];
@@ -142,6 +177,178 @@ module tle_tb_scoreboard (
         return 0;
     endfunction
 
+    // ERROR_TAG states
+    function automatic void tag_add_seen(int s, logic [15:0] value);
+        for (int k = 0; k < tag_seen_count[s]; k++)
+            if (tag_seen[s][k] === value)
+                return;
+        if (tag_seen_count[s] < TAG_SEEN) begin
+            tag_seen[s][tag_seen_count[s]] = value;
+            tag_seen_count[s]++;
+        end
+    endfunction
+
+    function automatic void tag_copy(int to, int from);
+        tag_state[to] = tag_state[from];
+        tag_cleared[to] = tag_cleared[from];
+        tag_seen_count[to] = tag_seen_count[from];
+        for (int k = 0; k < tag_seen_count[from]; k++)
+            tag_seen[to][k] = tag_seen[from][k];
+    endfunction
+
+    // States of one value and one clear merge, with the values that either was seen with
+    function automatic void tag_merge();
+        int kept;
+        int same;
+        kept = 0;
+        for (int s = 0; s < tag_states; s++) begin
+            same = -1;
+            for (int k = 0; k < kept; k++)
+                if (tag_state[k] === tag_state[s] && tag_cleared[k] == tag_cleared[s])
+                    same = k;
+            if (same < 0) begin
+                if (kept != s)
+                    tag_copy(kept, s);
+                kept++;
+            end else begin
+                for (int k = 0; k < tag_seen_count[s]; k++)
+                    tag_add_seen(same, tag_seen[s][k]);
+            end
+        end
+        tag_states = kept;
+    endfunction
+
+    // One edge: a clear that may fall on it, then the events of the edge before
+    task automatic error_tag_edge();
+        int count;
+        count = tag_states;
+        if (tag_write_open || cycle < tag_write_until) begin
+            for (int s = 0; s < count; s++)
+                if (!tag_cleared[s]) begin
+                    if (tag_states == TAG_STATES) begin
+                        fail("bench: too many ERROR_TAG states");
+                        break;
+                    end
+                    tag_copy(tag_states, s);
+                    tag_state[tag_states] = 16'h0000;
+                    tag_cleared[tag_states] = 1;
+                    tag_states++;
+                end
+        end
+        for (int s = 0; s < tag_states; s++) begin
+            tag_state[s] = error_tag_after(tag_state[s], tag_bad, tag_bad_tag, tag_beat, tag_beat_cause, tag_beat_tag);
+            if (tag_read_open)
+                tag_add_seen(s, tag_state[s]);
+        end
+        tag_bad = 0;
+        tag_beat = 0;
+        tag_merge();
+    endtask
+
+    function automatic void error_tag_reset();
+        for (int s = 1; s < tag_states; s++)
+            for (int k = 0; k < tag_seen_count[s]; k++)
+                tag_add_seen(0, tag_seen[s][k]);
+        tag_states = 1;
+        tag_state[0] = 16'h0000;
+        tag_cleared[0] = 0;
+        if (tag_read_open)
+            tag_add_seen(0, 16'h0000);
+        tag_bad = 0;
+        tag_beat = 0;
+    endfunction
+
+    function automatic string tag_values();
+        string text;
+        text = "";
+        for (int s = 0; s < tag_states; s++)
+            for (int k = 0; k < tag_seen_count[s]; k++)
+                text = {text, $sformatf(" %h", tag_seen[s][k])};
+        return text;
+    endfunction
+
+    // Ring accesses to node 0, as the ring master starts and ends them
+    function automatic void top_access_started(bit write, logic [7:0] address, logic [15:0] data);
+        if (address != TOP_ERROR_TAG)
+            return;
+        if (write && data[TAG_VALID] !== 1'b1) begin
+            tag_other_writes++;
+        end else if (write) begin
+            tag_clearing_writes++;
+            tag_write_open = 1;
+            for (int s = 0; s < tag_states; s++)
+                tag_cleared[s] = 0;
+            tag_merge();
+        end else begin
+            tag_read_open = 1;
+            for (int s = 0; s < tag_states; s++) begin
+                tag_seen_count[s] = 0;
+                tag_add_seen(s, tag_state[s]);
+            end
+        end
+    endfunction
+
+    task automatic top_access_finished(bit write, logic [7:0] address, logic [15:0] data, logic [15:0] value,
+                                       bit ok);
+        int kept;
+        bit held;
+        if (address == TOP_REVISION && !write && ok) begin
+            revision_reads++;
+            if (value !== REVISION)
+                fail($sformatf("REVISION reads %h, expected %h", value, REVISION));
+        end
+        if (address != TOP_ERROR_TAG)
+            return;
+        if (write && data[TAG_VALID] !== 1'b1)
+            return;
+        if (write) begin
+            // A write cut by a ring reset is performed at most once, and may still be on its way
+            tag_write_open = 0;
+            if (!ok) begin
+                tag_write_until = cycle + TAG_CUT_WRITE_CYCLES;
+                return;
+            end
+            kept = 0;
+            for (int s = 0; s < tag_states; s++)
+                if (tag_cleared[s]) begin
+                    if (kept != s)
+                        tag_copy(kept, s);
+                    kept++;
+                end
+            tag_states = kept;
+            if (tag_states == 0)
+                error_tag_reset();
+            for (int s = 0; s < tag_states; s++)
+                tag_cleared[s] = 0;
+            tag_merge();
+            return;
+        end
+
+        tag_read_open = 0;
+        if (!ok)
+            return;
+        tag_reads++;
+        kept = 0;
+        for (int s = 0; s < tag_states; s++) begin
+            held = 0;
+            for (int k = 0; k < tag_seen_count[s]; k++)
+                if (tag_seen[s][k] === value)
+                    held = 1;
+            if (held) begin
+                if (kept != s)
+                    tag_copy(kept, s);
+                kept++;
+            end
+        end
+        if (kept == 0) begin
+            fail($sformatf("ERROR_TAG reads %h, expected%s", value, tag_values()));
+            return;
+        end
+        tag_states = kept;
+        if (verbose > 0)
+            $display("INFO cycle %0d ERROR_TAG reads %h, %0d states", cycle, value, tag_states);
+    endtask
+
     // Model of a reset of the clk domain
     task automatic clear_state();
         first_live = tile_count;
@@ -159,6 +366,7 @@ module tle_tb_scoreboard (
         last_tag = 8'd0;
         last_tag_known = 1;
         axi_ctrl = 16'h0003;
+        error_tag_reset();
         for (int g = 0; g < GROUPS; g++) begin
             group_replays[g] = 0;
             group_tiles_landed[g] = 0;
@@ -251,6 +459,9 @@ module tle_tb_scoreboard (
         tile_count++;
         if (tile_bad[index]) begin
             flags[FLAG_BAD_DESC] = 1'b1;
+            tag_bad = 1;
+            tag_bad_tag = d.tag;
+            last_bad_event = cycle;
         end else begin
             for (int k = 0; k < 8; k++)
                 for (int g = 0; g < GROUPS; g++)
@@ -424,6 +635,10 @@ module tle_tb_scoreboard (
                 tile_error_cycle[tile] = cycle;
             end
             flags[FLAG_RRESP] = 1'b1;
+            tag_beat = 1;
+            tag_beat_cause = rresp;
+            tag_beat_tag = tile_descriptor[tile].tag;
+            last_beat_event = cycle;
         end
         burst_beats++;
         if (burst_beats == 8) begin
@@ -615,6 +830,7 @@ module tle_tb_scoreboard (
                     judge_edges = 1;
             end
             check_handshakes();
+            error_tag_edge();
             check_address();
             check_read_beat();
             if (desc_valid === 1'b1 && desc_ready === 1'b1)

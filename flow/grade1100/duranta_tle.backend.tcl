@@ -38,20 +38,7 @@ set repair_effort high
 # in and at most 500 ps out, 1850 ps keeps that path under 850 ps.
 set shift_reset_bound 1850
 
-# Extraction gives the vias the platform's resistance, as sign-off's does,
-# and the last one runs on the final DEF in OpenROAD. With the layout tool's
-# own extraction the flow read hold at FF on scan_in[59] to
-# u_group3/scan_in[11] at +8.9 ps where sign-off read +0.8 ps: the clock at
-# u_group3 came 10 ps earlier on the flow's wires.
-set extraction_via_resistance 1
-set final_extraction_from_def 1
-
 # The partitions' chain outputs must leave them 755 ps ahead of the next edge
 # (their budget), and the top's routes to its ports needed up to 761 ps on
 # run 22: the flow times those ports 15 ps tighter than their budget
 set partition_chain_output_offset 15
-
-# The last ECO removes hold cells whose paths keep the hold margin at SS and
-# at FF without them: 289 of 3,480 on run 22 met FF hold by 10 ps or more
-# without them, and SS had not been read
-set hold_spare_removal 1
