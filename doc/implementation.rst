@@ -164,12 +164,9 @@ Each exception has its reason beside it in the constraints. In short:
   as one complex gate with a consensus term, and case analysis on
   ``test_mode`` cannot cut it. ``rst_n`` is held for at least 16 cycles, so
   two are safe.
-* ``ring_out_valid`` is forced low by the synchronized ring reset. In the
-  top's netlist the ring synchronizer's bypass is a plain AND-OR gate that
-  case analysis on ``test_mode`` cuts, so the functional mode has no path
-  from ``ring_rst_n`` to that output and needs no bound of its own. In the
-  shift mode the bypass is open and the 10 ns reset bound covers the path.
-  In the partition the output comes straight from the ring node's register.
+* ``ring_out_valid`` comes straight from a register at both levels, which
+  the ring reset clears at its first ``ring_clk`` edge, so no path runs from
+  ``ring_rst_n`` to that output.
 * Paths between ``clk`` and ``ring_clk`` pass the ring handshake's two-flop
   synchronizers, or carry address and data that stay still while they cross.
   Each direction is bounded to 1 ns and has no hold check. There are no clock
@@ -469,8 +466,7 @@ The flow adds constraints of its own to the functional mode, in
   since both sign-off modes hold it constant.
 * ``test_mode`` is left free with its own paths cut, so that the reset
   synchronizers' bypass, which lies on the reset paths in the shift mode, is
-  repaired too. The bypass from ``ring_rst_n`` to ``ring_out_valid`` then
-  gets the shift mode's room, 6 ns with both budgets.
+  repaired too.
 * The partitions' reset pins are held to 1.7 ns instead of 2 ns, because the
   partition's views read its reset paths 130 ps to 170 ps shorter than flat
   timing does.

@@ -130,7 +130,7 @@ addr   name                access reset       description
                                               enters the tile table), [4] RRESP
 0x03   ``UNDERRUN_COUNT``  ro     0x0000      requests for tiles not staged
 0x04   ``ERROR_COUNT``     ro     0x0000      requests charged to bad or errored tiles
-0x05   ``NO_TILE_COUNT``   ro     0x0000      requests with no tile left
+0x05   ``NO_TILE_COUNT``   ro     0x0000      requests with no descriptor left
 0x06   ``REPLAY_COUNT``    ro     0x0000      requests replayed (wraps, no saturation)
 0x07   ``LAST_TAG``        ro     0x0000      [7:0] tag of the tile charged by the last
                                               request that found one
@@ -239,9 +239,12 @@ fill write and head read on one bank         the fill writes; the head read wait
 fill write and replay read on one set        cannot happen: a set is written only after it
                                              is released and a replay starts only when its
                                              fill ends before the start
-descriptor accepted in the cycle of a        the request sees the table before the
-request                                      descriptor; the descriptor counts from the next
-                                             cycle
+descriptor accepted in the cycle of a        the request sees the table and the queue before
+request                                      the descriptor; the descriptor counts from the
+                                             next cycle
+request while the table holds no tile with   underrun, charged to the oldest descriptor in
+replays left and the queue holds one         the queue with replays left (an error if it is
+                                             bad); it enters the table with one replay less
 request while the only tile is still         underrun; the tile loses one replay
 fetching
 ring access and replay on one group          independent; the ring registers do not touch

@@ -63,7 +63,15 @@ Descriptor
 ----------
 
 Descriptors enter on ``desc_data`` with a valid/ready handshake and wait in a
-four-entry queue for one of four tile table entries.
+four-entry queue for one of four tile table entries. The queue's oldest
+descriptor enters the table at the first edge at which an entry is free
+(at least one edge after the entry is freed). Entries are
+freed in table order, each once its tile has no replays left and holds no
+staging set. A fetched tile holds its sets until its fill is written and its
+last replay has read them. A tile whose replays were all charged before its
+first burst holds them until the fetch passes it over, which happens only
+once every burst of the tile ahead of it has been issued. A bad tile holds
+none.
 
 ========== ========= =====================================================
 bits       field     meaning
@@ -103,18 +111,21 @@ Replay requests
 ``replay_ready`` is low while ``rst_n`` is asserted and for the
 127 cycles that follow an accepted request (``rst_n`` ends that
 wait), so requests are at least 128 cycles apart. Each
-accepted request is charged to the oldest tile in the table that has replays
-left, and takes one of them whatever happens next.
+accepted request is charged to the oldest accepted descriptor that has
+replays left, whether its tile is in the table or it still waits in the
+queue, and takes one of them whatever happens next. A descriptor accepted in
+the cycle of a request counts from the next cycle.
 
 The request is decided once, when it is accepted, for all enabled groups
 together:
 
 * the tile is bad or errored: the edge stays invalid, ``ERROR_COUNT`` counts
   and the ``ERROR`` flag is set;
-* no tile has replays left: the edge stays invalid, ``NO_TILE_COUNT`` counts
-  and the ``NO_TILE`` flag is set;
-* the tile is not staged (below): the edge stays invalid,
-  ``UNDERRUN_COUNT`` counts and the ``UNDERRUN`` flag is set;
+* no accepted descriptor has replays left: the edge stays invalid,
+  ``NO_TILE_COUNT`` counts and the ``NO_TILE`` flag is set;
+* the tile is not staged (below), which includes a descriptor that still
+  waits in the queue: the edge stays invalid, ``UNDERRUN_COUNT`` counts and
+  the ``UNDERRUN`` flag is set;
 * otherwise every enabled group replays the tile and ``REPLAY_COUNT``
   counts. Lanes of groups outside the mask stay invalid.
 
@@ -154,7 +165,10 @@ Fetch and landing
 
 Tiles are fetched in table order, one 8-beat INCR burst of 64-byte beats for
 each block (ARLEN 7, ARSIZE 6, ARBURST INCR, ARID 0, ARLOCK 0), with ARCACHE,
-ARPROT and ARQOS from the ``AXI_CTRL`` register. Within a tile the blocks are
+ARPROT and ARQOS from the ``AXI_CTRL`` register. They are taken while
+``m_axi_arvalid`` is low and held with the address until the handshake, so a
+write to ``AXI_CTRL`` goes out with the first burst whose ``m_axi_arvalid``
+rises after it. Within a tile the blocks are
 interleaved by group: for ``k`` from 0 to 7, and for each enabled group in
 ascending order, block ``k`` of that group. A tile of ``n`` enabled groups is
 ``8n`` blocks.

@@ -121,15 +121,13 @@ proc clock_pin_arrival {iterm scene} {
 # - test_mode is left free too, with its own paths cut, because in the
 #   shift mode the reset synchronizers' bypass lies on the paths from both
 #   resets to the ports. The functional 2 ns reset bound then covers those
-#   as well, and the bypass from ring_rst_n to ring_out_valid, which only the
-#   shift mode has, gets 6 ns: both budgets and a cycle, as there.
+#   as well.
 # - The partitions' views read their reset paths 130 ps to 170 ps shorter
 #   than flat timing does, so their reset pins are held to 1.7 ns.
 proc flow_constraints {} {
     unset_case_analysis [get_ports test_mode]
     set_false_path -from [get_ports test_mode]
     set_false_path -setup -from [get_ports scan_en]
-    set_max_delay 6000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
     set_max_delay $::partition_reset_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] \
         -to [get_pins {u_group*/rst_n u_group*/ring_rst_n}]
 

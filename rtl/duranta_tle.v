@@ -122,7 +122,7 @@ module duranta_tle (
         end
     end
 
-    assign ring_out_valid = return_valid & ring_rst_sync_n;
+    assign ring_out_valid = return_valid;
     assign ring_out_data = return_data;
 
     // A request that leaves the top node with hop count g is for group g,
@@ -173,6 +173,9 @@ module duranta_tle (
     wire        beat_event;
     wire [7:0]  beat_tag;
     wire        beat_decerr;
+    wire [3:0]  axi_cache;
+    wire [2:0]  axi_prot;
+    wire [3:0]  axi_qos;
 
     tle_top_regs u_regs (
         .clk            (clk),
@@ -195,9 +198,9 @@ module duranta_tle (
         .beat_event     (beat_event),
         .beat_tag       (beat_tag),
         .beat_decerr    (beat_decerr),
-        .axi_cache      (m_axi_arcache),
-        .axi_prot       (m_axi_arprot),
-        .axi_qos        (m_axi_arqos),
+        .axi_cache      (axi_cache),
+        .axi_prot       (axi_prot),
+        .axi_qos        (axi_qos),
         .park_allow     (park_allow)
     );
 
@@ -208,30 +211,40 @@ module duranta_tle (
     wire [3:0]   head_layout;
     wire [3:0]   head_mask;
     wire         head_transpose;
-    wire [3:0]   head_replays;
+    wire [4:0]   head_replays_left;
     wire [7:0]   head_tag;
     wire [15:0]  head_stride;
     wire         head_bad;
     wire [1:0]   admit_entry;
+    wire         queue_charge;
+    wire         queue_found;
+    wire         queue_head;
+    wire [7:0]   queue_tag;
+    wire         queue_bad;
 
     tle_desc_queue u_desc_queue (
-        .clk            (clk),
-        .rst_n          (rst_sync_n),
-        .desc_valid     (desc_valid),
-        .desc_ready     (desc_ready),
-        .desc_data      (desc_data),
-        .head_pop       (head_pop),
-        .head_valid     (head_valid),
-        .head_base      (head_base),
-        .head_layout    (head_layout),
-        .head_mask      (head_mask),
-        .head_transpose (head_transpose),
-        .head_replays   (head_replays),
-        .head_tag       (head_tag),
-        .head_stride    (head_stride),
-        .head_bad       (head_bad),
-        .bad_event      (bad_event),
-        .bad_tag        (bad_tag)
+        .clk               (clk),
+        .rst_n             (rst_sync_n),
+        .desc_valid        (desc_valid),
+        .desc_ready        (desc_ready),
+        .desc_data         (desc_data),
+        .head_pop          (head_pop),
+        .head_valid        (head_valid),
+        .head_base         (head_base),
+        .head_layout       (head_layout),
+        .head_mask         (head_mask),
+        .head_transpose    (head_transpose),
+        .head_replays_left (head_replays_left),
+        .head_tag          (head_tag),
+        .head_stride       (head_stride),
+        .head_bad          (head_bad),
+        .charge            (queue_charge),
+        .charge_found      (queue_found),
+        .charge_head       (queue_head),
+        .charge_tag        (queue_tag),
+        .charge_bad        (queue_bad),
+        .bad_event         (bad_event),
+        .bad_tag           (bad_tag)
     );
 
     // Scheduler
@@ -274,10 +287,15 @@ module duranta_tle (
         .head_layout           (head_layout),
         .head_mask             (head_mask),
         .head_transpose        (head_transpose),
-        .head_replays          (head_replays),
+        .head_replays_left     (head_replays_left),
         .head_tag              (head_tag),
         .head_bad              (head_bad),
         .admit_entry           (admit_entry),
+        .queue_charge          (queue_charge),
+        .queue_found           (queue_found),
+        .queue_head            (queue_head),
+        .queue_tag             (queue_tag),
+        .queue_bad             (queue_bad),
         .error_valid           (error_valid),
         .error_entry           (error_entry),
         .error_decerr          (m_axi_rresp[0]),
@@ -380,6 +398,29 @@ module duranta_tle (
     assign m_axi_arburst = 2'd1;
     assign m_axi_arid = 4'd0;
     assign m_axi_arlock = 1'b0;
+
+    // Burst attributes from AXI_CTRL, held while ARVALID is high. The fetch
+    // drops ARVALID for a cycle after every handshake, so loading only while
+    // it is low keeps the late arready off these enables.
+    reg  [3:0]   ar_cache;
+    reg  [2:0]   ar_prot;
+    reg  [3:0]   ar_qos;
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            ar_cache <= 4'd3;
+            ar_prot <= 3'd0;
+            ar_qos <= 4'd0;
+        end else if (!m_axi_arvalid) begin
+            ar_cache <= axi_cache;
+            ar_prot <= axi_prot;
+            ar_qos <= axi_qos;
+        end
+    end
+
+    assign m_axi_arcache = ar_cache;
+    assign m_axi_arprot = ar_prot;
+    assign m_axi_arqos = ar_qos;
 
     // Landing buffer and drain
     wire [1:0]   out_valid;

@@ -1,10 +1,11 @@
 // Tile table and replay scheduler. Tiles enter the four-entry table in order
 // and each enabled group assigns them its two staging sets in turn, passing
 // over tiles that fetch gives up before their first burst. A replay request
-// is charged to the oldest tile with replays left and decided once for all
-// its groups; group g then starts 16g cycles after group 0. A set passes to
-// the next tile of its group once its tile has no replays left, its fill is
-// written and the last replay has stopped reading it.
+// is charged to the oldest descriptor with replays left, in the table or else
+// in the queue, and decided once for all its groups; group g then starts 16g
+// cycles after group 0. A set passes to the next tile of its group once its
+// tile has no replays left, its fill is written and the last replay has
+// stopped reading it.
 module tle_scheduler (
     input  wire        clk,
     input  wire        rst_n,
@@ -19,10 +20,17 @@ module tle_scheduler (
     input  wire [3:0]  head_layout,
     input  wire [3:0]  head_mask,
     input  wire        head_transpose,
-    input  wire [3:0]  head_replays,
+    input  wire [4:0]  head_replays_left,
     input  wire [7:0]  head_tag,
     input  wire        head_bad,
     output wire [1:0]  admit_entry,
+
+    // Descriptor queue: a request that finds no tile in the table
+    output wire        queue_charge,
+    input  wire        queue_found,
+    input  wire        queue_head,
+    input  wire [7:0]  queue_tag,
+    input  wire        queue_bad,
 
     // Fetch: read errors, tiles with replays left, tiles given up
     input  wire        error_valid,
@@ -210,6 +218,12 @@ module tle_scheduler (
     wire       found = charged != 4'd0;
     wire       decide_replay = request & found & !charged_fault & charged_staged;
 
+    // Without a tile in the table the request goes to the queue, where its
+    // descriptor is not fetched yet, so it can only underrun or fail
+    assign queue_charge = request & !found;
+    wire       queued = queue_charge & queue_found;
+    wire       head_charged = queued & queue_head;
+
     // Admission
     wire       admit = head_valid & (used != 3'd4);
     wire       retire = valid[oldest] & (replays_left[oldest] == 5'd0)
@@ -278,12 +292,12 @@ module tle_scheduler (
             tag <= 8'd0;
             bad_descriptor <= 1'b0;
         end else begin
-            count_underrun <= request & found & !charged_fault & !charged_staged;
-            count_error <= request & found & charged_fault;
-            count_no_tile <= request & !found;
+            count_underrun <= (request & found & !charged_fault & !charged_staged) | (queued & !queue_bad);
+            count_error <= (request & found & charged_fault) | (queued & queue_bad);
+            count_no_tile <= queue_charge & !queue_found;
             count_replay <= decide_replay;
-            tag_valid <= request & found;
-            tag <= charged_tag;
+            tag_valid <= (request & found) | queued;
+            tag <= found ? charged_tag : queue_tag;
             bad_descriptor <= admit & head_bad;
         end
     end
@@ -528,7 +542,7 @@ module tle_scheduler (
                 if (admit && tail == i[1:0]) begin
                     valid[i] <= 1'b1;
                     tile_tag[i] <= head_tag;
-                    replays_left[i] <= {1'b0, head_replays} + 5'd1;
+                    replays_left[i] <= head_replays_left - {4'd0, head_charged};
                     mask[4*i +: 4] <= head_mask;
                     layout[4*i +: 4] <= head_layout;
                     transpose[i] <= head_transpose;
