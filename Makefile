@@ -663,13 +663,48 @@ wsa-search: $(CHECKS)/cells.f
 	  --liberty $(CELL_LIBS_TT) $(call macro_libs,$(TOP)) $(call macro_libs,$(PARTITION)) \
 	  --seed $(WSA_SEED) --generations $(WSA_GENERATIONS) --start $(WSA_START) --jobs 2
 
+# The bench's parking check, which watches the partitions' clock pins and is
+# therefore built only from the simulator's file list (sign-off's bench may
+# not reach inside the design): the runs that hold it, at the grade's period
+PARK_RUNS := ring reset_ring reset_both
+PARK_DIR := $(BUILD)/park
+.PHONY: park-check park-mutant
+park-check:
+	@mkdir -p $(PARK_DIR)
+	@failed=0; for run in $(PARK_RUNS); do \
+	  log=$(PARK_DIR)/$$run.log; \
+	  $(subst {files},tb/duranta_tle_tb.f,$(subst {top},duranta_tle_tb,$(SIM_FOUR_STATE))) \
+	    +test=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  checked=$$(grep -h "INFO parking checked" $$log); \
+	  if grep -q "^BENCH PASS" $$log && test -n "$$checked"; then echo "parking $$run: pass, $${checked#INFO }"; \
+	  else echo "parking $$run: FAIL ($$(grep -h '^BENCH\|parking' $$log | tail -2 | tr '\n' ' '))"; failed=1; fi; \
+	done; exit $$failed
+
+# The parking check must fail on mutant 15 of the mutation draw (group 1's
+# ring_idle stuck at 0): a copy of the RTL in which u_gate1 has a module of
+# its own, with the mutant's patch on it
+PARK_MUTANT_DIR := $(PARK_DIR)/mutant15
+park-mutant: tests/mutants/mutant15_ring_idle.patch
+	@rm -rf $(PARK_MUTANT_DIR) && mkdir -p $(PARK_MUTANT_DIR)
+	@cp -r rtl tb $(PARK_MUTANT_DIR)/ && ln -sfn $(CURDIR)/models $(PARK_MUTANT_DIR)/models
+	@sed 's/^module tle_group_gate\b/module tle_group_gate_gate1/' rtl/tle_group_gate.v > $(PARK_MUTANT_DIR)/rtl/tle_group_gate_gate1.v
+	@sed -i 's/^\(\s*\)tle_group_gate u_gate1 (/\1tle_group_gate_gate1 u_gate1 (/' $(PARK_MUTANT_DIR)/rtl/duranta_tle.v
+	@grep -q "tle_group_gate_gate1 u_gate1" $(PARK_MUTANT_DIR)/rtl/duranta_tle.v || { echo "parking mutant: u_gate1 not found"; exit 1; }
+	@patch --quiet -p1 -d $(PARK_MUTANT_DIR)/rtl < tests/mutants/mutant15_ring_idle.patch || { echo "parking mutant: patch does not apply"; exit 1; }
+	@log=$(CURDIR)/$(PARK_MUTANT_DIR)/ring.log; \
+	( cd $(PARK_MUTANT_DIR) && $(subst {files},tb/duranta_tle_tb.f,$(subst {top},duranta_tle_tb,$(SIM_FOUR_STATE))) \
+	  +test=ring +period_ns=$(PERIOD_NS) ) > $$log 2>&1; \
+	if grep -q "not parked" $$log && ! grep -q "^BENCH PASS" $$log; then \
+	  echo "parking with mutant 15: fails as it must ($$(grep -h -m1 'not parked' $$log | sed 's/^.*ERROR *//'))"; \
+	else echo "parking with mutant 15: FAIL, the check did not catch the mutant"; exit 1; fi
+
 # ---------------------------------------------------------------------------
 # Full sign-off from a clean checkout: both levels to GDS, then the sign-off
 # command on each level, one at a time, and the project's own checks. Every
 # step runs; the target fails if any of them failed.
 SIGNOFF_OWN_CHECKS := flat-timing check-levels scan-shift-$(PARTITION) scan-shift-$(TOP) power \
   reset-xcheck check-$(PARTITION) check-$(TOP) clock-arrival spares views-check partition-budgets scan-setup-proof \
-  release-compare-grade $(if $(GRADE_SUFFIX),lef-compare)
+  park-check park-mutant release-compare-grade $(if $(GRADE_SUFFIX),lef-compare)
 .PHONY: signoff signoff-$(TOP)
 signoff-$(TOP): $(TOP_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff-top

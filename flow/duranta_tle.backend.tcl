@@ -52,6 +52,11 @@ set hold_buffer_percent 40
 set eco_setup_margin 20
 set eco_hold_margin 10
 
+# Mean register arrival of release 1.0 at SS and FF (ps), which the parent's
+# clocking of the ports assumes; the last repair adds root delay to meet it
+set clock_arrival_targets {slow 498.5 fast 283.1}
+set clock_delay_cells {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+
 # The last repair removes hold cells whose paths keep the hold margin at SS
 # and at FF without them
 set hold_spare_removal 1
@@ -162,6 +167,19 @@ proc flow_constraints {} {
 set partition_reset_bound 1700
 set top_scan_chains {0 1 2 3 4 5 6 7}
 set flat_reference_offset 65
+
+# The partition's budgets want its chain inputs no earlier than the copy's
+# mean register arrival and its chain 0 output to need at most 695 ps of the
+# top. A top laid out without these offsets brought u_group3/scan_in[11] 19.5
+# ps early at FF and needed 715.4 ps behind u_group2/scan_out[0]. The root
+# delay that the eco stage adds after hold repair takes some 12 ps of the
+# hold offset at FF again, and 25 ps left that pin 10.9 ps early.
+set flat_hold_inputs {}
+foreach first {9 22 35 48} {
+    for {set chain $first} {$chain < $first + 12} {incr chain} { lappend flat_hold_inputs "scan_in\[$chain\]" }
+}
+set flat_hold_offset 40
+set partition_chain_output_offset 25
 
 # Fill: plain fillers, since decap cells can break spacing to routed wires
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
