@@ -136,14 +136,15 @@ $(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/placed.odb flow/ab
 	@$(call pnr_env,$(PARTITION)) ABSTRACT_DB=$< $(PNR_RUN) -log $(@D)/abstract.log flow/abstract.tcl > /dev/null \
 	  || { tail -20 $(@D)/abstract.log; exit 1; }
 
-$(BUILD)/$(TOP)/floorplan.odb: $(BLOCK_LEFS_$(TOP))
+$(BUILD)/$(TOP)/floorplan.odb: $(BLOCK_LEFS_$(TOP)) flow/$(TOP).pins.tcl
 
-# A grade's own settings of each level. Its pins stand where release 1.0's
-# floorplan has them, which the 1.0 GHz grade's build gives.
+# A grade's own settings of each level. The partition's pins stand where
+# release 1.0's floorplan has them, which the 1.0 GHz grade's build gives;
+# the top's come from flow/duranta_tle.pins.tcl in both grades.
 RELEASE_BUILD ?= build
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/floorplan.odb $(BUILD)/$(level)/placed.odb: $(call grade_flow,$(level))))
 ifneq ($(GRADE),1000)
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/floorplan.odb: $(BUILD)/$(level)/release_pins.tcl))
+$(BUILD)/$(PARTITION)/floorplan.odb: $(BUILD)/$(PARTITION)/release_pins.tcl
 $(BUILD)/%/release_pins.tcl: FORCE flow/release_pins.py
 	@mkdir -p $(@D)
 	@$(MAKE) --no-print-directory GRADE=1000 BUILD=$(RELEASE_BUILD) $(RELEASE_BUILD)/$*/floorplan.odb
@@ -328,6 +329,16 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(BLOCK_GDS) flow/gds_merge.py
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP)) $(BLOCK_LEFS_$(TOP)) \
 	  --gds $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(BLOCK_GDS) \
 	  --allow-empty 'fakeram.*'
+
+# Every signal pin of the top where flow/duranta_tle.pins.tcl puts it, read
+# back from a final DEF (PINS_DEF), shape for shape
+PINS_DEF ?= $(TOP_DIR)/final.def
+.PHONY: pins-check
+pins-check: $(PINS_DEF) flow/release_pins.py flow/$(TOP).pins.tcl
+	@$(PYTHON) flow/release_pins.py $(PINS_DEF) --out $(TOP_DIR)/final_pins.tcl > /dev/null
+	@if diff <(grep "^place_pin" flow/$(TOP).pins.tcl) <(grep "^place_pin" $(TOP_DIR)/final_pins.tcl) > $(TOP_DIR)/pins.diff; then \
+	  echo "pins: pass, $$(grep -c '^place_pin' $(TOP_DIR)/final_pins.tcl) signal pins of $(PINS_DEF) as flow/$(TOP).pins.tcl places them"; \
+	else echo "pins: FAIL, $$(grep -c '^>' $(TOP_DIR)/pins.diff) pins of $(PINS_DEF) differ (see $(TOP_DIR)/pins.diff)"; exit 1; fi
 
 # Spare cells of the top against the partition's bars, and the integration
 # notes' table of both levels' clusters in both grades
@@ -704,7 +715,7 @@ park-mutant: tests/mutants/mutant15_ring_idle.patch
 # step runs; the target fails if any of them failed.
 SIGNOFF_OWN_CHECKS := flat-timing check-levels scan-shift-$(PARTITION) scan-shift-$(TOP) power \
   reset-xcheck check-$(PARTITION) check-$(TOP) clock-arrival spares views-check partition-budgets scan-setup-proof \
-  park-check park-mutant release-compare-grade $(if $(GRADE_SUFFIX),lef-compare)
+  park-check park-mutant pins-check release-compare-grade $(if $(GRADE_SUFFIX),lef-compare)
 .PHONY: signoff signoff-$(TOP)
 signoff-$(TOP): $(TOP_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff-top

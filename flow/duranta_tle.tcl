@@ -54,6 +54,11 @@ set landing_sram_mw 6.0
 set east_ports {edge_valid* edge_data*}
 set west_ports {desc_* m_axi_*}
 set south_scan_groups {2 3}
+
+# Every signal pin where releases 1.0 to 1.3 have it, in both grades, which
+# the parent's routes to the block expect
+set release_pins flow/duranta_tle.pins.tcl
+
 set partition_chains 13
 
 # Clock root above the spine strip, with the group gates just below it

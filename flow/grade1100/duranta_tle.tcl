@@ -13,5 +13,3 @@ set landing_sram_mw 6.6
 set partition_m7_pitch 1.8
 set m7_bands {{156.4 186.0}}
 
-# Pins where release 1.0 has them
-set release_pins $build/release_pins.tcl
