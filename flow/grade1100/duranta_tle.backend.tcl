@@ -1,5 +1,11 @@
 # duranta_tle, 1.1 GHz grade: back-end settings
 
+# The grade's mean arrival came out 8.7 ps early at SS in the flow, and 10.8
+# ps in make clock-arrival, where the smallest step of the common cells, 19.7
+# ps, overshoots by 11 ps and the hold cells' are larger still (49 to 78 ps):
+# stronger buffers, whose own delay is smaller, are tried at the root too
+lappend clock_delay_cells BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+
 # Flat timing's reference register sits 6 to 10 ps before the top's own at
 # SS and about 2 ps after it at FF on this grade's layouts (1.0: some 65 ps
 # before), so the top's scan ports keep 10 ps in hand for it, and its
