@@ -691,3 +691,103 @@ takes a write that was not performed by the next read as never performed,
 as the ring reset cases of release 1.2 do for ``PARK_CTRL`` and
 ``SCRATCH``. Writes to 0x09 in the cycle of an errored beat (rather than a
 bad descriptor) are not raced.
+
+Port repairs: AR attributes, queued descriptors, ring reset
+------------------------------------------------------------
+
+Three defects at the ports were mended in the RTL (the specification's
+Fetch and landing, Descriptor, Replay requests and Resets sections give the
+rules). The bench checks each of them, in the runs that already exist:
+sign-off takes at most twelve bench runs, and the design description lists
+twelve.
+
+The address channel is checked at every edge of every run. A burst must
+carry ``AXI_CTRL`` as it stood when its ARVALID rose, and ARADDR, ARLEN,
+ARSIZE, ARBURST, ARID, ARLOCK, ARCACHE, ARPROT and ARQOS must hold until
+ARREADY takes it. While no burst is presented, ARCACHE, ARPROT and ARQOS
+follow ``AXI_CTRL`` one edge behind. The ring run holds ARREADY low under the
+first burst of a tile and writes 0x0A5C to ``AXI_CTRL``, then checks that the
+waiting burst is taken with 3, 0 and 0 and that the next burst carries 12, 5
+and 10. The probe that finds the edge at which a node 0 write is performed
+reads ARCACHE, which now shows the write one edge later, and counts that
+edge off; it fails if ARVALID is high while it runs.
+
+The scoreboard charges every request to the oldest accepted descriptor with
+a replay left, whether its tile is in the table or it waits in the queue,
+counted from the cycle after its handshake. A tile whose replays are all
+charged before its first burst must not be fetched, and a burst of it fails
+the run (within 4 cycles of its first ARVALID either outcome is accepted).
+The errors run fills the table with four tiles that have no replays left
+behind a slow fetch and then charges requests to queued descriptors:
+
+=============================== ========================================================
+case                            what it checks
+=============================== ========================================================
+four-group tiles, R 300 cycles  the request after E's handshake is charged to E
+after each handshake            (UNDERRUN, ``LAST_TAG``), the next one to F
+one-group tiles, R 700 cycles   the same where the fetch gives B, C and D up at once
+E with four replays             charged three times while queued, then replays the last
+bad E                           charged in the queue, counted as ERROR
+E taken in the cycle of a       that request counts NO_TILE, the next is charged to E
+request, table and queue full
+head race                       a request swept over 16 edges meets E in the cycle it
+                                moves from the queue into the table
+=============================== ========================================================
+
+Each case reads ``UNDERRUN_COUNT``, ``ERROR_COUNT``, ``NO_TILE_COUNT``,
+``REPLAY_COUNT`` and ``LAST_TAG``, counts the bursts of every tile and
+replays the following tile against its data.
+
+From the first ring reset on, every run checks that ``ring_out_valid``
+changes only at a rising ``ring_clk`` edge, so every later ring reset is
+covered (677 of them in ``reset_ring``). The ring run also asserts
+``ring_rst_n`` 1 to 8 ns after the edge that sent the first byte of a
+response and holds it 45 ns, checks that ``ring_out_valid`` stays high to the
+next edge and is low from it, and reads ``ID`` again after each release.
+
+Results
+~~~~~~~
+
+With the new bench every run passed on the mended RTL at 1.0 ns and 0.909
+ns, with ``LAYOUTS`` at 4, 8 and 16, in the four-state simulator (72 of 72)
+and in Verilator at ``LAYOUTS`` = 8 (24 of 24). On release 1.3's RTL the same
+bench fails:
+
+========================== =========== ==============================================================
+defect                     runs        messages
+========================== =========== ==============================================================
+AR attributes              ring        ``AR payload changed while m_axi_arvalid waited: ARCACHE
+                                       ARPROT ARQOS``; the waiting burst taken with 12, 5 and 10
+queued descriptors         errors      ``LAST_TAG ... reads 00c0, expected 00c1``; ``NO_TILE_COUNT
+                                       reads 0002, expected 0000``; bursts of a tile whose replays
+                                       were all charged; ``lane 0 row 0 of request 66 (tile 157):
+                                       b0d2, expected 545b``
+ring_out_valid             ring,       ``ring_out_valid changed to 0 1.000 ns after a ring_clk
+                           reset_ring  edge`` for each offset; 118 such errors in ``reset_ring``
+========================== =========== ==============================================================
+
+Seventeen hand mutants of the mended logic (the fresh-entry exclusion, the
+replay count and its decrement, the spent flag, the charge priority, tag,
+bad and head flags, the NO_TILE condition, the head charge at admission, the
+ARVALID hold and reset value of the attribute register, and the
+``ring_out_valid`` gating) were all caught. Sign-off's whole run of the 1.0
+GHz top (run record Top laid out anew) passed bench, coverage (lines 99.7%,
+branches 99.0%) and mutants (26 of 30, and 20 of 20 in control logic). Its
+survivors are the four of the earlier releases, with the reasons given
+above: ``u_group0.reset_n`` of the prep logic stuck at 1, mutant 15 of
+``u_gate1.ring_idle``, the ring reset synchronizer's ``stage2`` never reset,
+and a constant bit of the landing buffer's position write.
+
+Not tested
+~~~~~~~~~~
+
+``LAYOUTS`` cannot be set from a simulator's command line, because the RTL
+defines it without a guard, so the runs at 4 and 16 were made on copies of
+the RTL with that define edited, and sign-off runs 8 alone. ``reset_ring``
+takes 6 to 10 s in Verilator, beyond the 6 s per run that the design
+description gives. Whether a descriptor was charged in the queue or in the
+table is inferred at the ports (its older tile had not landed), and the head
+race sweep assumes that the entry frees within 16 edges of the descriptor's
+first burst. ARCACHE while ``rst_n`` is asserted, ``ring_out_valid`` before
+the first ``ring_clk`` edge of the start-up reset, and a write to
+``AXI_CTRL`` cut by a ring reset are not checked.

@@ -882,6 +882,242 @@ module duranta_tle_tb;
 
         r_stalls_at_full_load();
         error_tag_cases();
+        queue_charges();
+    endtask
+
+    // A descriptor taken exactly at an edge, pushed at the falling edge before it
+    task automatic accept_at(descriptor_t d, longint taken_at, output int index);
+        wait_until_cycle(taken_at);
+        index = push_descriptor(d);
+        @(negedge clk);
+        if (u_score.tile_count <= index || u_score.tile_accepted[index] != taken_at)
+            fail($sformatf("bench: descriptor %0d not taken at edge %0d", index, taken_at));
+    endtask
+
+    // Counters and LAST_TAG against given values, and the model against the same values
+    task automatic expect_counts(string when, int underruns, int errors, int no_tiles, int replays, logic [7:0] tag);
+        if (u_score.count_underrun != underruns || u_score.count_error != errors ||
+            u_score.count_no_tile != no_tiles || u_score.count_replay != replays || u_score.last_tag !== tag)
+            fail($sformatf("bench: model counts %0d underruns, %0d errors, %0d without a tile, %0d replays, tag %h %s",
+                           u_score.count_underrun, u_score.count_error, u_score.count_no_tile, u_score.count_replay,
+                           u_score.last_tag, when));
+        ring_expect(0, TOP_UNDERRUN_COUNT, 16'(underruns), {when, " UNDERRUN_COUNT"});
+        ring_expect(0, TOP_ERROR_COUNT, 16'(errors), {when, " ERROR_COUNT"});
+        ring_expect(0, TOP_NO_TILE_COUNT, 16'(no_tiles), {when, " NO_TILE_COUNT"});
+        ring_expect(0, TOP_REPLAY_COUNT, 16'(replays), {when, " REPLAY_COUNT"});
+        ring_expect(0, TOP_LAST_TAG, {8'd0, tag}, {when, " LAST_TAG"});
+    endtask
+
+    // Bursts of a case: the first tile of the list and next fetched whole, the other tiles of the list
+    // none, and late whole or none
+    task automatic expect_bursts(string when, int tiles [$], int late, bit late_fetched, int next);
+        int expected;
+        int index;
+        for (int k = 0; k < tiles.size() + (next == late ? 1 : 2); k++) begin
+            index = k < tiles.size() ? tiles[k] : k == tiles.size() ? late : next;
+            expected = 0;
+            if (k == 0 || k == tiles.size() + 1 || (k == tiles.size() && late_fetched))
+                expected = 8 * group_count(u_score.tile_descriptor[index].mask);
+            if (u_score.tile_bursts_issued[index] != expected)
+                fail($sformatf("%s: %0d bursts of tile %0d, expected %0d", when, u_score.tile_bursts_issued[index],
+                               index, expected));
+        end
+    endtask
+
+    // A table of four tiles without replays left. A (one replay) is requested while its first bursts wait
+    // for R, which comes latency cycles after each AR handshake. B, C and D (one replay each) are taken
+    // while A still fetches and requested at once, so the fetch gives them up, but they keep their entries
+    // behind A. Edges count from A's handshake, and the next request is due at origin + 524.
+    task automatic spent_table(int mask, int latency, int base_index, output int tiles [$], output longint origin);
+        descriptor_t first [$];
+        int index;
+        longint taken [3] = '{114, 242, 370};
+        restart();
+        u_axi.latency = latency;
+        tiles.delete();
+        first.push_back(tile(base_index, 0, mask, 1'b0, 1));
+        push_tiles(first, index, origin);
+        tiles.push_back(index);
+        request_at(origin + 12, HINT_UNDERRUN);
+        if (!u_score.tile_issued[index])
+            fail("bench: the first tile of a full table had no burst out at its request");
+        for (int k = 0; k < 3; k++) begin
+            accept_at(tile(base_index + 1 + k, (k + 1) % `TLE_LAYOUTS, mask, k % 2, 1), origin + taken[k], index);
+            tiles.push_back(index);
+            request_at(origin + taken[k] + 26, HINT_UNDERRUN);
+        end
+    endtask
+
+    // A request while A has not landed, so that A to D still hold the table and later descriptors wait
+    // in the queue
+    task automatic queued_request(int first, longint at);
+        request_at(at, HINT_AUTO);
+        if (u_score.tile_landed[first] >= 0)
+            fail($sformatf("bench: tile %0d landed before the request at %0d", first, at));
+    endtask
+
+    // The tile after a case, requested once surely staged, must replay its own rows
+    task automatic replay_after(int index, string when);
+        longint accepted;
+        int r;
+        u_axi.latency = 10;
+        for (int k = 0; k < 5000 && u_score.tile_landed[index] < 0; k++)
+            @(negedge clk);
+        if (u_score.tile_landed[index] < 0) begin
+            fail($sformatf("tile %0d not landed within 5000 cycles (%s)", index, when));
+            return;
+        end
+        wait_cycles(700);
+        request_held(HINT_AUTO, accepted);
+        r = u_score.request_count - 1;
+        if (u_score.request_tile[r] != index || u_score.request_outcome[r] != OUTCOME_REPLAY)
+            fail($sformatf("bench: request %0d %s predicted for tile %0d with outcome %0d, expected a replay of tile %0d",
+                           r, when, u_score.request_tile[r], u_score.request_outcome[r], index));
+    endtask
+
+    // Requests charged to descriptors that wait in the queue behind a table of tiles without replays.
+    // Where late and next differ, all replays of late are charged in the queue, so it is never fetched,
+    // and next replays once it is staged. Where they are one descriptor, it enters the table with one
+    // replay left and a request after that replay finds no tile.
+    task automatic queue_charges();
+        string names [5] = '{"four-group tiles queued behind a full table", "one-group tiles queued behind a full table",
+                             "three charges of a queued descriptor", "a bad descriptor queued behind a full table",
+                             "a descriptor taken in the cycle of a request"};
+        int underruns [5] = '{6, 6, 7, 5, 8};
+        int error_counts [5] = '{0, 0, 0, 1, 0};
+        int no_tiles [5] = '{0, 0, 0, 0, 1};
+        int tiles [$];
+        longint origin;
+        longint accepted;
+        int late;
+        int next;
+        descriptor_t d;
+        for (int c = 0; c < 5; c++) begin
+            spent_table(c == 1 ? 4'h1 : 4'hF, c == 1 ? 700 : 300, 700 + 10 * c, tiles, origin);
+            case (c)
+                // E (one replay) and F wait in the queue, E takes the request at 524 and F the next one
+                0: begin
+                    accept_at(tile(704, 0, 4'hF, 1'b0, 1), origin + 458, late);
+                    accept_at(tile(705, 3 % `TLE_LAYOUTS, 4'hF, 1'b1, 2), origin + 490, next);
+                    queued_request(tiles[0], origin + 524);
+                    ring_expect(0, TOP_LAST_TAG, {8'd0, 8'(704 + 1)}, {"LAST_TAG after a request with ", names[c]});
+                    queued_request(tiles[0], origin + 908);
+                end
+
+                // One-group tiles and R 700 cycles after each handshake: B, C and D are given up at their
+                // requests but stay behind A, whose beats have not come, and E waits in the queue
+                1: begin
+                    accept_at(tile(714, 2 % `TLE_LAYOUTS, 4'h1, 1'b0, 1), origin + 438, late);
+                    queued_request(tiles[0], origin + 524);
+                    accept_at(tile(715, 1, 4'h1, 1'b1, 2), origin + 540, next);
+                    queued_request(tiles[0], origin + 652);
+                end
+
+                // E of four replays is charged three times in the queue, enters the table with the last
+                // one and replays it
+                2: begin
+                    accept_at(tile(724, 5 % `TLE_LAYOUTS, 4'hF, 1'b1, 4), origin + 458, late);
+                    next = late;
+                    for (int k = 0; k < 3; k++)
+                        queued_request(tiles[0], origin + 524 + REQUEST_SPACING * k);
+                end
+
+                // A bad E counts an error in the queue, and F takes the request after
+                3: begin
+                    d = tile(734, 0, 4'hF, 1'b0, 1);
+                    d.base[8:0] = 9'h100;
+                    accept_at(d, origin + 458, late);
+                    queued_request(tiles[0], origin + 524);
+                    accept_at(tile(735, 6 % `TLE_LAYOUTS, 4'hF, 1'b0, 2), origin + 540, next);
+                    queued_request(tiles[0], origin + 652);
+                end
+
+                // X, Y and Z are charged in the queue, then E (two replays) is taken in the cycle of a
+                // request, which finds no tile, and the next request is charged to E in the queue
+                default: begin
+                    wait_until_cycle(origin + 458);
+                    for (int k = 0; k < 3; k++)
+                        tiles.push_back(push_descriptor(tile(744 + k, k % `TLE_LAYOUTS, 4'hF, k % 2, 1)));
+                    wait_cycles(4);
+                    if (u_score.tile_count != tiles[6] + 1)
+                        fail("bench: three descriptors behind a full table not taken");
+                    for (int k = 0; k < 3; k++)
+                        queued_request(tiles[0], origin + 524 + REQUEST_SPACING * k);
+                    fork
+                        accept_at(tile(747, 1, 4'hF, 1'b1, 2), origin + 908, late);
+                        queued_request(tiles[0], origin + 908);
+                    join
+                    if (u_score.request_cycle[u_score.request_count - 1] != u_score.tile_accepted[late])
+                        fail("bench: descriptor and request did not meet in one cycle behind a full table");
+                    next = late;
+                    queued_request(tiles[0], origin + 1036);
+                end
+            endcase
+            expect_counts({"with ", names[c]}, underruns[c], error_counts[c], no_tiles[c], 0,
+                          u_score.tile_descriptor[next].tag);
+
+            // The next tile replays once staged, and where it is late a request after that finds nothing
+            replay_after(next, {"after ", names[c]});
+            if (next == late) begin
+                wait_cycles(REQUEST_SPACING);
+                request_held(HINT_AUTO, accepted);
+            end
+            wait_quiet();
+            expect_counts({"after ", names[c]}, underruns[c], error_counts[c], no_tiles[c] + (next == late ? 1 : 0), 1,
+                          u_score.tile_descriptor[next].tag);
+            expect_bursts(names[c], tiles, late, next == late, next);
+            check_registers({"after ", names[c]});
+        end
+        u_axi.latency = 10;
+        queue_head_race();
+        $display("INFO requests charged in the queue: %0d tiles given up by the fetch", u_score.tiles_given_up);
+    endtask
+
+    // Table of four one-group tiles whose single replays are charged while R is held, and E of two replays
+    // behind them in the queue. A's late beats set the edge at which the table frees an entry for E.
+    task automatic full_table_for_race(int base_index, output int late, output longint origin);
+        descriptor_t tiles [$];
+        int index;
+        restart();
+        u_axi.hold_until = cycle + 450;
+        for (int k = 0; k < 5; k++)
+            tiles.push_back(tile(base_index + k, k % `TLE_LAYOUTS, 4'h1, k % 2, k < 4 ? 1 : 2));
+        push_tiles(tiles, index, origin);
+        late = index + 4;
+        for (int k = 0; k < 4; k++)
+            request_at(origin + 12 + REQUEST_SPACING * k, HINT_UNDERRUN);
+    endtask
+
+    // A request swept over the edges before E's first burst, one of which meets E as it moves from the
+    // queue into the table. E loses one replay wherever it is, so its second request replays and the third
+    // finds no tile.
+    task automatic queue_head_race();
+        int late;
+        longint origin;
+        longint first_burst;
+        longint accepted;
+        full_table_for_race(760, late, origin);
+        for (int k = 0; k < 2000 && !u_score.tile_issued[late]; k++)
+            @(negedge clk);
+        first_burst = cycle - origin;
+        if (!u_score.tile_issued[late] || first_burst < 524 + 20) begin
+            fail($sformatf("bench: first burst of the queued tile %0d edges after the first descriptor", first_burst));
+            return;
+        end
+        for (int lead = 1; lead <= 16; lead++) begin
+            full_table_for_race(760, late, origin);
+            request_at(origin + first_burst - lead, HINT_AUTO);
+            if (u_score.request_tile[u_score.request_count - 1] != late)
+                fail($sformatf("bench: request %0d edges before the first burst not charged to the queued tile", lead));
+            replay_after(late, "for the second replay of a tile met by a request on its way into the table");
+            wait_cycles(REQUEST_SPACING);
+            request_held(HINT_AUTO, accepted);
+            if (u_score.request_outcome[u_score.request_count - 1] != OUTCOME_NO_TILE)
+                fail("bench: a third request for a tile of two replays found a tile");
+            wait_cycles(LATENCY + LANES + 20);
+        end
+        wait_quiet();
+        check_registers("after requests that met a tile on its way into the table");
     endtask
 
     // R stalls of 16, 17, 60 and 150 cycles in one full-load stream, each started at a request so that
@@ -1142,24 +1378,31 @@ module duranta_tle_tb;
     endtask
 
     // Edges from a falling clk edge just after a ring_clk edge to the edge at which a write to node 0 sent
-    // from there is performed, found from ARCACHE, which shows AXI_CTRL[3:0] at the port, and the phase of
-    // the clocks at that ring_clk edge. The ring handshake does not depend on the address, so a write to
+    // from there is performed, and the phase of the clocks at that ring_clk edge. The edge is found from
+    // ARCACHE, which takes AXI_CTRL[3:0] one edge after the write while ARVALID is low, so no burst may be
+    // presented during the probe. The ring handshake does not depend on the address, so a write to
     // ERROR_TAG sent at the same phase is performed at the same edge.
     task automatic node0_write_edge(output int write_edge, output realtime phase);
         logic [3:0] old_cache;
+        bit presented;
         old_cache = m_axi_arcache;
-        u_score.axi_ctrl = {12'd0, ~old_cache};
         @(posedge ring_clk);
         phase = $realtime - clk_rise_time;
         @(negedge clk);
         write_edge = 0;
+        presented = m_axi_arvalid !== 1'b0;
         fork
             ring_write(0, TOP_AXI_CTRL, {12'd0, ~old_cache});
             while (m_axi_arcache === old_cache && write_edge < 1000) begin
                 @(negedge clk);
                 write_edge++;
+                if (m_axi_arvalid !== 1'b0)
+                    presented = 1;
             end
         join
+        write_edge--;
+        if (presented)
+            fail("bench: ARVALID high while the edge of a node 0 write was probed");
     endtask
 
     // A write of data racing two bad descriptors taken one edge apart, the first lead edges after the
@@ -1362,6 +1605,12 @@ module duranta_tle_tb;
         wait_quiet();
         check_registers("after streaming on group 1");
         $display("INFO ring accesses took at most %0d ring cycles", u_ring.longest);
+
+        // Ring reset between two ring_clk edges while a response leaves
+        for (int offset = 1; offset <= 8; offset++)
+            ring_reset_in_response(real'(offset));
+
+        axi_ctrl_while_waiting();
     endtask
 
     // Ring across a main reset: a read and then a write of a node whose register holds a known value, each
@@ -1693,6 +1942,109 @@ module duranta_tle_tb;
         ring_write(node, address, ring_held[node]);
         wait_cycles(30);
         ring_expect(node, address, ring_held[node], $sformatf("node %0d after an access cut %0.1f ns in", node, offset));
+    endtask
+
+    // ring_rst_n asserted offset ns after the ring_clk edge that sent the first byte of a response, held
+    // 45 ns. ring_out_valid must stay high up to the next ring_clk edge and be low from it.
+    task automatic ring_reset_in_response(real offset);
+        logic [15:0] value;
+        bit ok;
+        realtime sent;
+        realtime asserted;
+        ok = 0;
+        fork
+            u_ring.access(0, 1'b0, TOP_ID, 16'h0000, value, ok, 0);
+            begin
+                do begin
+                    @(posedge ring_clk);
+                    sent = $realtime;
+                    #0.01;
+                end while (ring_out_valid !== 1'b1);
+                #(offset - 0.01);
+                ring_rst_n = 1'b0;
+                asserted = $realtime;
+                #0.01;
+                if (ring_out_valid !== 1'b1)
+                    fail($sformatf("ring_out_valid fell with ring_rst_n, %0.1f ns after the ring_clk edge", offset));
+                #(sent + 9.95 - $realtime);
+                if (ring_out_valid !== 1'b1)
+                    fail($sformatf("ring_out_valid low before the first ring_clk edge of a ring reset %0.1f ns after an edge",
+                                   offset));
+                @(posedge ring_clk);
+                #0.01;
+                if (ring_out_valid !== 1'b0)
+                    fail($sformatf("ring_out_valid high after the first ring_clk edge of a ring reset %0.1f ns after an edge",
+                                   offset));
+                #(asserted + 45.0 - $realtime);
+                ring_rst_n = 1'b1;
+                u_ring.release_input();
+                repeat (ring_release_wait) @(posedge ring_clk);
+            end
+        join
+        if (ok)
+            fail($sformatf("bench: the ID read ended before the ring reset %0.1f ns after an edge", offset));
+        ring_expect(0, TOP_ID, 16'h7E10, $sformatf("top ID after a ring reset %0.1f ns into a response", offset));
+    endtask
+
+    // AXI_CTRL written while a burst waits for ARREADY: the burst keeps the attributes that it was presented
+    // with, and the first burst presented after the write carries the new ones
+    task automatic axi_ctrl_while_waiting();
+        logic [10:0] attributes [$];
+        logic [10:0] expected;
+        bit written;
+        int index;
+        longint accepted;
+        restart();
+        u_axi.arready_hold = 1;
+        index = push_descriptor(tile(50, 0, 4'hF, 1'b0, 1));
+        for (int k = 0; k < 200 && m_axi_arvalid !== 1'b1; k++)
+            @(negedge clk);
+        if (m_axi_arvalid !== 1'b1) begin
+            fail("bench: no burst presented for the AXI_CTRL case");
+            u_axi.arready_hold = 0;
+            return;
+        end
+        expected = {4'h3, 3'h0, 4'h0};
+        if ({m_axi_arcache, m_axi_arprot, m_axi_arqos} !== expected)
+            fail($sformatf("first burst presented with cache %h prot %h qos %h, AXI_CTRL 0003", m_axi_arcache,
+                           m_axi_arprot, m_axi_arqos));
+
+        written = 0;
+        fork
+            begin
+                ring_write(0, TOP_AXI_CTRL, 16'h0A5C);
+                wait_cycles(20);
+                written = 1;
+            end
+            while (!written) begin
+                @(negedge clk);
+                if (m_axi_arvalid !== 1'b1 || {m_axi_arcache, m_axi_arprot, m_axi_arqos} !== expected) begin
+                    fail($sformatf("waiting burst shows arvalid %b cache %h prot %h qos %h after AXI_CTRL 0A5C was written",
+                                   m_axi_arvalid, m_axi_arcache, m_axi_arprot, m_axi_arqos));
+                    break;
+                end
+            end
+        join
+        u_axi.arready_hold = 0;
+
+        // The waiting burst is taken, then the next one is presented with the new value. Handshakes are
+        // seen at the rising edge that takes them.
+        for (int k = 0; k < 400 && attributes.size() < 2; k++) begin
+            @(posedge clk);
+            if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1)
+                attributes.push_back({m_axi_arcache, m_axi_arprot, m_axi_arqos});
+        end
+        if (attributes.size() < 2)
+            fail("bench: fewer than two bursts taken after ARREADY rose");
+        else if (attributes[0] !== expected || attributes[1] !== {4'hC, 3'h5, 4'hA})
+            fail($sformatf("bursts around an AXI_CTRL write taken with cache %h prot %h qos %h, then %h %h %h; expected 3 0 0, then c 5 a",
+                           attributes[0][10:7], attributes[0][6:4], attributes[0][3:0],
+                           attributes[1][10:7], attributes[1][6:4], attributes[1][3:0]));
+        wait_landed(index);
+        wait_cycles(400);
+        request_held(HINT_AUTO, accepted);
+        wait_quiet();
+        check_registers("after an AXI_CTRL write with a burst waiting");
     endtask
 
     // ring_rst_n alone, mid-traffic and swept over a ring access
@@ -2096,6 +2448,10 @@ module duranta_tle_tb;
                  u_score.underruns_seen, u_score.decided_by_edge, u_score.ar_count);
         if (u_score.rready_low_cycles > 0)
             $display("INFO m_axi_rready low in %0d cycles outside reset", u_score.rready_low_cycles);
+        $display("INFO %0d bursts presented, %0d tiles given up before their first burst", u_score.ar_presented,
+                 u_score.tiles_given_up);
+        $display("INFO %0d changes of ring_out_valid checked against ring_clk edges, over %0d ring resets",
+                 u_ring.out_valid_changes, u_ring.out_valid_resets);
         $display("INFO %0d reads of ERROR_TAG and %0d of REVISION checked, %0d writes to ERROR_TAG with bit 15 and %0d without",
                  u_score.tag_reads, u_score.revision_reads, u_score.tag_clearing_writes, u_score.tag_other_writes);
         if (park_checks > 0)

@@ -21,6 +21,7 @@ module tle_tb_axi_slave (
     // Settings, changed by the test sequences
     int latency = 10;
     int arready_stall_pct = 0;
+    bit arready_hold = 0;
     int rvalid_gap_pct = 0;
     longint hold_until = 0;
     int pattern = PATTERN_RANDOM;
@@ -111,7 +112,7 @@ module tle_tb_axi_slave (
                 next_rvalid = 1'b0;
             end
 
-            next_arready = !(arready_stall_pct > 0 && int'($urandom % 100) < arready_stall_pct);
+            next_arready = !arready_hold && !(arready_stall_pct > 0 && int'($urandom % 100) < arready_stall_pct);
         end
     end
 

@@ -75,6 +75,35 @@ module tle_tb_ring_master (
         end
     end
 
+    // ring_out_valid comes from a register, so it may change only at a rising ring_clk edge, also where
+    // ring_rst_n asserts between two edges. Judged once a ring reset has acted on a ring_clk edge.
+    realtime ring_edge_time = -1.0;
+    bit out_valid_judged = 0;
+    bit out_valid_in_reset = 0;
+    int out_valid_changes = 0;
+    int out_valid_resets = 0;
+
+    always @(posedge ring_clk) begin
+        ring_edge_time = $realtime;
+        if (ring_rst_n === 1'b0) begin
+            out_valid_judged = 1;
+            if (!out_valid_in_reset)
+                out_valid_resets++;
+            out_valid_in_reset = 1;
+        end else begin
+            out_valid_in_reset = 0;
+        end
+    end
+
+    always @(out_valid) begin
+        if (out_valid_judged) begin
+            out_valid_changes++;
+            if ($realtime != ring_edge_time)
+                report($sformatf("ring_out_valid changed to %b %0.3f ns after a ring_clk edge, ring_rst_n %b",
+                                 out_valid, $realtime - ring_edge_time, ring_rst_n));
+        end
+    end
+
     // A master in ring reset drives nothing of its own
     task automatic send_byte(logic [7:0] value);
         @(negedge ring_clk);

@@ -51,6 +51,9 @@ module tle_tb_scoreboard (
     int tile_bursts_left [MAX_TILES];
     longint tile_last_request [MAX_TILES];
     int tile_replayed [MAX_TILES];
+    bit tile_issued [MAX_TILES];
+    longint tile_spent [MAX_TILES];
+    int tile_bursts_issued [MAX_TILES];
     int tile_count = 0;
     int first_live = 0;
 
@@ -87,6 +90,10 @@ module tle_tb_scoreboard (
     int group_tiles_landed [GROUPS];
     int group_tiles_replayed [GROUPS];
     logic [15:0] axi_ctrl = 16'h0003;
+
+    // AXI_CTRL while a ring write to it is open, or was cut and may still be performed
+    bit axi_ctrl_open = 0;
+    logic [15:0] axi_ctrl_next = 16'h0000;
 
     // ERROR_TAG as the set of values it may hold. Only a write with data bit 15 at 1 clears it, and it
     // may be performed in any cycle of its ring access, so while one is open every state not yet
@@ -134,7 +141,19 @@ module tle_tb_scoreboard (
     // Address channel held from the last edge
     bit ar_waiting = 0;
     logic [39:0] ar_held_address;
-    logic [24:0] ar_held_controls;
+    logic [28:0] ar_held_controls;
+    int ar_presented = 0;
+
+    // With no burst presented the attributes follow AXI_CTRL one edge behind, so they are judged from the
+    // second edge with m_axi_arvalid low
+    bit ar_idle = 0;
+
+    // Tiles given up before their first burst, and their blocks. A tile whose last replay is charged up
+    // to GIVE_UP_CYCLES before its first ARVALID may still be issued, because the charge reaches the fetch
+    // through the scheduler's decision register.
+    localparam int GIVE_UP_CYCLES = 4;
+    int tiles_given_up = 0;
+    int given_up_block [logic [39:0]];
 
     // Reset tracking
     bit in_reset = 0;
@@ -269,6 +288,10 @@ module tle_tb_scoreboard (
 
     // Ring accesses to node 0, as the ring master starts and ends them
     function automatic void top_access_started(bit write, logic [7:0] address, logic [15:0] data);
+        if (write && address == TOP_AXI_CTRL) begin
+            axi_ctrl_open = 1;
+            axi_ctrl_next = data;
+        end
         if (address != TOP_ERROR_TAG)
             return;
         if (write && data[TAG_VALID] !== 1'b1) begin
@@ -296,6 +319,10 @@ module tle_tb_scoreboard (
             revision_reads++;
             if (value !== REVISION)
                 fail($sformatf("REVISION reads %h, expected %h", value, REVISION));
+        end
+        if (address == TOP_AXI_CTRL && write && ok) begin
+            axi_ctrl = data;
+            axi_ctrl_open = 0;
         end
         if (address != TOP_ERROR_TAG)
             return;
@@ -355,8 +382,10 @@ module tle_tb_scoreboard (
         fetch_address_queue.delete();
         fetch_tile_queue.delete();
         burst_tile_queue.delete();
+        given_up_block.delete();
         burst_beats = 0;
         ar_waiting = 0;
+        ar_idle = 1;
         count_replay = 0;
         count_underrun = 0;
         count_error = 0;
@@ -454,6 +483,9 @@ module tle_tb_scoreboard (
         tile_landed[index] = -1;
         tile_last_request[index] = -1000000;
         tile_replayed[index] = 0;
+        tile_issued[index] = 0;
+        tile_spent[index] = -1;
+        tile_bursts_issued[index] = 0;
         tile_bursts_left[index] = 0;
         tile_stall[index] = 0;
         tile_count++;
@@ -519,7 +551,8 @@ module tle_tb_scoreboard (
             pause_cycles += cycle - last_accept - REQUEST_SPACING;
         last_accept = cycle;
 
-        // Charged to the oldest tile with replays left, seen from the next cycle on
+        // Charged to the oldest descriptor with replays left, whether its tile is in the table or it
+        // still waits in the queue, and seen from the cycle after its handshake
         tile = -1;
         for (int k = first_live; k < tile_count; k++)
             if (tile_left[k] > 0 && tile_accepted[k] < cycle) begin
@@ -534,6 +567,8 @@ module tle_tb_scoreboard (
         end
         tile_left[tile]--;
         tile_last_request[tile] = cycle;
+        if (tile_left[tile] == 0)
+            tile_spent[tile] = cycle;
         last_tag = tile_descriptor[tile].tag;
         last_tag_known = 1;
         request_mask[r] = tile_descriptor[tile].mask;
@@ -569,23 +604,80 @@ module tle_tb_scoreboard (
         endcase
     endtask
 
+    // Names of the AR signals that differ from the values held at the last edge
+    function automatic string ar_changes(logic [28:0] controls);
+        string names [9] = '{"ARLEN", "ARSIZE", "ARBURST", "ARID", "ARLOCK", "ARCACHE", "ARPROT", "ARQOS", "ARADDR"};
+        int widths [8] = '{8, 3, 2, 4, 1, 4, 3, 4};
+        string text;
+        int low;
+        text = "";
+        low = 29;
+        for (int k = 0; k < 8; k++) begin
+            low -= widths[k];
+            if (((controls ^ ar_held_controls) >> low) & ((29'd1 << widths[k]) - 29'd1))
+                text = {text, " ", names[k]};
+        end
+        if (araddr !== ar_held_address)
+            text = {text, " ", names[8]};
+        return text;
+    endfunction
+
+    function automatic bit ar_attributes_are(logic [15:0] value);
+        return arcache === value[3:0] && arprot === value[6:4] && arqos === value[11:8];
+    endfunction
+
+    // Tiles whose replays were all charged before their first burst are not fetched. The fetch gives
+    // each up when it reaches it, so the model drops them from the head of the fetch order whenever a
+    // new burst is presented.
+    function automatic void give_up_spent_tiles();
+        int t;
+        while (fetch_tile_queue.size() > 0) begin
+            t = fetch_tile_queue[0];
+            if (tile_issued[t] || tile_left[t] > 0)
+                return;
+            if (araddr === fetch_address_queue[0] && cycle <= tile_spent[t] + GIVE_UP_CYCLES)
+                return;
+            tiles_given_up++;
+            while (fetch_tile_queue.size() > 0 && fetch_tile_queue[0] == t) begin
+                given_up_block[fetch_address_queue[0]] = t;
+                void'(fetch_address_queue.pop_front());
+                void'(fetch_tile_queue.pop_front());
+            end
+            if (verbose > 0)
+                $display("INFO cycle %0d tile %0d given up before its first burst", cycle, t);
+        end
+    endfunction
+
     // Address channel rules and fetch order
     task automatic check_address();
-        logic [24:0] controls;
-        controls = {arlen, arsize, arburst, arid, arlock, arcache, arprot};
+        logic [28:0] controls;
+        bit presented;
+        controls = {arlen, arsize, arburst, arid, arlock, arcache, arprot, arqos};
+        presented = 0;
         if (ar_waiting) begin
             if (arvalid !== 1'b1)
                 fail("m_axi_arvalid dropped before m_axi_arready");
             else if (araddr !== ar_held_address || controls !== ar_held_controls)
-                fail("AR payload changed while m_axi_arvalid waited");
+                fail($sformatf("AR payload changed while m_axi_arvalid waited:%s", ar_changes(controls)));
+        end else if (arvalid === 1'b1) begin
+            presented = 1;
         end
         ar_waiting = 0;
         if (arvalid === 1'b1) begin
             if (arlen !== 8'd7 || arsize !== 3'd6 || arburst !== 2'd1 || arid !== 4'd0 || arlock !== 1'b0)
                 fail($sformatf("AR controls len %0d size %0d burst %0d id %0d lock %0d",
                                arlen, arsize, arburst, arid, arlock));
-            if (arcache !== axi_ctrl[3:0] || arprot !== axi_ctrl[6:4] || arqos !== axi_ctrl[11:8])
-                fail($sformatf("AR cache %h prot %h qos %h against AXI_CTRL %h", arcache, arprot, arqos, axi_ctrl));
+
+            // A burst carries AXI_CTRL as it stood when its ARVALID rose, and holds it until taken
+            if (presented) begin
+                ar_presented++;
+                if (!ar_attributes_are(axi_ctrl) && !(axi_ctrl_open && ar_attributes_are(axi_ctrl_next)))
+                    fail($sformatf("AR cache %h prot %h qos %h against AXI_CTRL %h%s", arcache, arprot, arqos,
+                                   axi_ctrl, axi_ctrl_open ? $sformatf(" or %h", axi_ctrl_next) : ""));
+                give_up_spent_tiles();
+                if (fetch_tile_queue.size() > 0 && araddr === fetch_address_queue[0])
+                    tile_issued[fetch_tile_queue[0]] = 1;
+            end
             if (araddr[8:0] !== 9'd0)
                 fail($sformatf("ARADDR %h is not block aligned", araddr));
             if ({1'b0, araddr[11:0]} + 13'd512 > 13'd4096)
@@ -598,7 +690,13 @@ module tle_tb_scoreboard (
                 ar_held_controls = controls;
             end else begin
                 ar_count++;
-                if (fetch_address_queue.size() == 0) begin
+                if (given_up_block.exists(araddr) &&
+                    (fetch_address_queue.size() == 0 || araddr !== fetch_address_queue[0])) begin
+                    tile_bursts_issued[given_up_block[araddr]]++;
+                    burst_tile_queue.push_back(given_up_block[araddr]);
+                    fail($sformatf("burst at %h of tile %0d, whose replays were all charged before its first burst",
+                                   araddr, given_up_block[araddr]));
+                end else if (fetch_address_queue.size() == 0) begin
                     fail($sformatf("burst at %h with no block left to fetch", araddr));
                 end else begin
                     if (araddr !== fetch_address_queue[0])
@@ -606,6 +704,8 @@ module tle_tb_scoreboard (
                                        fetch_address_queue[0], fetch_tile_queue[0]));
                     if (verbose > 1)
                         $display("INFO cycle %0d burst %h of tile %0d", cycle, araddr, fetch_tile_queue[0]);
+                    if (araddr === fetch_address_queue[0])
+                        tile_bursts_issued[fetch_tile_queue[0]]++;
                     burst_tile_queue.push_back(fetch_tile_queue[0]);
                     void'(fetch_address_queue.pop_front());
                     void'(fetch_tile_queue.pop_front());
@@ -617,7 +717,11 @@ module tle_tb_scoreboard (
             end
         end else if (arvalid !== 1'b0) begin
             fail("m_axi_arvalid unknown");
+        end else if (ar_idle && !axi_ctrl_open && !ar_attributes_are(axi_ctrl)) begin
+            fail($sformatf("AR cache %h prot %h qos %h with m_axi_arvalid low, AXI_CTRL %h", arcache, arprot, arqos,
+                           axi_ctrl));
         end
+        ar_idle = arvalid === 1'b0;
     endtask
 
     task automatic check_read_beat();
