@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""A grade's abstract against release 1.0's: outline, pins and obstructions, shape for shape."""
+"""A grade's abstract against the 1.0 GHz grade's: outline, pins and obstructions, shape for shape."""
 import argparse
 import re
 import sys
@@ -54,7 +54,7 @@ def compare(name, release, grade):
     faults = []
     for key in ("SIZE", "ORIGIN", "CLASS", "SYMMETRY"):
         if release[key] != grade[key]:
-            faults.append(f"{name}: {key} {grade[key]} against release 1.0's {release[key]}")
+            faults.append(f"{name}: {key} {grade[key]} against the 1.0 GHz grade's {release[key]}")
     for pin in sorted(set(release["pins"]) | set(grade["pins"])):
         if pin not in grade["pins"]:
             faults.append(f"{name}: pin {pin} is missing")
@@ -78,7 +78,7 @@ def compare(name, release, grade):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pair", nargs=3, action="append", required=True, metavar=("MACRO", "RELEASE", "GRADE"),
-                        help="a macro's name, release 1.0's abstract and the grade's")
+                        help="a macro's name, the 1.0 GHz grade's abstract and the grade's")
     arguments = parser.parse_args()
     failed = 0
     for name, release_path, grade_path in arguments.pair:
@@ -100,7 +100,7 @@ def main():
                 print(f"lef compare: {len(faults) - 20} more differences")
         else:
             print(f"lef compare {name}: pass, outline {grade['SIZE']}, {len(grade['pins'])} pins with {shapes} shapes "
-                  f"and {obstructions} obstructions equal to release 1.0's")
+                  f"and {obstructions} obstructions equal to the 1.0 GHz grade's")
     return 1 if failed else 0
 
 
