@@ -335,3 +335,29 @@ One decision changed after the first sign-off run of the 1.0 GHz top. Its
 via on M1 for its pad on the cell's pin. The allowed layers now name those
 pads, M1 left the ``layers`` list of both grades, and ``make eco2-nets``
 still fails any M1 wire or patch.
+
+Defects at the ports after release 1.3
+--------------------------------------
+
+RTL simulation of release 1.3's sources found three defects at the ports,
+at both grades' periods and every layout count. They are mended in the RTL
+and the top of both grades is laid out anew.
+
+==== ======== ========================================= ========================================== =====================================
+id   severity failing case                              fix                                        covered by
+==== ======== ========================================= ========================================== =====================================
+P1   high     A write to ``AXI_CTRL`` while ARVALID     ARCACHE, ARPROT and ARQOS load from        bench ``test=ring`` (write while
+              waits for ARREADY changes ARCACHE, ARPROT ``AXI_CTRL`` only while ARVALID is low,    ARREADY holds a burst), the address
+              and ARQOS before the handshake (AXI4      and hold with the address until the        check of every run
+              A3.2.1).                                  handshake.
+P2   high     Behind a table of used-up tiles a request A request is charged to the oldest         bench ``test=errors`` (both cases of
+              finds no tile while a descriptor with     accepted descriptor with replays left, in  the report, three charges of a queued
+              replays waits in the queue, and every     the table or else in the queue, which      descriptor, a bad one, one taken in
+              later replay comes one request late with  keeps the rest and enters the table with   the cycle of a request, the head race
+              another tile's data.                      them; the specification states the rule    sweep)
+                                                        and when an entry is freed.
+P3   high     ``ring_rst_n`` cuts ``ring_out_valid`` in ``ring_out_valid`` comes straight from its bench ``test=ring`` (reset 1 to 8 ns
+              the middle of a ring cycle: it was ANDed  register, which the reset clears at its    after an edge), the edge check of
+              with the asynchronously cleared           first ``ring_clk`` edge; the flow's bound  ``ring_out_valid`` in every run
+              synchronizer, a path no timer follows.    on the path is gone.
+==== ======== ========================================= ========================================== =====================================

@@ -563,9 +563,8 @@ so that the parent can take either grade. ``make GRADE=1100`` builds it
 into ``build/grade1100/`` with the constraints of ``constraints/grade1100/``
 and the settings of ``flow/grade1100/``, which each level's settings file
 reads last; the sign-off configurations are ``signoff/tle_lane_group_1100``
-and ``signoff/duranta_tle_1100``. Without ``GRADE`` the flow builds release
-1.0 as before, and ``make release-compare`` holds its final netlists and
-DEFs to release 1.0's checksums. The RTL is the same for both grades.
+and ``signoff/duranta_tle_1100``. Without ``GRADE`` the flow builds the
+1.0 GHz grade. The RTL is the same for both grades.
 
 At 909 ps the port budgets in ns leave 91 ps less inside the block. The
 grade closes them with these changes, each in the grade's files only:
@@ -628,78 +627,34 @@ release 1.0 layouts timed at 909 ps, 1.1 GHz grade: closing timing,
 1.1 GHz grade: the top's grid and 1.1 GHz grade: chain crossings,
 correlation and hold cells.
 
-Release 1.2: ECO 1
-------------------
+Partition with spare clusters, and the top laid out anew
+--------------------------------------------------------
 
-Release 1.2 changes the released layouts of both grades by an ECO and leaves
-their flow alone, so that make still rebuilds both releases byte for byte.
-``flow/eco1.mk`` holds the ECO's rules. It patches a copy of the RTL and the
-testbench (``eco/``), rebuilds each start, compares it with its release's
-checksums, and copies the start's final database into ``build/eco1/`` (or
-``build/grade1100/eco1/``), where every ECO step reads and writes. The 1.0
-GHz grade's ECO reads ``constraints/eco1/``: release 1.0's constraints with
-the chain inputs' setup exception of the 1.1 GHz grade, proved on release
-1.0's netlists, and the partition's budgets derived again from release 1.0's
-top. The 1.1 GHz grade's ECO reads its released constraints.
+The partition that the top holds is release 1.0's layout (release 1.1's in
+the 1.1 GHz grade) with the spare clusters of release 1.2. make still builds
+the base layout with that release's constraints (``constraints/`` or
+``constraints/grade1100/``), compares its final netlist and DEF with
+``runs/release_N.sha256``, and only then copies it into ``build/eco1/`` (or
+``build/grade1100/eco1/``), where ``flow/tle_lane_group.eco1.tcl`` places
+the clusters. Fill is taken out under the planned cells, the clusters are
+placed there with every other cell locked, their tie nets are routed, and
+fill goes back into the gaps around them. The abstract stays release 1.0's
+byte for byte. ``make release-compare`` holds the base layout and the one
+with clusters to the checksums of releases 1.0, 1.1 and 1.2.
 
-The partition gets spare clusters only (``flow/tle_lane_group.eco1.tcl``).
-Fill is taken out under the planned cells, the clusters are placed there with
-every start cell locked, their tie nets are routed, and fill goes back into
-the gaps around them. Its abstract stays release 1.0's byte for byte, and its
-views feed the top's ECO.
+The top is laid out from the current sources by the stages above, with the
+partition's views from ``build/eco1/``. Its constraints are the grade's
+(``constraints/grade1000/``, ``constraints/grade1100/``): the chain inputs'
+setup exception and the partition budgets that release 1.2 derived. Both
+grades now extract with the vias' resistance and run the last extraction in
+OpenROAD from the final DEF, as sign-off does, and the eco stage removes the
+hold cells that neither corner needs. After its last repair the eco stage
+places spare clusters in the free rows (the mix of release 1.2, tie cells of
+their own, flops on no chain) and writes the spare map that ``make spares``
+and ``make spare-table`` read.
 
-The top's ECO is planned on netlists and carried out on the database. The
-patched RTL is synthesized as the release's synthesis does it and linked
-flat. ``flow/eco1_plan.py`` finds the registers whose input cones start from
-other registers, ports or constants than the start's, and every new
-register, and writes their cones from the synthesis as database edits; the
-leaves of a cone are the start's nets at the same registers, ports, SRAMs and
-partition pins, and an input port's is the net behind its port buffer.
-``flow/duranta_tle.eco1.tcl`` applies the edits, sweeps what the old cones
-leave unread, places each new cell at the mean place of its connections and
-legalizes between fixed start cells, gives each new flop the clock leaf and
-scan enable of the nearest start flop on ``clk``, and inserts it into the
-shortest of chains 0 to 7 ahead of that chain's nearest flop. Spare clusters
-follow. The router redraws only the nets whose connections changed.
-
-The layout is then extracted from its DEF in OpenROAD with the vias'
-resistance, as sign-off extracts, in both grades, and every endpoint is
-timed at both corners. Hold chains that neither corner needs are removed and
-the others trimmed to what both corners need with the 10 ps margin
-(``flow/eco1_hold.tcl``), except those into the partitions' pins, whose
-budgets they keep. Repair then acts on any path that misses, with every start
-cell held in place and left at its size: new flops keep 25 ps more setup in
-hand, since flat timing launches the inputs from a later reference register
-than the top's own, and a second setup round keeps the hold cells. The run
-record ECO 1 gives the figures and what the first runs got wrong.
-
-Release 1.3: ECO 2 in metal alone
----------------------------------
-
-Release 1.3 changes the top of both grades in metal alone, on release 1.2's
-final layouts, and leaves the partitions as they are. ``flow/eco2.mk``
-patches a copy of the sources with ECO 1's patches and then ECO 2's, checks
-the grade's release 1.2 files against ``runs/release_1.2.sha256``, and copies
-the final top into ``build/eco2/`` (or ``build/grade1100/eco2/``).
-
-We write the change by hand, as connection edits on the start's names
-(``flow/eco2_plan_1000.tcl``, ``flow/eco2_plan_1100.tcl``), since no tool
-maps a function change onto spare cells. The write strobe of the top
-registers is read by the error tag's clear alone, so the clear gets data
-bit 15 through a spare AO22 on one input of the strobe's own AND, beside the
-ring node, where the strobe's long net need not move. ``REVISION`` bit 0
-moves to bit 1's tie-high. ``flow/duranta_tle.eco2.tcl`` takes the nearest
-free spare of each kind, releases it from dont_touch, moves its pins off the
-tie, and checks that every cell keeps its master, place and orientation.
-
-The router of the level redraws a net in whole and routes anew every net
-with wire above its top layer, so the changed nets are routed in a scratch
-session instead. ``flow/eco2_scratch.py`` writes the edited DEF again with
-every other net as a special net whose wires, patches and vias are fixed
-shapes; ``flow/eco2_route.tcl`` routes the changed nets alone within the
-grade's layers (M2 to M4, or M2 to M5 on the 1.1 GHz grade); their wires go
-back into the edited DEF, which becomes the final database. Extraction and
-timing then run as for ECO 1, with the port budgets counted from the
-register that the mean arrival gives on the extracted wires.
-``make eco2-nets`` compares every net's wires and vias with the start, and
-the run record ECO 2 gives the figures.
+Releases 1.2 and 1.3 changed the released tops by an ECO and by a change of
+the metal layers alone. Their rules (``flow/eco1.mk``, ``flow/eco2.mk``),
+scripts, plans and patches (``eco/``) stay in the tree but are no longer part
+of the build. They run at commit faee27e, and the run records ECO 1 and ECO 2
+describe them.

@@ -10,11 +10,12 @@ in. Ports and registers are in the interface description, the rules behind
 them in the specification, and the layout in the implementation notes.
 
 Unless a figure names another run, the physical and timing figures here come
-from the layout of commit a6ab52d, which the release run rebuilt from an
-empty build folder and which passed the whole sign-off of both levels. The tables that are
-read off that layout (pins, clock arrivals, port delays, bumps) are on the
-page Duranta-TLE integration tables, which ``make integration-tables``
-writes from the final DEF, netlist and SPEF and the partition's views.
+from release 1.0's layout (commit a6ab52d), which passed the whole sign-off
+of both levels; the grade and release sections below give what changed
+since. The tables that are read off the current layouts of commit 35b5c18
+(pins, clock arrivals, port delays, bumps) are on the pages Duranta-TLE
+integration tables, which ``make integration-tables`` writes from the final
+DEF, netlist and SPEF and the partition's views.
 
 Connecting the block
 --------------------
@@ -179,12 +180,12 @@ opens every clock gate, and ``scan_en`` is 1 during shift. Each chain holds
 flops of one clock and ends at its own ports ``scan_in[n]`` and
 ``scan_out[n]``, and each chain inverts at every stage. The lengths were
 traced and a pattern shifted through every chain on the final netlists of
-a6ab52d in the clean run (``make scan-shift-duranta_tle``):
+both grades of 35b5c18 (``make scan-shift-duranta_tle``), which agree:
 
 =================== ========== ========= ========================= ==========
 chains              clock      count     flops each                ports on
 =================== ========== ========= ========================= ==========
-0 to 7              clk        8         637 or 638                north
+0 to 7              clk        8         643 or 644                north
 8                   ring_clk   1         57                        north
 9 to 20 (group 0)   clk        12        499 or 500                north
 21 (group 0)        ring_clk   1         40                        north
@@ -336,24 +337,30 @@ east edge, so the grade leaves the parent more of the 3% than release 1.0
 does. The parent should clock the registers that talk to either grade at
 the block's mean arrival, as for release 1.0.
 
-Release 1.2
------------
+Changes since the first release
+-------------------------------
 
-Release 1.2 is an ECO on the released layouts of both grades. It adds two
-top registers, ``ERROR_TAG`` (0x09) and ``REVISION`` (0x0A), described in
-the interface description, and spare cells at both levels. Everything else
-that the parent sees stays as released: ports, pins and their shapes, port
-budgets, the other registers, replay latency and the mean clock arrival at the
-port registers. The one change to the scan interface is the length of the
-top's own ``clk`` chains, which take the 31 new flops:
+Release 1.2 added two top registers, ``ERROR_TAG`` (0x09) and ``REVISION``
+(0x0A), described in the interface description, and spare cells at both
+levels. Release 1.3 made ``ERROR_TAG`` write-one-to-clear on bit 15, so a
+driver that cleared it by writing any value must now write bit 15 at 1, for
+example by writing back the value it read while the register was valid.
+``REVISION`` reads 0x0103.
 
-=================== ========== ========= ========================= ==========
-chains              clock      count     flops each                ports on
-=================== ========== ========= ========================= ==========
-0 to 7              clk        8         641 or 642                north
-=================== ========== ========= ========================= ==========
-
-All other chains keep their lengths. Spare flops are on no chain.
+The top level of both grades is now laid out anew from release 1.3's
+sources with three repairs at the ports, which the specification and the
+interface description state: ARCACHE, ARPROT and ARQOS hold from ARVALID to
+the handshake, a request that finds no tile in the table is charged to the
+oldest descriptor in the queue, and ``ring_out_valid`` comes straight from
+its register at a ring reset. The partitions are release 1.2's layouts. What
+the parent sees stays as before: outline and notch, every pin and its shape
+(``flow/duranta_tle.pins.tcl``, which ``make pins-check`` holds the layout
+to), bumps, port budgets, replay latency and the mean clock arrival at the
+port registers. The top's own ``clk`` chains 0 to 7 hold 643 or 644 flops
+(release 1.3: 641 or 642), since the new layout's scan insertion takes the
+new registers; all other chains keep their lengths. The page Duranta-TLE
+integration tables gives the pins, arrivals and port delays of the new
+layout.
 
 Spare cells
 ~~~~~~~~~~~
@@ -364,8 +371,8 @@ same mix, and every input of it sits on the cluster's own tie cells, clock
 pins included; outputs are open and every spare cell is dont_touch. The
 clusters stand on a grid of about 28 um, so no standard cell lies farther
 than 25 um from one. The page Duranta-TLE spare cells lists every cluster's
-place, by level and grade, as ``make eco1-spare-table`` writes it from the
-ECO layouts.
+place, by level and grade, as ``make spare-table`` writes it from the
+layouts. No spare is in use.
 
 A metal-only change goes like this:
 
@@ -376,66 +383,16 @@ A metal-only change goes like this:
 #. A spare flop needs its clock pin on the nearest leaf of the tree and, for
    test, its scan input and scan enable on a chain. Its clock pin is tied
    until then.
-#. Route only the changed nets with every cell fixed, and check the change
-   with the ECO's own sign-off configuration, whose ``[frozen]`` table then
-   keeps ``base_layers`` as well.
+#. Route only the changed nets with every cell fixed, in the fewest layers
+   that reach the pins and nets involved, and check the change with a
+   sign-off configuration whose ``[frozen]`` table keeps ports, pins, pin
+   order, outline, placement and the base layers. Sign-off counts a V1 via's
+   pad on M1, so M1 cannot be on the frozen list.
 
 ``REVISION`` is set the same way. Each of its 16 bits is read from a tie cell
 of its own (``u_regs/revision_bit[n].u_tie``); to set a bit to 1 its read
-path is moved in metal from its TIELOx1 to the nearest TIEHIx1 (bits 1 and 8
-have one each), and to 0 from its TIEHIx1 to a TIELOx1, such as a spare
-cluster's.
-
-Release 1.3
------------
-
-Release 1.3 changes the top level in metal alone, on release 1.2's layouts of
-both grades. It uses release 1.2's spare cells and leaves every cell, its
-place, the fill, the ports, pins, port budgets, chains and clock tree as
-release 1.2 has them. The partitions are release 1.2's.
-
-Two registers change, as the interface description gives them:
-
-============= ================================ =====================================
-register      release 1.2                      release 1.3
-============= ================================ =====================================
-``ERROR_TAG`` cleared by any ring write to     write-one-to-clear on bit 15: a write
-(0x09)        0x09                             with bit 15 at 0 changes nothing
-``REVISION``  0x0102                           0x0103
-(0x0A)
-============= ================================ =====================================
-
-A driver that cleared ``ERROR_TAG`` by writing any value must now write bit
-15 at 1, for example by writing back the value it read while the register was
-valid. Writing a register image with 0 there at start-up keeps a captured
-error.
-
-The clear is gated at the write strobe's own AND gate beside the ring node:
-a spare AO22 (its B pair left on the tie) takes ``write_hold`` and
-``data_hold[15]`` of the ring node, and the strobe's long net to the error
-tag keeps its wires. On the 1.1 GHz grade a spare buffer next to the
-``desc_valid`` port also gives the bad-descriptor check its own tap, so the
-check no longer loads the port's first hold cell (the record of the run gives
-the timing). The page Duranta-TLE spare cells used by release 1.3 lists each
-spare used, its cluster and what it joins, with the spares left.
-
-The change costs these masks:
-
-============== ============== ===================================================
-grade          layers         reason
-============== ============== ===================================================
-1.0 GHz        V1 to M4       spare pins, ties and every joined net lie in M1 to
-                              M4
-1.1 GHz        V1 to M5       the descriptor check's old tap (``net19920``) runs
-                              on M5, and the router draws a changed net anew
-============== ============== ===================================================
-
-``REVISION`` bit 0 now reads bit 1's TIEHIx1 (``u_regs/revision_bit[1].u_tie``),
-and its own TIELOx1 drives nothing. A later release that sets bit 1 to 0 must
-therefore give bit 0 a source of its own again: a spare inverter on a
-cluster's tie-low, or bit 8's TIEHIx1 while bit 8 stays 1. A later change of
-bit 0 alone moves only its reader (``eco1_124`` on the 1.0 GHz grade,
-``eco1_96`` on the 1.1 GHz grade).
+path is moved in metal from its TIELOx1 to a TIEHIx1, and to 0 from its
+TIEHIx1 to a TIELOx1, such as a spare cluster's.
 
 Not checked
 -----------
@@ -443,7 +400,7 @@ Not checked
 The port timing comes from the top's own timing with the partitions by their
 Liberty views, not from flat timing, and the clock arrival inside a
 partition is taken from the partition's sign-off, not measured at the top.
-The tables were made on the layout of a6ab52d and are remade by
+The tables were made on the layouts of 35b5c18 and are remade by
 ``make integration-tables`` after a new layout. No package, bump or parent
 grid resistance was modelled, and current density was not judged. The
 powers were measured on the bench's workloads alone, and the SRAM views are
