@@ -7,8 +7,8 @@ import csv
 import sys
 
 HEADER = """..
-   Written by flow/eco1_spare_table.py (make eco1-spare-table) from the
-   spare maps of the ECO 1 layouts; do not edit.
+   Written by flow/eco1_spare_table.py (make spare-table) from the
+   spare maps of both levels' layouts; do not edit.
 
 Duranta-TLE spare cells
 =======================
