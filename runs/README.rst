@@ -213,9 +213,32 @@ The scratch-session layouts are unchanged since ce9fe0a; the release run's
 clone rebuilt them byte for byte (record Release 1.3 run,
 ``runs/release_1.3.rst``).
 
+Top laid out anew
+-----------------
+
+Both grades' tops from release 1.3's sources with the three port repairs,
+on release 1.2's partitions; the record is Top laid out anew
+(``runs/top_relayout.rst``). Slack is the flow's final reading with
+``scan_en`` at 0, setup at SS and hold at FF in ps; arrival is ``make
+clock-arrival``'s at SS and FF.
+
+===== ========================================== ===== ===== ============= ================================
+grade run                                        setup hold  arrival       what failed
+===== ========================================== ===== ===== ============= ================================
+1.0   first layout (0a17851)                     +29.0 +7.4  480.0, 269.1  arrival, partition budgets, pins
+1.0   root delay, budget offsets (ae9e35d)       +31.3 +7.8  498.3, 281.7  partition budgets (2 outputs),
+                                                                           pins
+1.0   pins from the list (941b141)               +38.1 +5.0  492.9, 282.0  none
+1.1   first layout (0a17851)                     +41.6 +9.4  500.1, 281.9  pins
+1.1   pins from the list (941b141)               +23.2 +8.3  487.7, 278.0  arrival
+1.1   stronger root delay steps (35b5c18)        +22.7 +8.3  497.2, 285.1  none
+===== ========================================== ===== ===== ============= ================================
+
 RTL freeze
 ----------
 
 The RTL was frozen at commit 043b52a, after the scheduler's table writes were
 made readable alike by synthesis and by the mutation check. Every run above
-from then on used that RTL.
+from then on used that RTL, with ECO 1's and ECO 2's patches for releases 1.2
+and 1.3. The port repairs of 0a17851 are the one change since, each named in
+its commit with the failing test that shows it.
