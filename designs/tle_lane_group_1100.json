@@ -52,9 +52,11 @@
       "rtl/tle_landing.v",
       "rtl/tle_spine.v",
       "rtl/tle_top_regs.v",
+      "rtl/tle_tie.v",
       "rtl/tle_group_gate.v",
       "rtl/tle_sram_64x256.v",
       "models/fakeram7_64x256.v",
+      "models/tie_cells.v",
       "tb/tle_tb_pkg.sv",
       "tb/tle_tb_axi_slave.sv",
       "tb/tle_tb_ring_master.sv",
