@@ -235,6 +235,9 @@ mode, and the 1.0 GHz grade's outputs do not depend on any of these changes.
 Release 1.2 (ECO 1)
 -------------------
 
+The ECO targets named below run at commit faee27e, where the ECO rules
+were last part of the build.
+
 The plan of release 1.2 (an error tag and a revision register at the top,
 spare cells at both levels, done as an ECO on both grades' released layouts)
 was reviewed before the ECO was built: cases were worked through it by
@@ -284,6 +287,9 @@ cause, since release 1.2 is the last change of the base layers.
 
 Release 1.3 (ECO 2)
 -------------------
+
+The ECO targets named below run at commit faee27e, where the ECO rules
+were last part of the build.
 
 The plan of release 1.3 (``ERROR_TAG`` write-one-to-clear and ``REVISION``
 0x0103 in metal alone, with the 1.1 GHz top's setup margin) was reviewed

@@ -668,10 +668,10 @@ W changes nothing. The same trials pass on release 1.2. The mutant was
 applied as its patch to a copy of the release 1.3 RTL in which ``u_gate1``
 has a module of its own. The bit 7 copy and the mutant copy are not kept.
 
-``make eco2-park-check`` runs the three runs that hold the parking check
-with the probe, at the grade's period, and ``make eco2-park-mutant`` applies
-mutant 15 to a copy in the same way and must see the ring run fail; both are
-part of ``make eco2-checks``. Mutant 15 is caught only where the probe is
+``make park-check`` runs the three runs that hold the parking check with
+the probe, at the grade's period, and ``make park-mutant`` applies mutant 15
+to a copy in the same way and must see the ring run fail; both are part of
+the own checks of ``make signoff``. Mutant 15 is caught only where the probe is
 built. Sign-off's bench is built
 without it, and sign-off simulates its mutants on a flattened netlist of the
 RTL, in which ``u_group1`` no longer stands as an instance. A trial with the
