@@ -4,19 +4,19 @@ duranta_tle,bench_edge_busy_pct,100
 duranta_tle,bench_replay_latency_cycles,8
 duranta_tle,bench_workload_end_ns,3370
 duranta_tle,bench_workload_start_ns,739
-duranta_tle,cell_area_um2,4138.82
+duranta_tle,cell_area_um2,4386.96
 duranta_tle,core_area_um2,160794
 duranta_tle,die_area_um2,162590
-duranta_tle,excepted_endpoints,5212
-duranta_tle,exceptions,18
-duranta_tle,hold_slack_ns,0.008911
+duranta_tle,excepted_endpoints,5396
+duranta_tle,exceptions,19
+duranta_tle,hold_slack_ns,0.005357
 duranta_tle,max_delays_ns,13
 duranta_tle,period_ns,1
-duranta_tle,power_mw,274.195
-duranta_tle,setup_slack_ns,0.031584
-duranta_tle,synth_cells,16365
-duranta_tle,timed_endpoints,27608
-duranta_tle,wire_length_um,469240
+duranta_tle,power_mw,273.967
+duranta_tle,setup_slack_ns,0.039932
+duranta_tle,synth_cells,16631
+duranta_tle,timed_endpoints,27748
+duranta_tle,wire_length_um,476651
 duranta_tle_1100,bench_cycles,2631
 duranta_tle_1100,bench_edge_busy_pct,100
 duranta_tle_1100,bench_replay_latency_cycles,8
