@@ -75,7 +75,21 @@ views-check`` and, for the 1.1 GHz grade, ``make lef-compare`` against the
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+The 1.0 GHz top's whole run with ``--record`` in the working tree (05:01 to
+06:04, ``-j 13``), on the layout of 35b5c18 with the partitions signed off
+on the current sources (below); the excerpt is
+``runs/duranta_tle_signoff.txt``:
+
+::
+
+    SIGNOFF PASS duranta_tle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS +39.9 ps (``scan_in[7]`` to ``u_fetch/land_data[193]``), hold at
+FF +5.4 ps (``m_axi_rdata[441]`` to ``u_fetch/land_data[441]``), output setup
+in the shift mode +73.0 ps (``rst_n`` to ``replay_ready``), IR 1.62% at 274.0
+mW, DRC clean on 340 of 1,696 windows (and on another 340 with ``--seed 2``),
+bench 16 of 16, lines 99.7% and branches 99.0%, mutants 26 of 30 and 20 of
+20. The 1.1 GHz top's whole run with ``--record`` started at 06:04.
 
 What failed or went unchecked
 -----------------------------
