@@ -80,8 +80,8 @@ alone: the partitions had been signed off on faee27e's sources, and the
 partition's bench did not yet build with the current ones (the tie cells of
 the top's revision register; 7bc7713 gives them). Excerpt:
 [runs/duranta_tle_signoff.txt](runs/duranta_tle_signoff.txt).
-CI (`.ci/run`) passed on a fresh clone of 54c7488 with no `HOME` set: 8
-passed, 0 failed, in 15 minutes.
+CI (`.ci/run`) passed on fresh clones of 54c7488 and 185fba2 with no `HOME`
+set: 8 passed, 0 failed, in 15 and 17 minutes.
 
 The project's own checks of `make signoff` passed on both grades' layouts
 of 35b5c18: flat timing, levels, scan shift of both levels, power, the
