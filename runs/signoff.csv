@@ -22,19 +22,19 @@ duranta_tle_1100,bench_edge_busy_pct,100
 duranta_tle_1100,bench_replay_latency_cycles,8
 duranta_tle_1100,bench_workload_end_ns,3067
 duranta_tle_1100,bench_workload_start_ns,675
-duranta_tle_1100,cell_area_um2,4512
+duranta_tle_1100,cell_area_um2,4730.55
 duranta_tle_1100,core_area_um2,160794
 duranta_tle_1100,die_area_um2,162590
-duranta_tle_1100,excepted_endpoints,5260
+duranta_tle_1100,excepted_endpoints,5396
 duranta_tle_1100,exceptions,19
-duranta_tle_1100,hold_slack_ns,0.009574
+duranta_tle_1100,hold_slack_ns,0.008382
 duranta_tle_1100,max_delays_ns,13
 duranta_tle_1100,period_ns,0.909
-duranta_tle_1100,power_mw,301.146
-duranta_tle_1100,setup_slack_ns,0.017592
-duranta_tle_1100,synth_cells,16388
-duranta_tle_1100,timed_endpoints,27560
-duranta_tle_1100,wire_length_um,492452
+duranta_tle_1100,power_mw,301.123
+duranta_tle_1100,setup_slack_ns,0.025053
+duranta_tle_1100,synth_cells,16769
+duranta_tle_1100,timed_endpoints,27748
+duranta_tle_1100,wire_length_um,478600
 duranta_tle_1100_eco1,bench_cycles,2631
 duranta_tle_1100_eco1,bench_edge_busy_pct,100
 duranta_tle_1100_eco1,bench_replay_latency_cycles,8

@@ -89,7 +89,20 @@ FF +5.4 ps (``m_axi_rdata[441]`` to ``u_fetch/land_data[441]``), output setup
 in the shift mode +73.0 ps (``rst_n`` to ``replay_ready``), IR 1.62% at 274.0
 mW, DRC clean on 340 of 1,696 windows (and on another 340 with ``--seed 2``),
 bench 16 of 16, lines 99.7% and branches 99.0%, mutants 26 of 30 and 20 of
-20. The 1.1 GHz top's whole run with ``--record`` started at 06:04.
+20.
+
+The 1.1 GHz top's whole run with ``--record`` followed (06:04 to 07:13,
+``-j 14``); the excerpt is ``runs/duranta_tle_1100_signoff.txt``:
+
+::
+
+    SIGNOFF PASS duranta_tle_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS +25.1 ps (``desc_valid`` to ``u_desc_queue/write_index[1]``;
+release 1.3: +11.2 ps), hold at FF +8.4 ps (inside ``u_landing``), output
+setup in the shift mode +128.0 ps (``rst_n`` to ``replay_ready``), IR 1.52%
+at 301.1 mW, DRC clean on 340 of 1,696 windows, bench 16 of 16, lines 99.7%
+and branches 99.0%, mutants 26 of 30 and 20 of 20.
 
 What failed or went unchecked
 -----------------------------

@@ -66,20 +66,19 @@ change no layout). The partitions then signed off on the current sources
     SIGNOFF PASS tle_lane_group_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS tle_lane_group_1100_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The 1.0 GHz top then signed off with `--record` in the working tree (05:01
-to 06:04, `-j 13`); its row of `runs/signoff.csv` is this run's:
+Both tops then signed off with `--record`, one after the other, in the
+working tree (1.0 GHz 05:01 to 06:04, `-j 13`; 1.1 GHz 06:04 to 07:13,
+`-j 14`); their rows of `runs/signoff.csv` are these runs':
 
     SIGNOFF PASS duranta_tle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-
-The 1.1 GHz top's whole sign-off with `--record` started at 06:04 and had
-not ended at this commit, so the 1.1 GHz grade is not signed off here; its
-row of `runs/signoff.csv` is still release 1.1's.
+    SIGNOFF PASS duranta_tle_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 A first whole run of the 1.0 GHz top (03:13 to 04:17) had failed `levels`
 alone: the partitions had been signed off on faee27e's sources, and the
 partition's bench did not yet build with the current ones (the tie cells of
-the top's revision register; 7bc7713 gives them). Excerpt:
-[runs/duranta_tle_signoff.txt](runs/duranta_tle_signoff.txt).
+the top's revision register; 7bc7713 gives them). Excerpts:
+[runs/duranta_tle_signoff.txt](runs/duranta_tle_signoff.txt),
+[runs/duranta_tle_1100_signoff.txt](runs/duranta_tle_1100_signoff.txt).
 CI (`.ci/run`) passed on fresh clones of 54c7488 and 185fba2 with no `HOME`
 set: 8 passed, 0 failed, in 15 and 17 minutes.
 
@@ -95,11 +94,10 @@ passes on the mended RTL in every run, at both periods and at `LAYOUTS` 4,
 
 ### Open or weak
 
-- The 1.1 GHz top is not signed off at this commit (its run had not ended).
 - No release run: the state was not rebuilt from a fresh clone, and the
   tops' sign-off ran with `--record` in the working tree. DRC was drawn
-  twice on the 1.0 GHz top (its sign-off and `--seed 2`). `REVISION` still
-  reads 0x0103 (`tb/pending`).
+  twice on the 1.0 GHz top (its sign-off and `--seed 2`) and once on the 1.1
+  GHz top. `REVISION` still reads 0x0103 (`tb/pending`).
 - Sign-off's mutation check leaves four mutants alive, as in the earlier
   releases: `u_group0.reset_n` of the prep logic stuck at 1, mutant 15
   (`u_gate1.ring_idle`, group 1 never parks again after a ring reset), the
@@ -134,15 +132,15 @@ on typical-only SRAM views.
 
 | target | limit, 1.0 GHz / 1.1 GHz | 1.0 GHz grade | 1.1 GHz grade |
 |---|---|---|---|
-| setup at SS, 30 ps uncertainty | 0 ps or more at 1.0 ns / 909 ps | partition +37.6 ps; top +39.9 ps; flat +38.2 ps | partition +37.4 ps; top not run yet; flat +13.3 ps |
-| hold at FF, 8 ps uncertainty | 0 ps or more | partition +9.7 ps; top +5.4 ps; flat +9.8 ps (+18.2 ps at SS) | partition +9.0 ps; top not run yet; flat +8.3 ps (+27.4 ps at SS) |
-| scan shift at 100 MHz, setup at SS | 0 ps or more | top +73.0 ps; flat +71.2 ps | top not run yet; flat +116.6 ps |
+| setup at SS, 30 ps uncertainty | 0 ps or more at 1.0 ns / 909 ps | partition +37.6 ps; top +39.9 ps; flat +38.2 ps | partition +37.4 ps; top +25.1 ps (release 1.3: +11.2); flat +13.3 ps |
+| hold at FF, 8 ps uncertainty | 0 ps or more | partition +9.7 ps; top +5.4 ps; flat +9.8 ps (+18.2 ps at SS) | partition +9.0 ps; top +8.4 ps; flat +8.3 ps (+27.4 ps at SS) |
+| scan shift at 100 MHz, setup at SS | 0 ps or more | top +73.0 ps; flat +71.2 ps | top +128.0 ps; flat +116.6 ps |
 | scan shift through every chain | every bit out after exactly its chain's length | 13 and 61 chains pass (top chains 0 to 7: 643 or 644) | 13 and 61 chains pass (the same lengths) |
 | ring clock 100 MHz, asynchronous | listed crossings | both levels passed | both levels passed |
 | SLVT share | 32% of cells at most | partition 0.1%; top 4.9% | partition 3.5%; top 20.2% |
 | utilization | partition 40% to 58%, top 45% to 65% | 52.4% and 55.5% | 52.1% and 55.8% |
 | channels between partitions | 12 um at most | 10.8 um | 10.8 um |
-| static IR drop, worst rail, at full load | 0.5% / 0.6% partition, 1.9% / 1.8% top | partition 0.47%; top 1.62% (274.0 mW) | partition 0.31%; top not run yet |
+| static IR drop, worst rail, at full load | 0.5% / 0.6% partition, 1.9% / 1.8% top | partition 0.47%; top 1.62% (274.0 mW) | partition 0.31%; top 1.52% (301.1 mW) |
 | mean clk arrival at the top's registers | within 10 ps of 498.5 ps (SS) and 283.1 ps (FF) | 492.9 ps and 282.0 ps | 497.2 ps and 285.1 ps |
 | pins | releases 1.0 to 1.3's | 1,926 signal pins as `flow/duranta_tle.pins.tcl` places them | the same; LEF abstracts of both levels equal to the 1.0 GHz grade's (604 and 1,928 pins) |
 | partition budgets in place | the partition's constraints at every pin of every copy | every pin within | every pin within |
