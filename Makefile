@@ -494,7 +494,7 @@ flat_run = CONSTRAINTS_DIR=$(CONSTRAINTS) FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTI
   FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit \
   -log $(FLAT_DIR)/$(1)_$(2).log flow/flat_timing.tcl > /dev/null; \
   status=$$((status | $$?)); grep -h "^flat:" $(FLAT_DIR)/$(1)_$(2).log | head -3
-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) flow/flat_timing.tcl
+flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) flow/flat_timing.tcl
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_run,$(corner),$(mode));)) \
@@ -781,7 +781,9 @@ budget_run = CONSTRAINTS_DIR=$(CONSTRAINTS) BUDGET_CORNER=$(1) BUDGET_ROLE=$(2) 
   $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit -log $(BUDGETS_DIR)/$(2)_$(1).log flow/partition_budgets.tcl \
   > /dev/null || { tail -5 $(BUDGETS_DIR)/$(2)_$(1).log; exit 1; }; grep -h "^budgets:" $(BUDGETS_DIR)/$(2)_$(1).log
 .PHONY: partition-budgets
-partition-budgets: $(BUDGETS_TOP_DIR)/final.v $(BUDGETS_TOP_DIR)/final.spef flow/partition_budgets.tcl flow/partition_budgets.py
+partition-budgets: $(BUDGETS_TOP_DIR)/final.v $(BUDGETS_TOP_DIR)/final.spef $(BLOCK_VIEWS)/$(PARTITION).v \
+  $(BLOCK_VIEWS)/$(PARTITION).spef $(foreach corner,SS FF,$(BLOCK_VIEWS)/$(PARTITION)_$(corner).lib) \
+  flow/partition_budgets.tcl flow/partition_budgets.py
 	@mkdir -p $(BUDGETS_DIR)
 	@rm -f $(BUDGETS_DIR)/*.tsv
 	@$(foreach corner,SS FF,\
@@ -809,7 +811,8 @@ arrival_run = CONSTRAINTS_DIR=$(CONSTRAINTS) ARRIVAL_TOP=$(TOP) ARRIVAL_CORNER=$
   $(PNR) -no_splash -no_init -threads $(TOP_THREADS) -exit -log $(ARRIVAL_DIR)/$(1).log checks/clock_arrival.tcl \
   > /dev/null || { tail -5 $(ARRIVAL_DIR)/$(1).log; exit 1; }; grep -h "^arrival:" $(ARRIVAL_DIR)/$(1).log
 .PHONY: clock-arrival
-clock-arrival: checks/clock_arrival.tcl
+clock-arrival: $(ARRIVAL_TOP_DIR)/final.v $(ARRIVAL_TOP_DIR)/final.spef \
+  $(foreach corner,SS FF,$(BLOCK_VIEWS)/$(PARTITION)_$(corner).lib) checks/clock_arrival.tcl
 	@mkdir -p $(ARRIVAL_DIR)
 	@rm -f $(ARRIVAL_DIR)/*.txt
 	@$(call arrival_run,SS)

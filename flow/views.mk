@@ -3,18 +3,19 @@
 
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_TOP_DIR ?= $(TOP_DIR)
-VIEWS_PARTITION_DIR ?= $(PART_DIR)
+VIEWS_PARTITION_DIR ?= $(SPARE_PART_DIR)
 # The partition's views: BLOCK_VIEWS, or those beside another partition folder
-VIEWS_BLOCK_VIEWS ?= $(if $(filter $(PART_DIR),$(VIEWS_PARTITION_DIR)),$(BLOCK_VIEWS),$(VIEWS_PARTITION_DIR)/views)
+VIEWS_BLOCK_VIEWS ?= $(if $(filter $(SPARE_PART_DIR),$(VIEWS_PARTITION_DIR)),$(BLOCK_VIEWS),$(VIEWS_PARTITION_DIR)/views)
 VIEWS_THREADS ?= 3
 VIEWS_MODES := func shift
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_PART_OUT := $(VIEWS_DIR)/$(PARTITION)
 VIEWS_TOP_OUT := $(VIEWS_DIR)/$(TOP)
 
-# Inputs go by their real paths, so that make compares their times but never
-# matches them to the layout's own rules, which would remake them
-views_input = $(or $(realpath $(1)),$(abspath $(1)))
+# An input that exists goes by its real path, so that make compares its time
+# but never matches it to the layout's own rules, which would remake it; one
+# that is missing goes by its own path, and its rule makes it
+views_input = $(or $(realpath $(1)),$(1))
 views_block = $(call views_input,$(VIEWS_BLOCK_VIEWS)/$(PARTITION)$(1))
 VIEWS_TOP_DB := $(call views_input,$(VIEWS_TOP_DIR)/final.odb) $(call views_input,$(VIEWS_TOP_DIR)/final.spef)
 VIEWS_PART_DB := $(call views_input,$(VIEWS_PARTITION_DIR)/final.odb) $(call views_input,$(VIEWS_PARTITION_DIR)/final.spef)
