@@ -12,10 +12,11 @@ VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_PART_OUT := $(VIEWS_DIR)/$(PARTITION)
 VIEWS_TOP_OUT := $(VIEWS_DIR)/$(TOP)
 
-# An input that exists goes by its real path, so that make compares its time
-# but never matches it to the layout's own rules, which would remake it; one
-# that is missing goes by its own path, and its rule makes it
-views_input = $(or $(realpath $(1)),$(1))
+# Inputs go by their real paths, so that make compares their times but never
+# matches them to the layout's own rules, which would remake them. The
+# layout's files that the views read are made first, under their own names,
+# by a make of their own.
+views_input = $(or $(realpath $(1)),$(abspath $(1)))
 views_block = $(call views_input,$(VIEWS_BLOCK_VIEWS)/$(PARTITION)$(1))
 VIEWS_TOP_DB := $(call views_input,$(VIEWS_TOP_DIR)/final.odb) $(call views_input,$(VIEWS_TOP_DIR)/final.spef)
 VIEWS_PART_DB := $(call views_input,$(VIEWS_PARTITION_DIR)/final.odb) $(call views_input,$(VIEWS_PARTITION_DIR)/final.spef)
@@ -26,9 +27,16 @@ views_files = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.lef .gds .v .spef $(foreach co
 VIEWS_PART_FILES := $(call views_files,$(PARTITION))
 VIEWS_TOP_FILES := $(call views_files,$(TOP))
 
-.PHONY: views views-check
-views: $(VIEWS_PART_OUT)/README.md $(VIEWS_TOP_OUT)/README.md
-views views-check $(VIEWS_DIR)/%: THREADS = $(VIEWS_THREADS)
+VIEWS_LAYOUT_INPUTS := $(addprefix $(VIEWS_TOP_DIR)/final,.odb .spef .def .v .gds) \
+  $(addprefix $(VIEWS_PARTITION_DIR)/final,.odb .spef .def) \
+  $(addprefix $(VIEWS_BLOCK_VIEWS)/$(PARTITION),.lef .gds .v .spef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+
+.PHONY: views views-files views-check
+views:
+	@$(MAKE) --no-print-directory -s $(VIEWS_LAYOUT_INPUTS)
+	@$(MAKE) --no-print-directory views-files
+views-files: $(VIEWS_PART_OUT)/README.md $(VIEWS_TOP_OUT)/README.md
+views views-files views-check $(VIEWS_DIR)/%: THREADS = $(VIEWS_THREADS)
 
 views_run = $(PNR_RUN) -log $(VIEWS_WORK)/$(1).log $(2) > /dev/null || { tail -20 $(VIEWS_WORK)/$(1).log; exit 1; }; \
   grep -h "^views:" $(VIEWS_WORK)/$(1).log
@@ -50,7 +58,8 @@ $(VIEWS_TOP_OUT)/$(TOP).%: $(call views_input,$(VIEWS_TOP_DIR)/final.%)
 	@mkdir -p $(@D)
 	@cp $< $@
 
-# Constraints by mode, from a session with all three corners
+# Constraints by mode, from a session with all three corners, out of the
+# grade's constraints, which both levels are signed off with
 views_sdc_env = VIEW_MODE=$(2) VIEWS_DB=$(word 1,$(3)) VIEWS_SPEF=$(word 2,$(3)) \
   $(foreach corner,$(VIEW_CORNERS),VIEW_CELL_LIBS_$(corner)="$(call cell_libs,$(corner))" \
     VIEW_BLOCK_LIBS_$(corner)="$(if $(filter $(TOP),$(1)),$(call views_block,_$(corner).lib))") \
@@ -58,7 +67,7 @@ views_sdc_env = VIEW_MODE=$(2) VIEWS_DB=$(word 1,$(3)) VIEWS_SPEF=$(word 2,$(3))
 $(filter %.sdc,$(VIEWS_PART_FILES)): $(VIEWS_PART_OUT)/$(PARTITION).%.sdc: $(VIEWS_PART_DB) flow/views_sdc.tcl \
   $(CONSTRAINTS)/$(PARTITION).%.sdc
 	@mkdir -p $(@D) $(VIEWS_WORK)
-	@$(call pnr_env,$(PARTITION)) $(call views_sdc_env,$(PARTITION),$*,$(VIEWS_PART_DB)) \
+	@$(call pnr_env,$(PARTITION)) CONSTRAINTS_DIR=$(CONSTRAINTS) $(call views_sdc_env,$(PARTITION),$*,$(VIEWS_PART_DB)) \
 	  $(call views_run,$(PARTITION).$*,flow/views_sdc.tcl)
 $(filter %.sdc,$(VIEWS_TOP_FILES)): $(VIEWS_TOP_OUT)/$(TOP).%.sdc: $(VIEWS_TOP_DB) $(VIEWS_BLOCK_LIBS) flow/views_sdc.tcl \
   $(CONSTRAINTS)/$(TOP).%.sdc
