@@ -503,7 +503,7 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FL
 # Channels, utilization and SLVT share of both levels from their final DEFs
 CHECK_TOP_DEF ?= $(TOP_DIR)/final.def
 CHECK_PARTITION_DEF ?= $(SPARE_PART_DIR)/final.def
-check-levels: $(CHECK_TOP_DEF) flow/check_levels.py
+check-levels: $(CHECK_TOP_DEF) $(CHECK_PARTITION_DEF) flow/check_levels.py
 	@$(PYTHON) flow/check_levels.py --lef $(CELL_LEFS) $(call macro_lefs,$(TOP)) $(call macro_lefs,$(PARTITION)) \
 	  $(BLOCK_LEFS_$(TOP)) --partition $(PARTITION) --level $(TOP) $(CHECK_TOP_DEF) 45 65 \
 	  --level $(PARTITION) $(CHECK_PARTITION_DEF) 40 58
@@ -546,6 +546,7 @@ $(CHECKS)/cells.f: $(wildcard models/fakeram7_*.v)
 	@ls $(KIT_MODELS)/asap7sc7p5t_*.v $(KIT_MODELS)/empty.v $(CHECKS)/cells/*.v models/fakeram7_*.v > $@
 
 # Scan shift: chains traced in the netlist, then a pattern shifted through each
+$(foreach level,$(LEVELS),$(eval scan-shift-$(level): $(call scan_netlist,$(level)) $(SCAN_BLOCKS_$(level))))
 $(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $(CHECKS)/cells.f
 	@$(check_tools)
 	@mkdir -p $(CHECKS)/scan/$*
@@ -580,6 +581,8 @@ power_env = $(call pnr_env,$(1)) CELL_LIBS="$(CELL_LIBS_TT)" POWER_DB=$(POWER_DI
   POWER_CLOCK_SLEW=$(if $(filter floorplan placed,$(call power_stage,$(1))),$(POWER_TREE_SLEW))
 
 # The layout moves on while the checks run, so they work on copies of its files
+POWER_INPUTS = $(foreach level,$(TOP) $(PARTITION),$(call power_netlist,$(level)) $(call power_file,$(level),odb) \
+  $(if $(filter final,$(call power_stage,$(level))),$(call power_file,$(level),spef)))
 define power_inputs
 	@rm -rf $(POWER_DIR)/inputs
 	@mkdir -p $(POWER_DIR)/inputs
@@ -607,19 +610,19 @@ define power_load
 	  || { tail -20 $(POWER_DIR)/$(1)/power_partition.log; exit 1; }
 endef
 
-power-idle: $(CHECKS)/cells.f
+power-idle: $(CHECKS)/cells.f $(POWER_INPUTS)
 	$(power_inputs)
 	$(call power_load,full)
 	$(call power_load,idle)
 	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) $(addprefix --sram-mw ,$(SRAM_MW_$(GRADE))) idle
 
-power-partial: $(CHECKS)/cells.f
+power-partial: $(CHECKS)/cells.f $(POWER_INPUTS)
 	$(power_inputs)
 	$(call power_load,full)
 	$(call power_load,partial)
 	@$(PYTHON) checks/power_figures.py --folder $(POWER_DIR) $(addprefix --sram-mw ,$(SRAM_MW_$(GRADE))) partial
 
-power: $(CHECKS)/cells.f
+power: $(CHECKS)/cells.f $(POWER_INPUTS)
 	$(power_inputs)
 	$(call power_load,full)
 	$(call power_load,idle)
