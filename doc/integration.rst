@@ -250,9 +250,12 @@ run's 57.1 mW, which gives the 274.5 mW that its IR check used.
 Hand-off
 --------
 
-``make views`` writes the hand-off views from the final databases, with no
-layout step, into ``build/views/tle_lane_group/`` and
-``build/views/duranta_tle/``, each with a README that lists its files:
+``make views`` writes the hand-off views from the final databases into
+``build/views/tle_lane_group/`` and ``build/views/duranta_tle/``, each with a
+README that lists its files. It first has the layout's own rules make any of
+those databases that is missing; writing the views runs no layout step. The
+partition's views are those of its layout with spare clusters, the one that
+the top is built with:
 
 =================== ============================================ =============================================
 view                ``tle_lane_group``                           ``duranta_tle``
@@ -280,9 +283,10 @@ of the GDS (235/0) is the L's polygon. The technology LEF has no overlap
 layer, so a placer that reads the abstract alone sees the whole box and the
 NoC router must be placed into the notch by hand.
 
-Every SDC is written by the timer after the clock tree, so that it reads
-alone: clocks, case analysis, port budgets as numbers, and each exception
-with its reason as a comment. ``make views-check`` reads every view back with
+Every SDC is written by the timer after the clock tree from the grade's
+constraints, with which the level signs off, so that it reads alone:
+clocks, case analysis, port budgets as numbers, and each exception with its
+reason as a comment. ``make views-check`` reads every view back with
 the tool that takes it. It routes a small design over each LEF, reads each
 SDC onto the level's netlist and SPEF (the same slack as the source
 constraints at SS, TT and FF in both modes), and holds the top's timing model

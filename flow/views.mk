@@ -1,5 +1,6 @@
-# Hand-off views of both levels, written from the signed-off databases;
-# no layout stage runs for them
+# Hand-off views of both levels, written from the signed-off databases. A
+# make of their own first has the layout's rules make any database that is
+# missing; writing the views runs no layout stage.
 
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_TOP_DIR ?= $(TOP_DIR)

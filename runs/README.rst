@@ -234,6 +234,21 @@ grade run                                        setup hold  arrival       what 
 1.1   stronger root delay steps (35b5c18)        +22.7 +8.3  497.2, 285.1  none
 ===== ========================================== ===== ===== ============= ================================
 
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff`` on fresh clones, each with ``build/`` linked to an empty
+folder; the record is Sign-off from a clean checkout
+(``runs/clean_signoff.rst``).
+
+===== ============================================= ============================================
+grade run                                           result
+===== ============================================= ============================================
+1.0   ``make signoff``, clone of da097a4            both levels SIGNOFF PASS (30 passed each),
+                                                    17 own checks pass, exit status 0, 112 min
+1.1   each own check alone, clone of da097a4        18 own checks pass
+===== ============================================= ============================================
+
 RTL freeze
 ----------
 

@@ -55,8 +55,26 @@ is freed; the testbench has a test for each defect (below).
 
 ### What was run
 
-Every run below is in the working tree, with `build/` linked to a cache
-folder that started empty (record [runs/top_relayout.rst](runs/top_relayout.rst)).
+`make signoff` from a clean checkout (record
+[runs/clean_signoff.rst](runs/clean_signoff.rst)): on a fresh clone of
+da097a4 with `build/` linked to an empty folder, the 1.0 GHz grade's
+`make signoff` built both levels from the RTL, signed off each and passed
+its 17 own checks, `signoff: 0 steps failed`, exit status 0, in 112 minutes:
+
+    SIGNOFF PASS tle_lane_group_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS duranta_tle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Neither ran with `--record`; the top read setup +39.9 ps, hold +5.4 ps at
+FF, shift +73.0 ps and 1.62% IR drop, the figures of the recorded run below.
+In the 1.1 GHz grade each of its 18 own checks passed run alone from an
+empty build of da097a4, the first of them building both levels.
+d8c9d2b adds the layout files that `check-levels`, both scan shifts and
+`power` read to their prerequisites; on both grades' clean builds these
+then passed again with no layout stage run. Later commits change documents
+only.
+
+The earlier runs below are in the working tree, with `build/` linked to a
+cache folder that started empty (record [runs/top_relayout.rst](runs/top_relayout.rst)).
 make rebuilt release 1.3 of both grades, then the partitions of both grades
 equal to releases 1.0/1.1 and 1.2 byte for byte (`make release-compare-grade`),
 and the tops of both grades from RTL to GDS at 35b5c18 (later commits
@@ -94,6 +112,17 @@ passes on the mended RTL in every run, at both periods and at `LAYOUTS` 4,
 
 ### Open or weak
 
+- `make GRADE=1100 signoff` has not run as one command from a clean
+  checkout: its own checks ran alone from an empty build (above), and its
+  two sign-offs are the recorded runs on the same layouts.
+- Make ran layout stages again when the views' rules reached one file under
+  two names, its real path and its path under `build/`, although its
+  inputs' checksums had not changed; the cause inside make was not found.
+  The views now take their inputs by real path only, after a make of their
+  own has made them under their `build/` names, and no layout stage ran
+  after the build in the clean run.
+- Targets outside `make signoff` were not each run alone from an empty
+  build.
 - No release run: the state was not rebuilt from a fresh clone, and the
   tops' sign-off ran with `--record` in the working tree. DRC was drawn
   twice on the 1.0 GHz top (its sign-off and `--seed 2`) and once on the 1.1
