@@ -71,7 +71,8 @@ empty build of da097a4, the first of them building both levels.
 d8c9d2b adds the layout files that `check-levels`, both scan shifts and
 `power` read to their prerequisites; on both grades' clean builds these
 then passed again with no layout stage run. Later commits change documents
-only.
+only. CI (`.ci/run`) passed on a fresh clone of c51063e with no `HOME` set:
+8 passed, 0 failed, in 17 minutes.
 
 The earlier runs below are in the working tree, with `build/` linked to a
 cache folder that started empty (record [runs/top_relayout.rst](runs/top_relayout.rst)).
