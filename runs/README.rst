@@ -247,6 +247,8 @@ grade run                                           result
 1.0   ``make signoff``, clone of da097a4            both levels SIGNOFF PASS (30 passed each),
                                                     17 own checks pass, exit status 0, 112 min
 1.1   each own check alone, clone of da097a4        18 own checks pass
+1.1   ``make GRADE=1100 signoff`` on that build,    both levels SIGNOFF PASS (30 passed each),
+      at d8c9d2b                                    18 own checks pass, exit status 0, 130 min
 ===== ============================================= ============================================
 
 RTL freeze

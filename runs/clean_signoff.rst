@@ -8,8 +8,7 @@ The runs below are on fresh clones of the repository, each with ``build/``
 linked to an empty folder, on this machine; the lines quoted are what make
 printed. No layout script changed since the tops were laid out anew at
 35b5c18, and the layouts read as in that record (Top laid out anew): flat
-timing of both grades and, in the 1.0 GHz grade, sign-off's slack and IR
-drop are the same figures.
+timing, sign-off's slack and IR drop of both grades are the same figures.
 
 1.0 GHz grade, ``make signoff``
 -------------------------------
@@ -84,6 +83,19 @@ partial 28.1%); clock arrival 497.22 / 285.07 ps; views check 7,460 port
 checks, largest difference 1.60 ps (SS setup ``desc_data[84]``); partition
 budgets pass at every pin of every copy; LEF compare equal to the 1.0 GHz
 grade's (604 and 1,928 pins).
+
+On that build, with the clone checked out at d8c9d2b, ``make GRADE=1100
+signoff`` then ran whole, 23:29 UTC on 2026-12-26 to 01:39 UTC (7,793 s),
+exit status 0, with no layout stage run::
+
+    SIGNOFF PASS tle_lane_group_1100_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS duranta_tle_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+      7460 port checks compared at SS and FF, the largest difference from the bare top -1.60 ps (SS setup desc_data[84]); 0 misses
+    lef compare duranta_tle: pass, outline 312.336 BY 520.56, 1928 pins with 2025 shapes and 38 obstructions equal to the 1.0 GHz grade's
+    signoff: 0 steps failed
+
+The top's sign-off read setup +25.1 ps, hold +8.4 ps at FF, shift setup
++128.0 ps and an IR drop of 1.52%, as in the run with ``--record``.
 
 After d8c9d2b, ``check-levels``, both scan shifts and ``power`` ran again
 with their new prerequisites on both grades' clean builds above: they

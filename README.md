@@ -67,7 +67,12 @@ its 17 own checks, `signoff: 0 steps failed`, exit status 0, in 112 minutes:
 Neither ran with `--record`; the top read setup +39.9 ps, hold +5.4 ps at
 FF, shift +73.0 ps and 1.62% IR drop, the figures of the recorded run below.
 In the 1.1 GHz grade each of its 18 own checks passed run alone from an
-empty build of da097a4, the first of them building both levels.
+empty build of da097a4, the first of them building both levels; on that
+build, checked out at d8c9d2b, `make GRADE=1100 signoff` then ran whole:
+`signoff: 0 steps failed`, exit status 0, in 130 minutes, with no layout
+stage run (SIGNOFF PASS tle_lane_group_1100_eco1: 30 passed; SIGNOFF PASS
+duranta_tle_1100: 30 passed, setup +25.1 ps, hold +8.4 ps at FF, shift
++128.0 ps, 1.52% IR drop).
 d8c9d2b adds the layout files that `check-levels`, both scan shifts and
 `power` read to their prerequisites; on both grades' clean builds these
 then passed again with no layout stage run. Later commits change documents
@@ -113,9 +118,8 @@ passes on the mended RTL in every run, at both periods and at `LAYOUTS` 4,
 
 ### Open or weak
 
-- `make GRADE=1100 signoff` has not run as one command from a clean
-  checkout: its own checks ran alone from an empty build (above), and its
-  two sign-offs are the recorded runs on the same layouts.
+- `make GRADE=1100 signoff` ran whole on a build that its own checks had
+  made from empty (above), not as one command from an empty build.
 - Make ran layout stages again when the views' rules reached one file under
   two names, its real path and its path under `build/`, although its
   inputs' checksums had not changed; the cause inside make was not found.
